@@ -1,0 +1,214 @@
+=================
+ime design review
+=================
+
+The architecture was reviewed before design work, from the requirements and
+the architecture alone, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+clock and power plans, and the design's own hazards. Findings R1 to R13 come
+from that review, and each was fixed in the architecture or kept with its
+reason. Findings D1 to D6 came up while the micro-architecture was worked out
+and are kept in the same form. Bench runs are those of the self-checking
+testbench, which compares every result with the reference model. A covering
+check marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - A fill slot falls after strip 3 of a candidate. The current strip is
+       read two cycles ahead, so in the slot's cycle the current banks read
+       strip 5 while the fill writes them too. The single-port SRAM gets two
+       operations, and either the current rows of strip 5 or four fill beats
+       are lost.
+     - high
+     - A slot is a bubble in the strip sequence. The current group is written
+       in the current banks' idle cycle and the window group two cycles later.
+     - bench runs workload and random, and the assertion in ``ime_sram_64x256``
+       that no SRAM is read and written in one cycle
+   * - R2
+     - With bank ``{y[1:0], w[0]}``, rows 0 and 1 of both word parities fall
+       in banks 0 to 3, so slice 0 takes both of its words from column WA and
+       the bank map contradicts the floorplan.
+     - medium
+     - Bank ``{w[0], y[1:0]}``. Banks 0 to 3 hold even slots (WA) and banks 4
+       to 7 odd slots (WB).
+     - bench runs against the model, and the floorplan check of bank instances to
+       columns (planned)
+   * - R3
+     - At a CTU row change the ring position came from a register written
+       over AHB, with no order against the predictors. The fill could
+       overwrite slots only once it knew that a row starts, which it learned
+       from a predictor that ``pred_ready`` held back until the fill was done,
+       so each waited for the other. The reload also stalled about 190 cycles
+       outside the budget.
+     - high
+     - ``pix_tuser`` marks the first beat of a row, and ``ime_fill`` owns the
+       ring pointer. The row-change stall (256 cycles) is budgeted once a
+       row, and ``block_interval_cycles`` is measured within a row.
+     - bench runs row_change and workload, which prints the row-change stall
+   * - R4
+     - ``LAMBDA`` written between pictures reaches the core at an arbitrary
+       candidate of a block (say 150 of 289), so one block is costed with two
+       values, depending on the phase of the clocks.
+     - medium
+     - The core applies its copies of ``LAMBDA`` and ``WINDOW_BASE`` at the
+       first block of a CTU row, and that block waits while a capture is in
+       progress.
+     - bench run lambda_update
+   * - R5
+     - An 8K picture is 67.5 CTUs high, so its last row has only top blocks.
+       Without the block position in ``pred_data``, a top-right block is
+       searched as bottom-left and the ring slips. Sending padded blocks
+       instead needs 1.169 GHz for 8K60.
+     - high
+     - ``pred_data`` carries the block position, a last-block-of-CTU flag and
+       a first-block-of-row flag. Half-high rows take one new window column
+       a block and are in the 8K60 mean.
+     - bench run row_change (a half-high row of two CTUs)
+   * - R6
+     - ``rst_n`` falls just before an edge while ``pred_valid`` is 1. A
+       ``pred_ready`` with a synchronous reset is still 1 at the edge, so the
+       predictor is taken into logic that resets at that edge.
+       ``pix_tready`` and ``res_valid`` fail the same way.
+     - high
+     - The reset synchronizer's output, cleared asynchronously, gates
+       ``pix_tready``, ``pred_ready`` and ``res_valid``. ``rst_n`` has a
+       maximum-delay bound.
+     - bench runs reset_pix, reset_pred and reset_res
+   * - R7
+     - AHB-Lite releases its reset on an ``hclk`` edge, and a master may start
+       a write at once. A two-flop synchronizer keeps the slave in reset for
+       two more cycles while ``ahb_hreadyout`` is 1, so the write completes
+       OKAY and is lost.
+     - high
+     - ``ahb_hresetn`` is taken as synchronous to ``hclk``, timed as an AHB
+       input and used directly.
+     - bench run fabric_reset (a write in the first cycle after release)
+   * - R8
+     - About 2,460 nets crossed column WB, and only M6 crosses an SRAM from
+       west to east. 2,925 tracks less about 18% of power straps leave about
+       2,400, so global routing overflows over WB.
+     - high
+     - Stream intake, window staging and search control move to S1, so only
+       current fill, current rows, current bank controls and SADs cross WB
+       (about 1,400). The west pins are on M6, and M6 straps over the columns
+       are held to about a tenth of the tracks.
+     - global-route congestion over the columns in the first full flow run
+       (planned), and the floorplan check of pin layers (planned)
+   * - R9
+     - S2 held about 4,350 flip-flops (about 1,950 um\ :sup:`2`) in about
+       3,125 um\ :sup:`2`, 62% at the start of placement, while S1 was at 35%
+       and the south arm at 17%.
+     - medium
+     - The move of R8, with S1 about 62 um and S2 about 28 um wide.
+     - utilization by region in the placement report of the first full
+       netlist (planned)
+   * - R10
+     - With the result drain in series, the block interval was 2,388 cycles
+       against 2,390, and a row change (at least 193 stall cycles) broke it
+       for rows under 25 CTUs.
+     - high
+     - A 51-entry result buffer lets the drain overlap the next search. The
+       mean interval is 2,381 cycles within a full-height row and about 2,382
+       over an 8K picture.
+     - bench run workload (``block_cycles`` and ``block_interval_cycles``,
+       locked goals), and bench run result_stall
+   * - R11
+     - The stepping's configuration includes the locked limits, whose ``clk``
+       entry binds 892.8 ps, so a stepping database timed at 892.8 ps would
+       pass.
+     - high
+     - The stepping's configuration adds a goal of ``period_ns`` at most
+       0.8576 with its own constraints at 857.6 ps.
+     - sign-off run of the stepping, figure ``period_ns`` (planned)
+   * - R12
+     - The locked ceiling of 100,000 cells lets synthesis come out far above
+       the estimate of 50,000 before anything fails.
+     - low
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The estimate is checked at the first
+       synthesis, and ``PE_ROWS`` is set from it.
+     - cell count of the first synthesis in the run records (planned)
+   * - R13
+     - With ten slots a block, a source that sends at the average rate (96
+       beats in 2,390 cycles) is held off for about 650 cycles a block, and a
+       block takes about 3,050 cycles, while a bench with an ideal source
+       passes.
+     - medium
+     - The interface states the source's duty, and the integration notes ask
+       for at least 96 beats buffered for each instance. Deeper staging (about
+       6,000 flip-flops) is not taken.
+     - bench run workload (source follows the duty), and bench run rate_limited
+       prints its interval, reported and not a target
+   * - D1
+     - ``pix_tready`` is a register and cannot see the next beat's
+       ``pix_tdest``. The source sends W0, W1, W2, C(A0), W3, W4, C(A1). During
+       A0's search W3 is accepted, and the head of the stream is row 0 of W4.
+       With A0's L of 0, (4 - 0) mod 8 = 4 and the ring refuses it, so
+       ``pix_tready`` stays low. A1 needs C(A1), which is behind W4, so A1 is
+       never ready, L never advances and the stream never moves (deadlock).
+     - high
+     - The stream follows the need order, so a beat that waits for the ring
+       never holds back data of the next search.
+     - bench runs workload, row_change and random (need-order streams from
+       the model), whose watchdog fails a run that stops
+   * - D2
+     - Staging groups with one bank address per group write only four beats
+       of one address together. Between searches a group takes four beats,
+       waits two cycles for the write and takes four more, so direct writes
+       lose two cycles in every six. The 56 direct beats of a block take 84
+       cycles, and the mean interval is 2,325 + 84 = 2,409 cycles, above
+       2,390.
+     - high
+     - Each staging entry keeps its own bank address, so direct writes run at
+       one beat a cycle.
+     - bench run workload (``block_interval_cycles``)
+   * - D3
+     - ``pred_ready`` takes a predictor as soon as the previous search ends,
+       and the block then waits for its banks. At a row change the block
+       waits 256 cycles for the new row's second and third window columns
+       after its transfer, so ``block_cycles`` is 2,387 + 256 = 2,643, above
+       2,390.
+     - high
+     - ``pred_ready`` is computed from the registered copy of the presented
+       predictor, with the block's own window and current readiness, so every
+       wait for fill falls before the transfer.
+     - bench runs workload and row_change (``block_cycles``, row-change stall
+       printed)
+   * - D4
+     - Software writes ``LAMBDA`` = 0x0040 and ``WINDOW_BASE`` = 30, and a core
+       reset alone follows. The core's copies return to 0 and 32 while the
+       registers keep 0x0040 and 30, and no further write comes. Every later
+       block is costed with lambda 0 in the wrong window rows, while software
+       reads back the values that it wrote.
+     - high
+     - A core reset sets a refresh request. The fabric answers with a crossing
+       of both registers, and the first block of a row waits for it.
+     - bench runs reset_pix, reset_pred and reset_res (registers written
+       before the core reset, results checked after it)
+   * - D5
+     - Software writes ``LAMBDA`` and reads it in the next transfer. The read's
+       address phase is the write's data phase, and the read data is
+       registered at the end of that phase, at the same edge at which the
+       register takes the new value, so the read returns the old value.
+     - medium
+     - A read whose address phase is the data phase of a write to the same
+       register returns the written value (forwarding).
+     - bench run registers (read after write, byte lanes)
+   * - D6
+     - The first strip token is loaded one cycle after the predictor
+       transfer. The first window read is then at H+5 and the last result at
+       H+2388, 2 cycles inside the goal. Two more registers in the path (for
+       example between the clamp and the address generator) leave none.
+     - medium
+     - The first token is loaded at the transfer edge, and the block's
+       parameters are computed from the registered predictor before it, which
+       gives 2,387 cycles.
+     - bench run workload (``block_cycles``)

@@ -1,0 +1,118 @@
+=======================
+ime integration notes
+=======================
+
+The encoder chip carries four instances of ime. Each instance needs its own
+pixel DMA channel, predictor source and result sink, and the four share the
+core clock, the fabric clock and the AHB-Lite fabric. The ports and their
+rules are specified in "ime interface", and the sizes and throughput in "ime
+integer motion estimation engine".
+
+
+Placement and pins
+==================
+
+The block is an L whose missing north-east corner belongs to the fractional
+motion estimation block. The results leave on both faces of that corner, so
+the result sink adjoins the block. The pixel stream and the predictor enter
+on the west edge on M6, and the AHB-Lite port, clocks, resets and scan on the
+south edge. The supply pins are the M9 straps of the block's grid.
+
+
+Clocks
+======
+
+``clk`` and ``hclk`` are asynchronous, and no port of the block runs on a
+divided clock. The pixel, predictor and result ports are timed to ``clk`` at
+the block's pins, so the DMA, the predictor source and the result sink must
+launch and capture on the same ``clk`` tree. Outside the block, the DMA and the
+predictor source have 45% of the ``clk`` period in each direction (the DMA
+sits across the die), the result sink 40%, and the AHB fabric 50% of the
+``hclk`` period.
+
+
+Resets
+======
+
+``rst_n`` may come from any reset source of the chip, since it is asserted
+asynchronously and released through the block's own synchronizer. Its path to
+the block is bounded by a maximum delay, so that ``pix_tready``, ``pred_ready``
+and ``res_valid`` fall before the next ``clk`` edge. A core reset alone is a way
+to abandon the work of one instance. The DMA and the predictor source must
+then restart at the beginning of a CTU row, as "ime interface" specifies.
+
+``ahb_hresetn`` comes from the AHB fabric's own reset, synchronous to ``hclk``.
+After a fabric reset alone, software writes ``LAMBDA`` and ``WINDOW_BASE`` again,
+because the registers read their reset values while the core keeps the values
+that it took before.
+
+
+Pixel DMA
+=========
+
+The DMA sends each instance one stream in need order, and it lays out each
+window column so that the CTU's top row lies at window row ``WINDOW_BASE``
+(32 after reset). It pads reference samples outside the picture.
+
+A full-height CTU row needs 96 beats of 32 bytes a block on average. At 8K60,
+with 486,000 blocks a second for each instance, this is 1.49 GB/s for an
+instance and 5.97 GB/s for four. The engine takes most of it in bursts at one
+beat a cycle, 32 bytes a cycle or 37 GB/s at 1.166 GHz, after each search:
+
+==========================================  =====
+Burst after a search                        Beats
+==========================================  =====
+full-height row, before a new block column  112
+half-high row, before every block           120
+row change                                  368
+==========================================  =====
+
+Keep at least one block of fill (96 beats) buffered for each instance, and
+size the buffer and its refill from these bursts. Every cycle in which
+``pix_tready`` is high and no beat is presented adds a cycle to the block
+interval. A source that only keeps the average rate holds each block off by
+about 650 cycles.
+
+
+Predictor source and result sink
+================================
+
+The predictor source presents each predictor as soon as it is known, without
+waiting for ``pred_ready`` or for the fill of the block. A first-of-row
+predictor that waits for its fill deadlocks the instance, because the fill of
+the row's second and third window columns waits for that predictor.
+
+The result sink takes 51 beats a block and should keep ``res_ready`` high. It
+may stall for any time. One finished block then waits in the result buffer and
+one in the trackers, and the instance takes no further predictor until the
+buffer is empty. At a core reset, ``res_valid`` falls without a transfer, and
+the sink discards the partial block.
+
+
+Four instances
+==============
+
+At 8K60 each instance searches 486,000 blocks a second. The mean interval of
+about 2,382 cycles over an 8K picture needs 1.158 GHz, which the late stepping
+covers. Each CTU row (or horizontal run of CTUs) given to an instance costs 256
+cycles at its start, and the interval within a full-height row is 2,381
+cycles. A run of n CTUs then averages 2,381 + 256 / (4n) cycles a block, which
+stays within 2,390 for runs of at least 8 CTUs. The four instances can take
+whole CTU rows of the picture in turn.
+
+
+Power
+=====
+
+Each SRAM is taken at 3 mW. The block holds its own static IR drop to 3% of
+the supply on each rail, measured from its M9 pins. The chip's drop up to
+those pins adds to it, so the chip budget must leave room for both levels.
+
+
+Scan
+====
+
+The block has 16 scan chains, 15 on ``clk`` and one on ``hclk``, which shift at
+100 MHz with ``scan_mode`` and ``scan_en`` at 1. Connect ``scan_in`` and
+``scan_out`` to the chip's scan network. Hold ``scan_mode`` and ``scan_en`` at 0
+in functional mode.

@@ -1,0 +1,390 @@
+=============
+ime interface
+=============
+
+ime has three interfaces on the core clock ``clk``: a 256-bit AXI4-Stream
+pixel fill, a 32-bit valid/ready predictor input and a 64-bit valid/ready
+result output. Software reaches its registers through a 32-bit AHB-Lite slave
+on the fabric clock ``hclk``. Every port is registered inside the block. The
+search itself, the partition indexes and the throughput figures are specified
+in "ime integer motion estimation engine".
+
+
+Ports
+=====
+
+Budgets are the share of the clock period that the logic outside the block
+takes, for the input delay (in) or the output delay (out). The ports appear in
+the module header in the order of this table.
+
+==================  ===  =====  =====  ========  =========================================
+Port                Dir  Width  Clock  Budget    Meaning
+==================  ===  =====  =====  ========  =========================================
+``clk``             in   1                       core clock
+``rst_n``           in   1      async            core reset, active low, asserted
+                                                 asynchronously, bounded by a maximum
+                                                 delay
+``hclk``            in   1                       fabric clock
+``ahb_hresetn``     in   1      hclk   in 50%    fabric reset, active low, synchronous
+``pix_tdata``       in   256    clk    in 45%    32 samples of one row, sample ``i`` in
+                                                 bits ``8i+7:8i``, sample 0 leftmost
+``pix_tdest``       in   1      clk    in 45%    0 window column, 1 current block
+``pix_tuser``       in   1      clk    in 45%    1 on the first beat of the first window
+                                                 column of a CTU row
+``pix_tlast``       in   1      clk    in 45%    1 on the last beat of each column and
+                                                 block, not read
+``pix_tvalid``      in   1      clk    in 45%    beat valid
+``pix_tready``      out  1      clk    out 45%   registered, cleared by ``rst_n``
+``pred_data``       in   32     clk    in 45%    predictor word
+``pred_valid``      in   1      clk    in 45%    predictor valid
+``pred_ready``      out  1      clk    out 45%   registered, cleared by ``rst_n``
+``res_data``        out  64     clk    out 40%   result word
+``res_valid``       out  1      clk    out 40%   registered, cleared by ``rst_n``
+``res_ready``       in   1      clk    in 40%    result ready
+``ahb_hsel``        in   1      hclk   in 50%    slave select
+``ahb_haddr``       in   12     hclk   in 50%    byte address
+``ahb_htrans``      in   2      hclk   in 50%    bit 1 marks a transfer, bit 0 is not read
+``ahb_hwrite``      in   1      hclk   in 50%    1 for a write
+``ahb_hsize``       in   3      hclk   in 50%    0 byte, 1 halfword, 2 word
+``ahb_hwdata``      in   32     hclk   in 50%    write data
+``ahb_hready``      in   1      hclk   in 50%    previous transfer complete
+``ahb_hreadyout``   out  1      hclk   out 50%   registered, 1 during reset
+``ahb_hrdata``      out  32     hclk   out 50%   registered read data
+``ahb_hresp``       out  1      hclk   out 50%   always 0 (OKAY)
+``scan_en``         in   1      shift            shift enable and clock-gate test enable,
+                                                 0 in ``func``
+``scan_mode``       in   1      shift            1 in ``shift``, bypasses the reset
+                                                 synchronizer
+``scan_in``         in   16     shift            chain inputs, 15 on ``clk``, one on
+                                                 ``hclk``
+``scan_out``        out  16     shift            chain outputs, 0 until the chains are
+                                                 stitched
+==================  ===  =====  =====  ========  =========================================
+
+
+Predictor
+=========
+
+==========  ==========================================================
+Bits        Field
+==========  ==========================================================
+11:0        predictor x, quarter samples, two's complement
+23:12       predictor y, quarter samples, two's complement
+25:24       block position in the CTU: 0 top-left, 1 bottom-left,
+            2 top-right, 3 bottom-right (bit 24 bottom, bit 25 right)
+26          last block of the CTU, not used by the engine
+27          first block of a CTU row
+31:28       ignored
+==========  ==========================================================
+
+Blocks are sent in search order, positions 0, 1, 2, 3 in a full-height CTU row
+and 0, 2 in the half-high last row of an 8K picture. The first block of a row
+is always position 0 with bit 27 set, and so is the first block after a core
+reset.
+
+A predictor is transferred at a clock edge where ``pred_valid`` and
+``pred_ready`` are both 1. ``pred_ready`` is computed from a registered copy of
+``pred_valid`` and ``pred_data``, so it rises two cycles after ``pred_valid`` at
+the earliest and is high for exactly one cycle at each transfer. It rises only
+when all of these hold:
+
+* no search runs, or the current search has issued its last window read,
+* window columns L, L+1 and L+2 of the block are in the banks,
+* the block's current block is in the banks,
+* the result buffer is empty,
+* for a first-of-row block, the first beat of the row's first window column
+  has been accepted and no parameter capture or refresh is in progress,
+* the core is out of reset.
+
+The source must raise ``pred_valid`` without waiting for ``pred_ready`` or for
+the fill of the block, and hold ``pred_data`` until the transfer. At a row
+change, the second and third window columns of the new row are accepted only
+once its first predictor is presented, so a source that waits for the fill
+before it presents that predictor will deadlock.
+
+
+Results
+=======
+
+Each block returns 51 beats, partitions 0 to 50 in index order, and blocks
+return in the order of their predictors.
+
+======  ==============================================================
+Bits    Field
+======  ==============================================================
+5:0     partition index
+6       last beat of the block (partition 50)
+8:7     block position in the CTU, as in the predictor
+20:9    best MV x, quarter samples, two's complement (multiple of 4)
+32:21   best MV y, quarter samples, two's complement (multiple of 4)
+51:33   best cost (unsigned)
+63:52   block number, predictors accepted since core reset modulo 4,096
+        (the first block is 0)
+======  ==============================================================
+
+``res_valid`` rises 2,336 cycles after the block's predictor transfer at the
+earliest, with partition 0 on ``res_data``. Each beat is transferred at an edge
+where ``res_valid`` and ``res_ready`` are both 1, and the next beat follows in the
+next cycle, so with ``res_ready`` high the 51 beats take 51 consecutive cycles.
+``res_valid`` stays high with unchanged data until the transfer, except on a
+core reset, and it is low for at least one cycle between blocks. The sink may
+hold ``res_ready`` low for any time. A finished block then waits in the trackers
+until the result buffer is empty, and the next predictor is not taken while
+the buffer holds a block.
+
+
+Pixel stream
+============
+
+Beats
+-----
+
+A window beat (``pix_tdest`` 0) carries one row of a window column, and a
+column is 128 beats, rows 0 to 127 in order. A current beat (``pix_tdest`` 1)
+carries one row of a current block, and a block is 32 beats, rows 0 to 31.
+
+For a CTU row whose top row is picture row Y and whose first block column
+starts at picture column X, window column c0 + j (c0 is the row's first column)
+holds picture columns X + 32(j - 1) to X + 32(j - 1) + 31, and its row ``r`` is
+picture row Y - ``WINDOW_BASE`` + r. The source pads samples outside the
+reference picture. The current block of a block at position ``pos`` of a CTU
+at picture column Xc holds columns Xc + 32 * pos[1] to Xc + 32 * pos[1] + 31
+and rows Y + 32 * pos[0] to Y + 32 * pos[0] + 31 of the current picture.
+
+``pix_tuser`` must be 1 on row 0 of a row's first window column and 0 on every
+other beat. ``pix_tlast`` should be 1 on row 127 of a window column and on row 31
+of a current block. The engine counts rows itself and does not check either
+flag, so a stream that places them elsewhere gives undefined results.
+
+Need order
+----------
+
+The source sends window columns and current blocks in the order in which the
+searches first need them. A CTU row starts with its first three window columns
+(the first marked by ``pix_tuser``) and the current block of its first block.
+For every following block, if it starts a block column (position 0 or 2), the
+window column that this block column needs on its right comes first, and then
+the block's current block. The first window column of the next row follows the
+last current block of the row before.
+
+This table gives the stream for a full-height row A of two CTUs, which starts
+after a core reset, followed by a half-high row B of two CTUs. Window columns
+are numbered from 0 after a core reset and go to slot ``q mod 4``, and current
+block ``j`` goes to slot ``j mod 8``.
+
+====  ============  =====  =====  ====  =========================================
+Item  Stream entry  Beats  Col q  Slot  First needed by
+====  ============  =====  =====  ====  =========================================
+1     window W0     128    0      0     A0 (position 0, first of row, L = 0),
+                                        ``pix_tuser`` on its row 0
+2     window W1     128    1      1     A0
+3     window W2     128    2      2     A0
+4     current A0    32                  A0, current slot 0
+5     current A1    32                  A1 (position 1, L = 0)
+6     window W3     128    3      3     A2 (position 2, L = 1)
+7     current A2    32                  A2
+8     current A3    32                  A3 (position 3, L = 1)
+9     window W4     128    4      0     A4 (CTU 1 position 0, L = 2)
+10    current A4    32                  A4
+11    current A5    32                  A5 (L = 2)
+12    window W5     128    5      1     A6 (position 2, L = 3)
+13    current A6    32                  A6
+14    current A7    32                  A7 (L = 3), the last block of row A
+15    window W6     128    6      2     B0 (position 0, first of row, L = 6),
+                                        ``pix_tuser`` on its row 0
+16    window W7     128    7      3     B0
+17    window W8     128    0      0     B0
+18    current B0    32                  B0, current slot 0
+19    window W9     128    1      1     B1 (position 2, L = 7)
+20    current B1    32                  B1
+21    window W10    128    2      2     B2 (CTU 1 position 0, L = 8)
+22    current B2    32                  B2
+23    window W11    128    3      3     B3 (position 2, L = 9)
+24    current B3    32                  B3
+====  ============  =====  =====  ====  =========================================
+
+Column q is the number modulo 8 that the hardware keeps. At the row change, W6
+enters the free slot 2 while A6 and A7 are searched. W7 and W8 overwrite slots
+3 and 0, which A7 still reads, so they are accepted only after A7's last window
+read and once B0's predictor is presented. The stall that this causes is
+derived in section "Row changes" of "ime integer motion estimation engine".
+
+Acceptance and duty
+-------------------
+
+A beat is accepted at an edge where ``pix_tvalid`` and ``pix_tready`` are both 1.
+``pix_tready`` does not depend on ``pix_tvalid``, and it cannot see the kind of
+the next beat. It is high in a cycle only if all of these held at the edge that
+starts the cycle:
+
+* the staging entries for the next window beat and for the next current beat
+  are free, or are written at that edge,
+* the next window column ``q`` is allowed in the ring, that is
+  ``(q - base) mod 8 <= 3``, where ``base`` is L of the block being searched,
+  or when no search runs L of the presented predictor (for a first-of-row
+  predictor, once its ``pix_tuser`` beat has been accepted), else L of the last
+  block,
+* the next current block ``j`` has a free slot, that is
+  ``(j - k) mod 16 <= 7``, where ``k`` is the number of the block being
+  searched, or of the next block when no search runs,
+* the core is out of reset.
+
+The source may therefore run one window column and seven current blocks ahead
+of the search. During a search, ``pix_tready`` is low for most cycles. The fill
+stages four beats of a kind and then waits for a slot, and after ten slots it
+waits for the end of the search. Between searches, beats are accepted at one a
+cycle.
+
+Once ``pix_tvalid`` is 1, the source must keep it and the beat unchanged until
+the beat is accepted. For the throughput figures, the source must present a
+beat in every cycle in which ``pix_tready`` is high. A source that presents
+beats later is served correctly, but the interval grows by the cycles that it
+loses.
+
+
+Registers
+=========
+
+============  ===============  ======  ===========  ===============================
+Offset        Register         Access  Reset        Bits
+============  ===============  ======  ===========  ===============================
+0x000         ``LAMBDA``       RW      0x0000_0000  15:0 lambda, unsigned, in 1/16
+                                                    units, 31:16 read 0
+0x004         ``WINDOW_BASE``  RW      0x0000_0020  6:0 window row of the CTU's top
+                                                    row, 31:7 read 0
+0x008         ``STATUS``       RO      0x0000_0000  0 search busy, 1 results pending
+                                                    (trackers or result buffer hold
+                                                    a block), 2 update pending
+                                                    (a write to ``LAMBDA`` or
+                                                    ``WINDOW_BASE`` is crossing),
+                                                    15:3 read 0, 31:16 blocks
+                                                    completed since core reset
+                                                    modulo 65,536
+others                         RO      0            read 0
+============  ===============  ======  ===========  ===============================
+
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1, and ``ahb_haddr[11:2]`` selects the register. Every
+response is OKAY. Writes to ``STATUS`` and to unmapped offsets are ignored. A
+write updates only the bytes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select
+(little endian), and bits that read 0 are not stored.
+
+Reads have no wait states, and ``ahb_hrdata`` is registered at the end of the
+address phase. A read whose address phase is the data phase of a write to the
+same register returns the new value.
+
+A write to ``LAMBDA`` or ``WINDOW_BASE`` updates the register at the end of its
+data phase and starts a crossing to the core, whatever bytes it selects. A
+crossing takes at most about 10 fabric cycles while the core runs. If a write
+to either
+register reaches its data phase while a crossing is in progress,
+``ahb_hreadyout`` is low until that crossing has finished, and the write then
+completes and starts a new crossing. Writes to other offsets never wait.
+
+The core keeps its own copies of ``LAMBDA`` and ``WINDOW_BASE`` and applies them
+at the transfer of a first-of-row predictor, so every block of a CTU row uses
+one value. The core takes a crossing about 4 core cycles after the write's data
+phase ends. A write taken before a first-of-row transfer applies to that row.
+A write nearer to the transfer applies to that row or to the next one, never
+to part of a row. Until then, a read returns the new value while the core
+still uses the old one.
+
+``STATUS`` bit 2 is 1 from the data phase of the write until its crossing has
+finished, so a ``STATUS`` read right behind the write already shows it. Bits 1:0
+and 31:16 are a snapshot that the fabric copies from the core in a continuous
+handshake, at least every 10 fabric cycles. A read returns the core's state of
+at most 15 fabric cycles (37.5 ns) before its address phase.
+Blocks completed counts blocks whose last result beat has been transferred.
+
+
+Resets
+======
+
+Core reset alone
+----------------
+
+When ``rst_n`` is asserted, ``pix_tready``, ``pred_ready`` and ``res_valid``
+fall at once, before the next ``clk`` edge, so no beat, predictor or result is
+transferred while the core is in reset. A result beat that was presented is
+withdrawn without a transfer. The core aborts the block in flight and empties
+the banks' valid state, the staging groups, the trackers and the result
+buffer. The block number, the window column number and the current block
+number restart at 0. The registers keep their values, and the core requests a
+refresh of its copies from them. ``STATUS`` keeps its last snapshot during the
+reset, and reads busy 0, pending 0 and blocks completed 0 once the first
+snapshot after the reset arrives.
+
+If a crossing is in progress, it completes after the core leaves reset. A
+further write to ``LAMBDA`` or ``WINDOW_BASE`` during the core reset waits with
+``ahb_hreadyout`` low until the core has left reset and taken the crossing
+before it.
+
+The core leaves reset at the second or third ``clk`` edge after ``rst_n`` rises.
+``pix_tready`` can rise in the cycle after the first edge at which the core is
+out of reset, and a beat presented in that cycle is accepted at the next edge.
+The stream must restart at the beginning of a CTU row, with the
+``pix_tuser`` beat of its first window column, and the predictor source must
+restart with that row's first-of-row predictor. Beats, predictors and results
+of the aborted work are lost and must be sent again. The first predictor also
+waits for the refresh crossing, which ends long before the 416 beats of its
+fill have arrived.
+
+Fabric reset alone
+------------------
+
+When ``ahb_hresetn`` is low, the slave takes no transfer, ``ahb_hreadyout`` is 1,
+and a transfer in its data phase is abandoned. ``LAMBDA``, ``WINDOW_BASE`` and
+``STATUS`` return to their reset values. The core keeps running with the copies
+that it holds, so the blocks that follow use the values last crossed, and the
+registers read back the reset values until software writes them again.
+
+If a crossing was in progress when ``ahb_hresetn`` was asserted, the register
+bits change while the core may be taking them, and the core's copies are
+undefined. Write both ``LAMBDA`` and ``WINDOW_BASE`` again after such a reset.
+Rows that start before those writes have crossed use the undefined values.
+
+The slave takes a transfer in the first cycle after ``ahb_hresetn`` rises. A
+read then returns the reset value, and ``STATUS`` reads 0 until its first
+snapshot arrives. A write to ``LAMBDA`` or ``WINDOW_BASE`` completes without
+wait states and starts a crossing, unless the core is still acknowledging a
+crossing that the reset interrupted, in which case it waits for that to end.
+
+
+Shared resources
+================
+
+This table gives the outcome wherever two requests can meet on one address or
+resource.
+
+================================  ==============================================
+Resource and requests             Outcome
+================================  ==============================================
+SRAM bank: strip read and fill    Never both in one cycle. The fill writes only
+write                             in slots and between searches, and
+                                  ``pix_tready`` stays low while it waits. The
+                                  SRAM wrapper asserts that no bank is read and
+                                  written in one cycle.
+Window slot: fill of column q     The column is accepted only if
+and a search that reads the slot  ``(q - base) mod 8 <= 3``, so the fill never
+                                  overwrites a slot in use.
+Current slot: fill of block j     The block is accepted only if
+and search of block j - 8         ``(j - k) mod 16 <= 7``.
+Fill of a row's columns 2 and 3   The fill waits until the row's first
+and the row's first predictor     predictor is presented, and the predictor is
+                                  taken once the fill is in the banks.
+Core copies: crossing and         A first-of-row predictor is not taken while a
+first-of-row predictor            capture or refresh is in progress. Each row
+                                  uses one value.
+``LAMBDA`` or ``WINDOW_BASE``:    The second write waits (``ahb_hreadyout`` low)
+write and a crossing in progress  until the first crossing ends. Writes cross
+                                  in order, and the core ends with the last.
+Register: write, then read of     The read returns the written value.
+the same register
+Trackers and result buffer        The trackers hold a finished block until the
+                                  buffer is empty, and the next predictor waits
+                                  for an empty buffer. At most one block is in
+                                  the buffer and one in the trackers.
+``STATUS`` and core events        The read may return state up to
+                                  15 fabric cycles old, except bit 2.
+================================  ==============================================
+

@@ -1,0 +1,595 @@
+=====================================
+ime integer motion estimation engine
+=====================================
+
+ime is the integer motion estimation engine of a VVC encoder chip. It is one
+flat ASAP7 block (top module ``ime``) with twelve 64x256 SRAMs and about 51,000
+cells, and the chip carries four instances. For every 32x32 luma block, ime
+searches the 17x17 integer positions (plus or minus 8 samples) around a
+predictor from the chip's coarse-search stage, and it returns the best motion
+vector and cost of each of the 51 partitions of the block.
+
+The method is the restricted second stage of the two-stage search in "A
+Low-power Motion Estimation Architecture for HEVC Based on a New Sum of
+Absolute Difference Computation" (IEEE Transactions on Circuits and Systems for
+Video Technology, 2020), section "Two stage rapid IME". The low-complexity SAD
+method of that paper is not used, because ime computes every absolute
+difference directly.
+
+The ports, formats and registers that you see from outside are specified in
+"ime interface", and the chip-level requirements in "ime integration notes".
+Figures marked *(estimate)* rest on cell counts before synthesis or on the
+typical-only timing view of the SRAM, and are replaced by measured figures as
+the runs come in.
+
+
+Function
+========
+
+Search
+------
+
+Each block lies in a window of 128x128 reference samples that the pixel
+stream delivers. The block's own position in the 96x128 region of the three
+window columns that it uses is ``bx = 32`` and ``by = WINDOW_BASE + 32 * bottom``,
+where ``bottom`` is bit 24 of the predictor word and ``WINDOW_BASE`` is the
+value that the core applied at the start of the CTU row.
+
+The predictor ``(px, py)`` is given in quarter samples. It is rounded to whole
+samples as ``ix = (px + 2) >> 2`` and ``iy = (py + 2) >> 2`` (arithmetic shift),
+and the search center is clamped so that every candidate stays inside the
+region::
+
+    cx = clamp(bx + ix, 8, 56)
+    cy = clamp(by + iy, 8, 88)
+
+The 289 candidates are visited in raster order, ``dy`` from -8 to 8 in the
+outer loop and ``dx`` from -8 to 8 in the inner loop. The candidate's top-left
+sample is ``(cx + dx, cy + dy)`` in the region, and its integer motion vector is
+``(cx - bx + dx, cy - by + dy)``. Results carry it in quarter samples, so it is
+always a multiple of 4.
+
+Cost
+----
+
+The cost of a partition is its SAD plus a motion vector cost::
+
+    cost   = SAD + ((LAMBDA * bits) >> 4)
+    bits   = bits(4 * mvx - px) + bits(4 * mvy - py)
+    bits(v) = 1                          if v = 0
+              3                          if |v| = 1
+              3 + 2 * floor(log2(|v|))   if |v| >= 2
+
+``bits(v)`` is the length of the VVC binarization of one MVD component
+(``abs_mvd_greater0_flag``, ``abs_mvd_greater1_flag``, ``abs_mvd_minus2`` as a
+first-order Exp-Golomb code, and ``mvd_sign_flag``), as defined in ITU-T H.266
+"Versatile video coding", clause 7.3.11.8 (motion vector difference syntax) and
+clause 9.3.3.5 (k-th order Exp-Golomb binarization process). The MVD is taken
+against the unclamped predictor. ``bits`` is at most 50, because the MVD stays
+below 2,700 quarter samples. The largest SAD (1,024 x 255 = 261,120) plus the
+largest motion vector cost ((65,535 x 50) >> 4 = 204,796) is 465,916, so a cost
+fits in 19 bits.
+
+A partition keeps the candidate with the lowest cost. A later candidate
+replaces the kept one only when its cost is strictly lower, so on equal cost
+the earlier candidate in raster order wins.
+
+Partitions
+----------
+
+Results are returned in the index order of this table. Origins are in samples
+within the 32x32 block, and lists are in raster order.
+
+========  =====  ==============================================================
+Index     Size   Origins
+========  =====  ==============================================================
+0         32x32  (0,0)
+1, 2      32x16  binary horizontal, y = 0, 16
+3, 4      16x32  binary vertical, x = 0, 16
+5         32x16  ternary horizontal middle, y = 8
+6         16x32  ternary vertical middle, x = 8
+7 to 10   32x8   y = 0, 8, 16, 24
+11 to 14  8x32   x = 0, 8, 16, 24
+15 to 18  16x16  (0,0), (16,0), (0,16), (16,16)
+19 to 26  16x8   (0,0), (16,0), (0,8), (16,8), (0,16), (16,16), (0,24), (16,24)
+27 to 34  8x16   (0,0), (8,0), (16,0), (24,0), (0,16), (8,16), (16,16), (24,16)
+35 to 50  8x8    (0,0), (8,0), (16,0), (24,0), (0,8), ... (24,24)
+========  =====  ==============================================================
+
+
+Clocks, resets and modes
+========================
+
+======  ========  ====================  ====================  ==============================================
+Clock   Port      Base stepping         Late stepping         Domain
+======  ========  ====================  ====================  ==============================================
+core    ``clk``   892.8 ps (1.120 GHz)  857.6 ps (1.166 GHz)  every unit except the AHB side of ``ime_regs``
+fabric  ``hclk``  2.5 ns (400 MHz)      2.5 ns                AHB-Lite slave and its registers
+======  ========  ====================  ====================  ==============================================
+
+The two clocks are asynchronous. ``rst_n`` resets the core. It is asserted
+asynchronously and released through a two-flop synchronizer on ``clk``
+(``ime_sync`` with an asynchronous clear). Every core flip-flop takes the
+synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The same output gates ``pix_tready``, ``pred_ready`` and
+``res_valid`` at the top, so those three fall as soon as ``rst_n`` is asserted
+and no transfer completes into logic in reset. ``ahb_hresetn`` is synchronous to
+``hclk`` as on any AHB-Lite bus. It is timed as an AHB input and used directly as
+the synchronous reset of the fabric side, so the slave takes a transfer in the
+first cycle after it. What each reset does alone is specified in
+"ime interface".
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, both clocks run at
+10 ns from the tester, ``scan_mode`` and ``scan_en`` are 1, and ``scan_mode``
+bypasses the reset synchronizer.
+
+
+Schedule and throughput
+=======================
+
+Block schedule
+--------------
+
+The core searches one block at a time. Let H be the clock edge at which the
+predictor is transferred. The first strip token is loaded at H, and the current
+banks are read two edges before the window banks for the same strip.
+
+=================================  ======  =================================================
+Step                               Cycles  Edge
+=================================  ======  =================================================
+transfer to first strip read       2       first current read H+2, first window read H+4
+289 candidates of 8 strips         2,312   last current read H+2313 without slots
+fill slots, at most                10      last current read H+2323, last window read H+2325
+last strip read to tracker update  12      last update H+2335
+result drain, 51 beats             51      buffer load H+2336, last beat H+2387
+transfer to last result            2,387   goal at most 2,390
+=================================  ======  =================================================
+
+``block_cycles`` is therefore 2,387, 3 cycles inside the goal. The margin
+belongs to no stage, and a register added anywhere in this path takes from it.
+
+The next predictor can be transferred at H+2325 at the earliest, because
+``pred_ready`` is set at the same edge as the last window read address (H+2324).
+Three further conditions apply. The banks must hold what the new block needs,
+the result buffer must be empty, and for the first block of a CTU row no
+parameter capture or refresh may be in progress. The drain of one block overlaps the search of
+the next.
+
+Fill
+----
+
+A full-height CTU row gives each block 96 beats of fill on average: 64 beats
+of window (one 128-row column for every block column of two blocks) and 32
+beats of the current block. During a search, the fill can only write in slots.
+A slot is a cycle with no strip token, and it writes the four staged beats of
+one group, so 10 slots carry 40 beats. The other 56 beats go to the banks
+directly between searches, at one beat a cycle, and the next predictor waits
+for them.
+
+In the need order of the stream (see "ime interface"), the second block of a
+block column finds all its data in the banks when the first ends, and the
+direct writes come in one burst of 112 beats before the first block of the next
+column (80 beats of the window column and 32 beats of the current block). The
+mean interval within a full-height row is therefore::
+
+    2,325 + (0 + 112) / 2 = 2,381 cycles
+
+plus one or two cycles per burst from the last write to ``pred_ready``, which
+the workload run includes in ``block_interval_cycles``.
+
+In a half-high row, every block starts a new block column and takes 160 beats,
+of which 120 are direct, so its interval is about 2,445 cycles.
+
+Row changes
+-----------
+
+The first window column of a new CTU row goes into the free ring slot during
+the last block column of the row before. The second and third columns can only
+be written after the last strip read of that row, because they overwrite slots
+in use. A row change therefore adds two columns of direct writes, 256 cycles,
+to one interval. ``block_interval_cycles`` is measured within a row, and the
+workload run prints the row-change stall on its own line.
+
+8K60
+----
+
+An 8K picture (7680x4320) has 7,680 x 4,320 / 1,024 = 32,400 blocks. At 60
+pictures a second this is 1,944,000 blocks a second, or 486,000 for each of
+the four instances. A budget of 2,390 cycles a block then needs
+486,000 x 2,390 = 1.1615 GHz, so the late stepping of 1.166 GHz leaves 2,399
+cycles a block. The base stepping sells 8K50, which allows 2,765 cycles a block
+at 1.120 GHz.
+
+The picture has 67 full-height CTU rows of 120 CTUs (32,160 blocks) and one
+half-high row (240 blocks), and 68 row changes. The mean interval is::
+
+    (32,160 x 2,381 + 240 x 2,445 + 68 x 256) / 32,400 = 2,382 cycles
+
+which needs 486,000 x 2,382 = 1.158 GHz.
+
+
+Banks
+=====
+
+The eight window banks hold a 128x128 region as four word columns (physical
+slots 0 to 3) of 32 samples. Row ``y`` of slot ``w`` lies in bank
+``{w[0], y[1:0]}`` at address ``{y[6:2], w[1]}``. The eight words of any 32x4
+strip, which spans two adjacent slots and four adjacent rows, lie in eight
+different banks. Banks 0 to 3 hold even slots, and banks 4 to 7 hold odd slots.
+
+The window is a ring. Window columns are numbered in stream order from 0 after
+a core reset (modulo 8 in hardware), and column ``q`` goes to slot ``q mod 4``.
+A block uses three consecutive columns L, L+1 and L+2, and its own 32 samples
+are column L+1. L is the row's first column for the first block of a row,
+the previous L plus 1 for a block at position 0 or 2, and the previous L for a
+block at position 1 or 3. While a block column is searched, the fourth slot
+takes the column that the next block column needs.
+
+The four current banks hold eight 32x32 blocks. Row ``r`` of block slot ``p``
+lies in bank ``r[1:0]`` at address ``{p, r[4:2]}``. Current blocks are numbered
+from 0 after a core reset, block ``j`` goes to slot ``j mod 8``, and search
+number ``k`` uses current block ``k``.
+
+The banks are single-port SRAMs (``fakeram7_64x256`` behind the wrapper
+``ime_sram_64x256``), and the wrapper asserts that no SRAM is read and written
+in one cycle.
+
+
+Units
+=====
+
+The cell counts are ASAP7 cells before scan *(estimate)*. ``PE_ROWS`` sets the
+strip height and is 4. At 2, a candidate would take 16 cycles and the slot
+would cover an 11x11 search.
+
+===================  ======  =================================================
+Unit                 Cells   Job
+===================  ======  =================================================
+``ime_fill``         3,000   stream intake, ring pointer, window and current
+                             staging groups of four entries, slot requests,
+                             bank writes
+``ime_search_ctrl``  1,500   predictor intake, block readiness, clamp,
+                             candidate order, strip tokens, bank read
+                             addresses, slot grants
+``ime_rotator``      14,000  window read registers, word swap and 0 to 31
+                             sample shift for each of four rows
+``ime_cur_align``    4,000   current read registers, rotation of the current
+                             rows by ``(cy + dy) mod 4``, transport to the
+                             array
+``ime_pe_array``     12,000  32x4 absolute differences, an 8-sample adder for
+                             each row and slice
+``ime_sad_acc``      1,500   sums across rows, 8x8 SADs over two strips
+``ime_merge``        5,300   51 partition SADs from sixteen 8x8 SADs, MVD
+                             length, ``LAMBDA`` product, costs
+``ime_tracker``      5,500   best cost and candidate of each partition
+``ime_result_buf``   2,500   51-entry result buffer, drain to ``res_*``
+``ime_regs``         1,700   AHB-Lite slave, ``LAMBDA``, ``WINDOW_BASE``,
+                             ``STATUS``, crossings
+total                51,000
+===================  ======  =================================================
+
+Hold repair will add about two buffers to each of the 3,168 SRAM inputs
+(12 SRAMs of 264 inputs), about 6,000 cells *(estimate)*. SRAMs, clock gates
+and synchronizers are instantiated only through the wrappers
+``ime_sram_64x256``, ``ime_clock_gate`` and ``ime_sync``.
+
+
+Pipeline
+========
+
+E0 is the edge at which the window banks sample the read of a strip, and Ek is
+k edges later. Every stage is one cycle, and no path inside ``clk`` is
+multicycle. A 16-bit tag travels with each strip from the rotator to the merge
+tree. It holds the strip (0 to 7), the candidate indexes ``dx + 8`` and
+``dy + 8``, the block parity and flags for the first and last candidates of the
+block.
+
+======  =============================  =================================================
+Edge    Unit                           Registered at the edge
+======  =============================  =================================================
+E-4     search control                 strip token (the first token of a block at the
+                                       predictor transfer edge)
+E-3     search control                 current bank read enables and addresses
+E-2     current banks                  current read, with the rotation amount beside
+                                       the SRAM outputs
+E-1     current align, search control  current read register, window bank read enables
+                                       and addresses
+E0      window banks, current align    window read, with shift, swap and tag beside the
+                                       SRAM outputs, and the current rows rotated into
+                                       array order
+E1      rotator, current align         window read register of all eight banks and the
+                                       current transport register
+E2      rotator, current align         four reference rows after word swap and sample
+                                       shift, and the current rows at the array
+E3      PE array                       128 absolute differences
+E4      PE array                       16 slice sums of 8 samples (11 bits)
+E5      SAD accumulation               four 8x8 SADs (14 bits), on the second strip of
+                                       each pair
+E6      merge                          transport register in the south arm
+E7, E8  merge                          partition sums over two levels
+E9      merge                          51 costs of 19 bits
+E10     tracker                        compare and update of the 51 best costs
+E11     result buffer                  load of the block (at the earliest), with
+                                       partition 0 on ``res_data``
+======  =============================  =================================================
+
+The four rows of a strip always lie in one row of 8x8 blocks, so the row
+alignment is applied to the current strip (1,024 bits) and not to the
+reference (2,048 bits). The sums of the first rows of 8x8 blocks are formed in
+the merge tree while the last rows are read, and the ``LAMBDA`` product is
+pipelined in the same way.
+
+A slot is a cycle in which the token register gets no token. The current banks
+are then idle two edges later, and the window banks two edges after that, so
+the fill writes the current group first and the window group two cycles later
+in the same slot. The fill requests a slot when the entry for its next beat is
+occupied, and at most 10 are granted in a block.
+
+
+Design decisions
+================
+
+These decisions came from the micro-architecture work. Their failing cases are
+listed in "ime design review".
+
+Need-order stream
+    ``pix_tready`` is a register, so it cannot see the kind (``pix_tdest``) of
+    the next beat, and it is high only when both a window beat and a current
+    beat would be accepted. The source therefore sends window columns and
+    current blocks in the order in which the searches first need them. A beat
+    that must wait for the ring then never holds back data that the waiting
+    search needs.
+
+Per-entry staging addresses
+    Each of the four entries of a staging group keeps its own bank address
+    (and, for the window, its slot parity). A direct write then takes one beat
+    a cycle, two cycles after it was staged, without waiting for the group to
+    fill.
+
+Readiness from the registered predictor
+    ``pred_ready`` is computed from a registered copy of ``pred_valid`` and
+    ``pred_data``, because the readiness of a block depends on its position
+    and its first-of-row flag. A predictor is taken only when its banks hold
+    what it needs, so every wait for fill falls before the transfer and stays
+    out of ``block_cycles``. ``pred_ready`` rises two cycles after
+    ``pred_valid`` at the earliest.
+
+Refresh after a core reset
+    A core reset sets a refresh request in the core. The fabric side answers
+    it with an ordinary crossing of ``LAMBDA`` and ``WINDOW_BASE``, and the first
+    block of a row is not taken until that crossing is done. The core's copies
+    then match the registers that software wrote before the reset.
+
+Forwarding on AHB reads
+    A read whose address phase coincides with the data phase of a write to the
+    same register returns the value being written.
+
+First token at the transfer edge
+    The first strip token of a block is loaded at the edge of the predictor
+    transfer. The block's center, left column, bank address bases and
+    parameters are therefore computed from the registered predictor before the
+    transfer.
+
+
+Timing budget
+=============
+
+Logic depth is planned for the late stepping, 857.6 ps, so that the base
+stepping closes with margin and the ECO rounds have little to repair. The
+figures below use the locked 26.8 ps of setup uncertainty, about 80 ps of
+clock-to-output and 35 ps of setup for a scan flip-flop at the slow corner, and
+the SRAM's 218 ps clock-to-output and 50 ps setup. The SRAM has only a typical
+view, which is timed with a 10% derate, so the SRAM figures are estimates.
+
+==========================================  ===================================  =========================================
+Path                                        Fixed parts                          Left for logic and wire
+==========================================  ===================================  =========================================
+register to register                        26.8 + 80 + 35 ps                    716 ps, 682 ps after the 5% derate
+register to SRAM input                      26.8 + 80 + 50 ps                    701 ps with two hold buffers *(estimate)*
+SRAM output to read register                26.8 + 240 (218 x 1.10) + 35 ps      556 ps *(estimate)*
+``pix_*``, ``pred_*`` input to register     386 ps outside (45%) + 26.8 + 35 ps  410 ps
+register to ``pix_tready``, ``pred_ready``  386 ps outside + 26.8 + 80 ps        365 ps, reset gate included
+register to ``res_*`` output                343 ps outside (40%) + 26.8 + 80 ps  408 ps
+``res_ready`` to register                   343 ps outside + 26.8 + 35 ps        453 ps
+==========================================  ===================================  =========================================
+
+At the base period every figure gains up to 35.2 ps. A register-to-register
+stage holds about ten levels of logic or one 20-bit add. The stages with the
+longest wires are E1 to E2 of the current rows (across column WB) and E5 to E6
+(from S1 to the south arm). The AHB ports have 1,250 ps outside and about
+1,100 ps inside.
+
+For hold, the SRAM needs 50 ps at every corner, against about 36 ps of
+clock-to-output of a flip-flop at the fast corner and 8 ps of hold
+uncertainty. This is why each SRAM input gets about two hold buffers, placed
+in a channel of about 5 um along each SRAM pin edge.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a bounding rectangle of 1.6:1 without its north-east
+corner (40% of the width and 45% of the height), which belongs to the
+fractional motion estimation block. The L has 0.82 of the rectangle's area, so
+with height H its area is 1.6 x 0.82 x H\ :sup:`2` = 1.312 H\ :sup:`2`.
+Utilization, taken as cells and macros over the L-shaped core, is 50% at the
+start of placement. The SRAM area is 12 x 33.25 x 46.8 = 18,673 um\ :sup:`2`.
+
+========================  ===========================  =============================
+Figure                    First estimate               At RTL freeze
+========================  ===========================  =============================
+cell area                 8,300 um\ :sup:`2`           **to be fixed at RTL freeze**
+core area at 50%          53,946 um\ :sup:`2`          **to be fixed at RTL freeze**
+bounding box of the core  325 x 203 um (H = 202.8 um)  **to be fixed at RTL freeze**
+notch                     130 x 91 um                  **to be fixed at RTL freeze**
+========================  ===========================  =============================
+
+The final outline is fixed at RTL freeze from the synthesized cell area and
+then joins the locked targets. The west arm is 60% of the width (195 um) and
+spans the full height. The south arm is the 130 x 112 um rectangle east of it.
+
+An SRAM column holds four SRAMs of 46.8 um with three gaps of about 3.2 um,
+197 um in all, so the core must be at least 197 um high. If the frozen outline
+is lower, the current banks move to the south arm as two columns of two. Rows
+in the gaps carry placement blockages.
+
+West arm
+--------
+
+From west to east, the west arm holds five strips.
+
+=====  ========  =========  ==========================================
+Strip  Width     Density    Contents
+=====  ========  =========  ==========================================
+WA     33.25 um             window banks 0 to 3, bank row 0 to 3 from
+                            south to north, mirrored (MY) so that the
+                            pins face east
+S1     62 um     45%        stream intake, window staging, search
+                            control, window read registers, rotator,
+                            PE array, accumulation, last current
+                            transport register, in four slices level
+                            with the bank rows
+WB     33.25 um             window banks 4 to 7, upright (R0), pins
+                            facing west
+S2     28 um     34%        current staging group, current read,
+                            rotated and first transport registers
+C      33.25 um             current banks 0 to 3 from south to north,
+                            upright (R0), pins facing west into S2
+=====  ========  =========  ==========================================
+
+The three columns and two spines take 189.75 um of the 195 um arm, and the
+remaining 5 um is edge margin. The densities are estimates at the start of
+placement. S1 (62 x 197 = 12,214 um\ :sup:`2`) holds about 31,000 cells at the
+mean cell area of 0.163 um\ :sup:`2` (8,300 um\ :sup:`2` over 51,000 cells) and
+1,024 flip-flops, about 5,500 um\ :sup:`2`. S2 (28 x 197 = 5,516 um\ :sup:`2`)
+holds about 4,100 flip-flops (4 x 262 staging bits and three registers of
+1,024 bits) at 0.45 um\ :sup:`2` with their input multiplexers, about
+1,850 um\ :sup:`2`. The south arm holds about 15,000 cells of merge tree, trackers,
+result buffer and AHB slave, 2,450 um\ :sup:`2` in 14,560 um\ :sup:`2` (17%).
+The spare room takes the hold buffers (about 4,200 in S1 and 2,100 in S2), scan
+conversion and timing repair.
+
+The merge tree and trackers lie against the notch corner, the result registers
+along both notch faces, and the AHB slave against the south edge. Of the data
+path, only the 8x8 SADs (4 x 14 bits a pass) leave S1 for the south arm.
+
+M6 across the columns
+---------------------
+
+An SRAM blocks M1 to M4, and M5 and M7 run north and south, so M6 is the only
+layer that crosses a column from west to east. The ASAP7 M6 pitch is 0.064 um,
+so the four SRAMs of a column (187.2 um) give 2,925 tracks, and the gaps about
+150 more. With M6 power straps over the columns held to about a tenth of the
+tracks, about 2,630 remain. About 1,400 nets cross WB: 1,024 bits of current
+rows, 260 bits of current fill, about 60 current bank control bits and 56 SAD
+bits. They use 53% of the free tracks *(estimate)*. The pixel and predictor
+wires (295 nets) cross WA on M6.
+
+Pins
+----
+
+================  ====  =============================================
+Edge              Pins  Ports
+================  ====  =============================================
+west, on M6       295   ``pix_*``, ``pred_*``
+both notch faces  66    ``res_*``
+south             124   ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, scan
+================  ====  =============================================
+
+``clk`` enters on the south edge below S1, and ``hclk`` next to the AHB pins.
+
+
+Clocking
+========
+
+The core clock tree is built for the registers, and the SRAM clock pins are
+joined to it afterwards, so that the SRAMs and their registers share one tree.
+Clock gates (``ime_clock_gate``, an ICG with its test enable on ``scan_en``)
+stop the data registers of the rotator, current alignment, PE array and
+accumulation when no search runs, the staging entries between beats, each
+tracker bank between updates, and the result buffer between loads and shifts.
+Valid and control flip-flops with resets stay on the ungated clock.
+
+Every signal between the two clocks passes a two-flop ``ime_sync``. The
+parameter and status words cross as qualified data, held stable by a
+four-phase request and acknowledge handshake, and every crossing path keeps a
+maximum-delay bound in the constraints.
+
+
+Power grid
+==========
+
+The grid has the cell rails, straps on M5 and M6, and a mesh on M8 and M9
+whose M9 straps are the block's supply pins. The M5 straps over the SRAMs
+reach their M4 supply pins. M6 straps over the SRAM columns are held to about
+a tenth of the tracks, because M6 carries the buses across them, and M7 carries
+only via stacks. Static IR drop is held to 3% of the supply on each rail, with
+3 mW for each SRAM (36 mW for the twelve).
+
+
+Scan
+====
+
+Scan has 16 chains, 15 on ``clk`` and one on ``hclk``, stitched by location so
+that no chain changes clock. They shift at 100 MHz. ``scan_mode`` bypasses the
+reset synchronizer, and ``scan_en`` drives the test enable of every clock gate.
+The synchronizer flops with an asynchronous clear are not scan flops, and no
+chain ends on the first stage of a synchronizer. The ASAP7 scan flop has only
+an inverted output, so a chain may invert its data. In the RTL, ``scan_in`` is
+unread and ``scan_out`` is tied to 0 until the chains are stitched.
+
+
+Sign-off targets
+================
+
+Setup is timed at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on cells
+and nets and 10% on instances that have only a typical view.
+
+=========================  ======================================================================
+Target                     Value
+=========================  ======================================================================
+``clk``, base stepping     892.8 ps (1.120 GHz) in ``func``
+``clk``, late stepping     857.6 ps (1.166 GHz) in ``func``, by ECO rounds
+``hclk``                   2.5 ns (400 MHz), asynchronous to ``clk``
+both clocks in ``shift``   10 ns (100 MHz)
+setup uncertainty          3% of the period: 26.8 ps (``clk``, both steppings), 75 ps (``hclk``),
+                           300 ps (``shift``)
+hold uncertainty           8 ps
+``pix_*``, ``pred_*``      input and output delay 45% of the ``clk`` period
+``res_*``                  input and output delay 40% of the ``clk`` period
+``ahb_*``                  input and output delay 50% of the ``hclk`` period
+port driver and load       ``BUFx4_ASAP7_75t_R``, 4 fF
+utilization                50% at the start of placement, fixing the outline at RTL freeze
+cells                      at most 100,000 (twice the estimate)
+SLVT cells                 at most 25% of cells, LVT free
+static IR drop             at most 3% on each rail, 3 mW for each SRAM
+layers                     signals M1 to M7, supply up to M9 (M8 and M9 carry power)
+outline and pins           as in the floorplan above
+``block_cycles``           at most 2,390 (workload run, ``res_ready`` high)
+``block_interval_cycles``  at most 2,390 (mean within a CTU row, source following its duty)
+=========================  ======================================================================
+
+
+Late stepping
+=============
+
+The next stepping adds 8K60 and needs 1.166 GHz. The base stepping sells 8K50
+at 1.120 GHz, and both are delivered. The stepping comes from timing ECO rounds
+on the routed base database.
+
+The RTL, netlist function, floorplan, pins, macros and clock tree are frozen.
+Cells may be resized, swapped in Vt, buffered or moved, with at most 4% of the
+instances touched over all rounds, about 2,300 of about 57,000 instances
+*(estimate)*. Each round is a script on the routed base. It is proved
+equivalent to the frozen RTL and signed off at 857.6 ps with the same limits,
+the SLVT cap included. The stepping's configuration adds a goal of
+``period_ns`` at most 0.8576 with its own constraints at 857.6 ps, because the
+locked clock entry alone binds only 892.8 ps. Each round reports its touched
+instances and WNS. The base should close with SLVT well under 25% so that the
+rounds have room.
+
+The hand-off holds both routed databases and their GDS, the ECO scripts and
+each round's figures.
