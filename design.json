@@ -1,0 +1,84 @@
+{
+ "top": "ime",
+ "files": [
+  "rtl/ime.v",
+  "rtl/ime_clock_gate.v",
+  "rtl/ime_cur_align.v",
+  "rtl/ime_fill.v",
+  "rtl/ime_merge.v",
+  "rtl/ime_pe_array.v",
+  "rtl/ime_regs.v",
+  "rtl/ime_result_buf.v",
+  "rtl/ime_rotator.v",
+  "rtl/ime_sad_acc.v",
+  "rtl/ime_search_ctrl.v",
+  "rtl/ime_sram_64x256.v",
+  "rtl/ime_sync.v",
+  "rtl/ime_tracker.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.8928,
+   "target_ns": 0.8928
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ahb_hresetn",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "ime_tb",
+  "files": [
+   "tb/ime_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 4,
+  "plusargs": [
+   "+test=workload",
+   "+test=row_change",
+   "+test=lambda_update",
+   "+test=result_stall",
+   "+test=rate_limited",
+   "+test=reset_pix",
+   "+test=reset_pred",
+   "+test=reset_res",
+   "+test=fabric_reset",
+   "+test=edges",
+   "+test=random",
+   "+test=registers"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/ime_model.py",
+ "macros": [
+  "fakeram7_64x256"
+ ],
+ "platform": "asap7",
+ "flow": null,
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "A Low-power Motion Estimation Architecture for HEVC Based on a New Sum of Absolute Difference Computation (IEEE TCSVT, 2020), section Two stage rapid IME",
+   "ITU-T H.266 Versatile video coding, motion vector difference syntax and k-th order Exp-Golomb binarization"
+  ]
+ }
+}
