@@ -143,6 +143,22 @@ module ime_regs (
     end
   end
 
+  // Values carried by the crossing
+  // These copies have no reset, so that a fabric reset in mid-crossing still
+  // hands the core a consistent pair of the values written before it.
+  reg  [15:0] lambda_cross;
+  reg  [6:0]  wbase_cross;
+
+  always @(posedge hclk) begin
+    if (write_done) begin
+      lambda_cross <= lambda_new;
+      wbase_cross <= wbase_new;
+    end else if (refresh_start) begin
+      lambda_cross <= lambda_q;
+      wbase_cross <= wbase_q;
+    end
+  end
+
   always @(posedge hclk) begin
     if (!ahb_hresetn) begin
       update_pending <= 1'b0;
@@ -247,11 +263,11 @@ module ime_regs (
     end
   end
 
-  // The fabric holds both registers while xreq is up.
+  // The fabric holds both copies while xreq is up
   always @(posedge clk) begin
     if (capture) begin
-      lambda_next <= lambda_q;
-      wbase_next <= wbase_q;
+      lambda_next <= lambda_cross;
+      wbase_next <= wbase_cross;
     end
   end
 
