@@ -58,13 +58,27 @@ module ime (
   assign core_rst_n = scan_mode ? rst_n : rst_sync_n;
 
   // Handshake outputs drop with the reset pin
+  // A copy of the synchronizer gates the three outputs, so that their path is
+  // not the far end of the core reset tree. The two copies can release one
+  // edge apart, which is harmless because none of the three registers can rise
+  // before the first edge after the core reset ends.
+  wire port_sync_n;
+  wire port_rst_n;
   wire pix_tready_q;
   wire pred_ready_q;
   wire res_valid_q;
 
-  assign pix_tready = pix_tready_q & core_rst_n;
-  assign pred_ready = pred_ready_q & core_rst_n;
-  assign res_valid = res_valid_q & core_rst_n;
+  ime_sync u_port_sync (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(port_sync_n)
+  );
+
+  assign port_rst_n = scan_mode ? rst_n : port_sync_n;
+  assign pix_tready = pix_tready_q & port_rst_n;
+  assign pred_ready = pred_ready_q & port_rst_n;
+  assign res_valid = res_valid_q & port_rst_n;
 
   // Search control
   wire [15:0]   lambda_next;
@@ -473,6 +487,9 @@ module ime (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_en(scan_en),
+    .cost_valid(cost_valid),
+    .cost_last(cost_last),
+    .trk_full(trk_full),
     .buf_load(buf_load),
     .best_cost(best_cost),
     .best_dxi(best_dxi),

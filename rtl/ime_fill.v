@@ -28,14 +28,43 @@ module ime_fill (
   output     [1023:0] cur_wr_data
 );
 
-  // Accepted beats
-  wire accept;
-  wire win_accept;
-  wire cur_accept;
+  // Input register
+  // The beat registers load in every ready cycle, and beat_valid_q marks the
+  // cycles in which they hold an accepted beat.
+  wire         input_clk;
+  reg          ready_q;
+  reg          beat_valid_q;
+  reg  [255:0] beat_data_q;
+  reg          beat_dest_q;
+  reg          beat_user_q;
 
-  assign accept = pix_tvalid & pix_tready_q;
-  assign win_accept = accept & ~pix_tdest;
-  assign cur_accept = accept & pix_tdest;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= pix_tvalid & ready_q;
+    end
+  end
+
+  ime_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(ready_q),
+    .test_en(test_en),
+    .gclk(input_clk)
+  );
+
+  always @(posedge input_clk) begin
+    beat_data_q <= pix_tdata;
+    beat_dest_q <= pix_tdest;
+    beat_user_q <= pix_tuser;
+  end
+
+  // Registered beat by kind
+  wire win_beat;
+  wire cur_beat;
+
+  assign win_beat = beat_valid_q & ~beat_dest_q;
+  assign cur_beat = beat_valid_q & beat_dest_q;
 
   // Window stream position
   reg  [6:0] win_row;
@@ -48,7 +77,7 @@ module ime_fill (
     if (!rst_n) begin
       win_row <= 7'd0;
       win_col <= 3'd0;
-    end else if (win_accept) begin
+    end else if (win_beat) begin
       win_row <= win_row + 7'd1;
       if (win_row_last) begin
         win_col <= win_col + 3'd1;
@@ -60,7 +89,7 @@ module ime_fill (
   always @(posedge clk) begin
     if (!rst_n) begin
       row_start <= 3'd0;
-    end else if (win_accept & pix_tuser) begin
+    end else if (win_beat & beat_user_q) begin
       row_start <= win_col;
     end
   end
@@ -68,7 +97,7 @@ module ime_fill (
   always @(posedge clk) begin
     if (!rst_n) begin
       row_start_seen <= 1'b0;
-    end else if (win_accept & pix_tuser) begin
+    end else if (win_beat & beat_user_q) begin
       row_start_seen <= 1'b1;
     end else if (row_start_take) begin
       row_start_seen <= 1'b0;
@@ -86,7 +115,7 @@ module ime_fill (
     if (!rst_n) begin
       cur_row <= 5'd0;
       cur_blk <= 4'd0;
-    end else if (cur_accept) begin
+    end else if (cur_beat) begin
       cur_row <= cur_row + 5'd1;
       if (cur_row_last) begin
         cur_blk <= cur_blk + 4'd1;
@@ -111,8 +140,8 @@ module ime_fill (
   assign win_entry = win_row[1:0];
   assign cur_entry = cur_row[1:0];
   assign win_writing = win_wr_en[3:0] | win_wr_en[7:4];
-  assign win_load = {4{win_accept}} & (4'b0001 << win_entry);
-  assign cur_load = {4{cur_accept}} & (4'b0001 << cur_entry);
+  assign win_load = {4{win_beat}} & (4'b0001 << win_entry);
+  assign cur_load = {4{cur_beat}} & (4'b0001 << cur_entry);
 
   genvar j;
   generate
@@ -141,13 +170,13 @@ module ime_fill (
 
       // Load the beat and its bank address
       always @(posedge win_clk) begin
-        win_word <= pix_tdata;
+        win_word <= beat_data_q;
         win_address <= {win_row[6:2], win_col[1]};
         win_odd <= win_col[0];
       end
 
       always @(posedge cur_clk) begin
-        cur_word <= pix_tdata;
+        cur_word <= beat_data_q;
         cur_address <= {cur_blk[2:0], cur_row[4:2]};
       end
 
@@ -189,6 +218,14 @@ module ime_fill (
     end
   end
 
+  // Check that no beat loads an entry that still waits for its write
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(win_load & win_full & ~win_writing)));
+      assert (!(|(cur_load & cur_full & ~cur_wr_en)));
+    end
+  end
+
   // Count columns and blocks in the banks
   // Entry 3 holds the last row of a column or block when its row address is
   // all ones.
@@ -214,52 +251,8 @@ module ime_fill (
     end
   end
 
-  // Ready for the beat after the next edge
-  // The entry and the allowance are checked for the stream position after a
-  // beat that the next edge may accept, with both outcomes formed ahead of
-  // tvalid. Both kinds must fit, because the next beat's tdest is unknown.
-  wire [3:0] win_free_soon;
-  wire [3:0] cur_free_soon;
-  wire [1:0] win_entry_after;
-  wire [1:0] cur_entry_after;
-  wire       win_entry_ok;
-  wire       cur_entry_ok;
-  wire [2:0] win_ahead;
-  wire [3:0] cur_ahead;
-  wire       win_step_ok;
-  wire       cur_step_ok;
-  wire       win_col_ok;
-  wire       cur_blk_ok;
-  wire       ready_next;
-
-  assign win_free_soon = ~win_full | win_writing | win_schedule;
-  assign cur_free_soon = ~cur_full | cur_wr_en | cur_schedule;
-  assign win_entry_after = win_entry + 2'd1;
-  assign cur_entry_after = cur_entry + 2'd1;
-  assign win_entry_ok = win_accept ? win_free_soon[win_entry_after] : win_free_soon[win_entry];
-  assign cur_entry_ok = cur_accept ? cur_free_soon[cur_entry_after] : cur_free_soon[cur_entry];
-  assign win_ahead = win_col - win_base;
-  assign cur_ahead = cur_blk - cur_hold;
-  assign win_step_ok = (win_ahead <= 3'd2) | (win_ahead == 3'd7);
-  assign cur_step_ok = (cur_ahead <= 4'd6) | (cur_ahead == 4'd15);
-  assign win_col_ok = (win_accept & win_row_last) ? win_step_ok : (win_ahead <= 3'd3);
-  assign cur_blk_ok = (cur_accept & cur_row_last) ? cur_step_ok : (cur_ahead <= 4'd7);
-  assign ready_next = win_entry_ok & cur_entry_ok & win_col_ok & cur_blk_ok;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      pix_tready_q <= 1'b0;
-    end else begin
-      pix_tready_q <= ready_next;
-    end
-  end
-
-  // Fill slot request
-  // A full group asks for a bubble unless one is already on its way: for the
-  // window group a bubble anywhere in token stages 0 to 2.
-  reg  strip_issue_d1;
-  wire win_wait;
-  wire cur_wait;
+  // Delay the token stage 0 flag
+  reg strip_issue_d1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -268,6 +261,75 @@ module ime_fill (
       strip_issue_d1 <= strip_issue;
     end
   end
+
+  // Ready for the beat after the next edge
+  // Only registered state is used, so a beat taken at the next edge is not yet
+  // known. While ready_q is high, room is kept for such a beat of either
+  // kind in front of the one that the new ready admits. The next beat's tdest
+  // is unknown as well, so both kinds must fit.
+  wire [3:0] win_free_soon;
+  wire [3:0] cur_free_soon;
+  wire [1:0] win_entry_next;
+  wire [1:0] cur_entry_next;
+  wire [1:0] win_entry_after;
+  wire [1:0] cur_entry_after;
+  wire       win_entry_ok;
+  wire       cur_entry_ok;
+  wire       win_ending;
+  wire       cur_ending;
+  wire       win_row_ending;
+  wire       cur_row_ending;
+  wire [2:0] win_ahead;
+  wire [3:0] cur_ahead;
+  wire       win_col_ok;
+  wire       cur_blk_ok;
+  wire       ready_next;
+
+  // Find the entries that are free when the admitted beat loads
+  // An empty stage 1 now means a window slot in the next cycle, which writes
+  // every occupied window entry in time. Stage 0 of the next cycle depends on
+  // pred_valid, so the current entries count only writes already scheduled.
+  assign win_free_soon = ~win_full | win_writing | win_schedule | {4{~strip_issue_d1}};
+  assign cur_free_soon = ~cur_full | cur_wr_en | cur_schedule;
+  assign win_entry_next = win_entry + {1'b0, win_beat};
+  assign cur_entry_next = cur_entry + {1'b0, cur_beat};
+  assign win_entry_after = win_entry_next + 2'd1;
+  assign cur_entry_after = cur_entry_next + 2'd1;
+  assign win_entry_ok = win_free_soon[win_entry_next] & (~ready_q | win_free_soon[win_entry_after]);
+  assign cur_entry_ok = cur_free_soon[cur_entry_next] & (~ready_q | cur_free_soon[cur_entry_after]);
+
+  // Check the allowance of the column and block after the registered beat,
+  // and of the following ones when a beat in flight may end them
+  assign win_ending = win_beat & win_row_last;
+  assign cur_ending = cur_beat & cur_row_last;
+  assign win_row_ending = win_beat ? (win_row == 7'd126) : win_row_last;
+  assign cur_row_ending = cur_beat ? (cur_row == 5'd30) : cur_row_last;
+  assign win_ahead = win_col - win_base + {2'b00, win_ending};
+  assign cur_ahead = cur_blk - cur_hold + {3'b000, cur_ending};
+  assign win_col_ok = (ready_q & win_row_ending) ? (win_ahead <= 3'd2) : (win_ahead <= 3'd3);
+  assign cur_blk_ok = (ready_q & cur_row_ending) ? (cur_ahead <= 4'd6) : (cur_ahead <= 4'd7);
+  assign ready_next = win_entry_ok & cur_entry_ok & win_col_ok & cur_blk_ok;
+
+  // Register ready twice
+  // pix_tready_q only drives the port gate, and ready_q feeds the fill, so
+  // that the port path starts at a lightly loaded flop. The keep stops
+  // synthesis from merging the two.
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      pix_tready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+      pix_tready_q <= ready_next;
+    end
+  end
+
+  // Fill slot request
+  // A full group asks for a bubble unless one is already on its way: for the
+  // window group a bubble anywhere in token stages 0 to 2.
+  wire win_wait;
+  wire cur_wait;
 
   assign win_wait = win_full[win_entry] & ~win_writing[win_entry] & strip_issue & strip_issue_d1 & strip_issue_d2;
   assign cur_wait = cur_full[cur_entry] & ~cur_wr_en[cur_entry] & strip_issue;

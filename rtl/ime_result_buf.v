@@ -4,6 +4,9 @@ module ime_result_buf (
   input              clk,
   input              rst_n,
   input              test_en,
+  input              cost_valid,
+  input              cost_last,
+  input              trk_full,
   input              buf_load,
   input      [968:0] best_cost,
   input      [254:0] best_dxi,
@@ -42,8 +45,27 @@ module ime_result_buf (
   reg  [11:0]   num_q;
 
   assign transfer = res_valid_q & res_ready;
-  assign shift_enable = buf_load | transfer;
   assign buf_empty = ~res_valid_q;
+
+  // Load decision
+  // load_q is the tracker's buf_load (trk_full and an empty buffer) formed one
+  // cycle ahead, so that the load select of the buffer flops starts at a flop.
+  reg  load_q;
+  wire full_next;
+  wire empty_next;
+
+  assign full_next = (cost_valid & cost_last) | (trk_full & ~load_q);
+  assign empty_next = ~load_q & (~res_valid_q | (res_ready & last_q));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= full_next & empty_next;
+    end
+  end
+
+  assign shift_enable = load_q | transfer;
 
   // Pack each partition as cost, dyi, dxi
   genvar p;
@@ -64,23 +86,23 @@ module ime_result_buf (
   );
 
   always @(posedge shift_clk) begin
-    if (buf_load)
+    if (load_q)
       entry_q <= loaded[1478:29];
     else
       entry_q <= {loaded[1478:1450], entry_q[1449:29]};
   end
 
   // Select the next beat and form its MV
-  assign head = buf_load ? loaded[28:0] : entry_q[28:0];
-  assign base_x = buf_load ? trk_mvbx : mvb_x_q;
-  assign base_y = buf_load ? trk_mvby : mvb_y_q;
+  assign head = load_q ? loaded[28:0] : entry_q[28:0];
+  assign base_x = load_q ? trk_mvbx : mvb_x_q;
+  assign base_y = load_q ? trk_mvby : mvb_y_q;
   assign sum_x = {base_x[8], base_x} + {5'd0, head[4:0]};
   assign sum_y = {base_y[8], base_y} + {5'd0, head[9:5]};
 
   // Register the output beat
   always @(posedge shift_clk) begin
-    part_q <= buf_load ? 6'd0 : part_q + 6'd1;
-    last_q <= ~buf_load & (part_q == 6'd49);
+    part_q <= load_q ? 6'd0 : part_q + 6'd1;
+    last_q <= ~load_q & (part_q == 6'd49);
     mv_x_q <= {sum_x, 2'b00};
     mv_y_q <= {sum_y, 2'b00};
     cost_q <= head[28:10];
@@ -89,7 +111,7 @@ module ime_result_buf (
   // Keep the block information
   ime_clock_gate u_load_gate (
     .clk(clk),
-    .enable(buf_load),
+    .enable(load_q),
     .test_en(test_en),
     .gclk(load_clk)
   );
@@ -104,24 +126,32 @@ module ime_result_buf (
   assign res_data_q = {num_q, cost_q, mv_y_q, mv_x_q, pos_q, last_q, part_q};
 
   // Track valid and completed blocks
+  // A block is counted one cycle after its last beat, from a register, to
+  // keep res_ready off the counter.
+  reg last_taken;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       res_valid_q <= 1'b0;
+      last_taken <= 1'b0;
       blocks_done <= 16'd0;
     end else begin
-      if (buf_load)
+      if (load_q)
         res_valid_q <= 1'b1;
       else if (transfer && last_q)
         res_valid_q <= 1'b0;
-      if (transfer && last_q)
+      last_taken <= transfer & last_q;
+      if (last_taken)
         blocks_done <= blocks_done + 16'd1;
     end
   end
 
-  // Check that a block loads only into an empty buffer
+  // Check that a block loads only into an empty buffer, at the tracker's load
   always @(posedge clk) begin
-    if (rst_n)
-      assert (!(buf_load && res_valid_q));
+    if (rst_n) begin
+      assert (!(load_q && res_valid_q));
+      assert (load_q == buf_load);
+    end
   end
 
 endmodule

@@ -65,6 +65,7 @@ module ime_search_ctrl (
     pred_row_first <= pred_data[27];
   end
 
+  reg         ready_q;
   wire [11:0] pred_x;
   wire [11:0] pred_y;
   wire        pred_bottom;
@@ -74,13 +75,13 @@ module ime_search_ctrl (
   assign pred_x = pred_q[11:0];
   assign pred_y = pred_q[23:12];
   assign pred_bottom = pred_q[24];
-  assign transfer = pred_valid & pred_ready_q;
+  assign transfer = pred_valid & ready_q;
 
-  // Load the block data registers on pred_ready_q alone
+  // Load the block data registers on ready_q alone
   // A ready cycle always ends in a transfer, because a presented predictor
   // stays valid until it is taken. Only state and valid flags wait for
   // pred_valid, which keeps the late input off the wide enables.
-  assign pred_load = pred_ready_q;
+  assign pred_load = ready_q;
 
   // Block state
   reg  [2:0]  left_last;
@@ -114,12 +115,20 @@ module ime_search_ctrl (
   assign cur_ahead = cur_done - blk_count[3:0];
   assign cur_ok = (cur_ahead != 4'd0) & (cur_ahead <= 4'd8);
   assign row_ok = ~pred_row_first | (row_start_seen & ~param_busy);
-  assign ready_next = pred_valid_q & ~transfer & search_idle & win_ok & cur_ok & res_empty & row_ok;
+  assign ready_next = pred_valid_q & ~ready_q & search_idle & win_ok & cur_ok & res_empty & row_ok;
 
+  // Register ready twice
+  // pred_ready_q only drives the port gate, and ready_q the block logic, so
+  // that the port path starts at a lightly loaded flop. The keep stops
+  // synthesis from merging the two. ready_q stands in for the transfer in
+  // ready_next, which keeps pred_valid off both flops.
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
+      ready_q <= 1'b0;
       pred_ready_q <= 1'b0;
     end else begin
+      ready_q <= ready_next;
       pred_ready_q <= ready_next;
     end
   end
@@ -199,6 +208,11 @@ module ime_search_ctrl (
   assign mv_x = {3'b000, pre_center_x} - 9'd32;
 
   // Block registers
+  // blk_count_next holds the count after a transfer, so that pred_valid only
+  // selects it. It follows blk_count one cycle late, which is in time because
+  // no transfer comes in the cycle after another.
+  reg [11:0] blk_count_next;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       left_last <= 3'd0;
@@ -206,8 +220,16 @@ module ime_search_ctrl (
       blk_num <= 12'd0;
     end else if (transfer) begin
       left_last <= pre_left;
-      blk_count <= blk_count + 12'd1;
+      blk_count <= blk_count_next;
       blk_num <= blk_count;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      blk_count_next <= 12'd1;
+    end else begin
+      blk_count_next <= blk_count + 12'd1;
     end
   end
 
@@ -265,11 +287,13 @@ module ime_search_ctrl (
   end
 
   // Ring base and current hold for the fill
-  wire [2:0] left_next;
+  // The base without a transfer is formed from registers alone, and the
+  // transfer only selects the left column of the new block.
+  wire [2:0] base_hold;
   wire [2:0] base_next;
 
-  assign left_next = transfer ? pre_left : left_last;
-  assign base_next = (~busy_next & pred_valid_q & next_known) ? next_left : left_next;
+  assign base_hold = (search_idle & pred_valid_q & next_known) ? next_left : left_last;
+  assign base_next = transfer ? pre_left : base_hold;
   assign cur_hold = busy ? blk_num[3:0] : blk_count[3:0];
 
   always @(posedge clk) begin

@@ -10,6 +10,9 @@ module ime_sync (
   reg meta;
 
   // Clear asynchronously, release through both flops
+  // The flops are kept, because synthesis would otherwise merge the reset
+  // synchronizer with its copy for the port gates.
+  (* keep *)
   always @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       meta <= 1'b0;

@@ -15,6 +15,9 @@ module ime_tb;
   localparam int SLOT_CYCLES = 2390;
   localparam int SLOT_BEATS = 96;
 
+  // Mean interval in a full-height row that the fill schedule gives: 2,381 cycles and at most two a burst
+  localparam int ROW_INTERVAL_CYCLES = 2383;
+
   // Register offsets and reset values
   localparam logic [11:0] LAMBDA = 12'h000;
   localparam logic [11:0] WINDOW_BASE = 12'h004;
@@ -44,6 +47,11 @@ module ime_tb;
   // Source pauses: before the last rows of a current block, and before every second predictor
   localparam int CURRENT_TAIL_GAP = 300;
   localparam int PREDICTOR_HOLD = 3000;
+
+  // Rows of the registers run
+  // One row keeps the run short for gate-level simulation. The STATUS block
+  // count is then seen only in its low bits.
+  localparam int REGISTER_ROWS = 1;
 
   // Clocks and resets
   real period_ns = 0.8928;
@@ -138,6 +146,7 @@ module ime_tb;
   bit status_poll = 1'b0;
   bit tail_gaps = 1'b0;
   bit predictor_holds = 1'b0;
+  bit row_end_holds = 1'b0;
   int seed = 1;
   int rate_interval = 0;
   longint edge_limit = 0;
@@ -153,6 +162,10 @@ module ime_tb;
   int npreds = 0;
   int nresults = 0;
   int nwrites = 0;
+  int case_repeats = 1;
+  int case_beats = 1;
+  int case_preds = 1;
+  int case_results = 1;
   int case_generation = 0;
   bit case_final = 1'b0;
 
@@ -195,6 +208,7 @@ module ime_tb;
     logic [2:0]  size;
     logic [31:0] data;
     logic        check;
+    logic        cut;
   } ahb_op_t;
 
   ahb_op_t ahb_queue [$];
@@ -211,8 +225,8 @@ module ime_tb;
   int d_waits = 0;
   int hreset_count = FABRIC_RESET_EDGES;
   int hreset_edges = 0;
+  int hreset_release_after = -1;
   bit ahb_hold = 1'b0;
-  bit fabric_reset_request = 1'b0;
   bit fabric_reset_seen = 1'b0;
   logic [15:0] shadow_lambda = LAMBDA_RESET;
   logic [6:0] shadow_window_base = WINDOW_BASE_RESET;
@@ -287,7 +301,35 @@ module ime_tb;
     case_generation++;
     $display("case %s: %0d beats, %0d predictors, %0d result beats, %0d register writes",
              name, nbeats, npreds, nresults, nwrites);
+
+    // Repeat the case as further CTU rows, whose results differ only in the block number
+    case_beats = nbeats;
+    case_preds = npreds;
+    case_results = nresults;
+    if (case_repeats > 1) begin
+      nbeats = nbeats * case_repeats;
+      npreds = npreds * case_repeats;
+      nresults = nresults * case_repeats;
+      $display("case %s sent %0d times, %0d blocks in all", name, case_repeats, npreds);
+    end
   endtask
+
+  // Beat, predictor and expected result by their index in the run
+  function automatic logic [263:0] beat_at(input int index);
+    return beat_mem[index % case_beats];
+  endfunction
+
+  function automatic logic [31:0] pred_at(input int index);
+    return pred_mem[index % case_preds];
+  endfunction
+
+  function automatic logic [63:0] result_at(input int index);
+    logic [63:0] word;
+    word = result_mem[index % case_results];
+    if (case_repeats > 1)
+      word[63:52] = 12'(index / 51);
+    return word;
+  endfunction
 
   // Start every counter of a case afresh
   task automatic restart_case();
@@ -321,7 +363,10 @@ module ime_tb;
         first_case = "row_change";
         row_report = 1'b1;
       end
-      "lambda_update": first_case = "lambda_update";
+      "lambda_update": begin
+        first_case = "lambda_update";
+        row_end_holds = 1'b1;
+      end
       "result_stall": begin
         first_case = "short";
         ready_mode = READY_STALL;
@@ -362,6 +407,7 @@ module ime_tb;
       end
       "registers": begin
         first_case = "short";
+        case_repeats = REGISTER_ROWS;
         register_run = 1'b1;
         status_poll = 1'b1;
       end
@@ -452,7 +498,7 @@ module ime_tb;
         pix_gap = 1 + random_word() % 8;
 
       // Pause before the last strip of a current block, which a search reads first
-      if (tail_gaps && beat_index < nbeats && beat_mem[beat_index][256] && current_beats % 32 == 28)
+      if (tail_gaps && beat_index < nbeats && beat_at(beat_index)[256] && current_beats % 32 == 28)
         pix_gap = CURRENT_TAIL_GAP;
     end
 
@@ -475,10 +521,10 @@ module ime_tb;
     end
     pix_tvalid <= pix_next;
     if (pix_next) begin
-      pix_tdata <= beat_mem[beat_index][255:0];
-      pix_tdest <= beat_mem[beat_index][256];
-      pix_tuser <= beat_mem[beat_index][257];
-      pix_tlast <= beat_mem[beat_index][258];
+      pix_tdata <= beat_at(beat_index)[255:0];
+      pix_tdest <= beat_at(beat_index)[256];
+      pix_tuser <= beat_at(beat_index)[257];
+      pix_tlast <= beat_at(beat_index)[258];
     end else if (pix_tvalid) begin
       pix_tdata <= {8{random_word()}};
       pix_tdest <= random_word() % 2;
@@ -500,6 +546,10 @@ module ime_tb;
       // Hold a predictor back, so that the fill runs as far ahead as the window ring allows
       if (predictor_holds && pred_index % 2 == 0)
         pred_delay = PREDICTOR_HOLD;
+
+      // Hold the last block of a row back until the next row's first window column is in
+      if (row_end_holds && pred_index + 1 < npreds && pred_at(pred_index + 1)[27])
+        pred_delay = PREDICTOR_HOLD;
     end
 
     // Predictor source
@@ -513,7 +563,7 @@ module ime_tb;
     end
     pred_valid <= pred_next;
     if (pred_next)
-      pred_data <= pred_mem[pred_index];
+      pred_data <= pred_at(pred_index);
     else if (pred_valid)
       pred_data <= random_word();
 
@@ -522,10 +572,10 @@ module ime_tb;
       if (result_index >= nresults)
         error($sformatf("unexpected result beat %s", result_text(res_data)));
       else begin
-        if (res_data !== result_mem[result_index])
+        if (res_data !== result_at(result_index))
           error($sformatf("%s result beat %0d: got %s, expected %s", case_name, result_index,
-                          result_text(res_data), result_text(result_mem[result_index])));
-        if (result_mem[result_index][6] && blocks_done < npreds) begin
+                          result_text(res_data), result_text(result_at(result_index))));
+        if (result_at(result_index)[6] && blocks_done < npreds) begin
           cycles = int'(edge_count - pred_edge[blocks_done]);
           if (cycles > worst_block_cycles)
             worst_block_cycles = cycles;
@@ -584,6 +634,8 @@ module ime_tb;
       ahb_haddr <= ahb_queue[0].addr;
       ahb_hwrite <= ahb_queue[0].write;
       ahb_hsize <= ahb_queue[0].size;
+      if (ahb_queue[0].cut)
+        ahb_hold = 1'b1;
       void'(ahb_queue.pop_front());
     end else begin
       a_valid <= 1'b0;
@@ -598,26 +650,21 @@ module ime_tb;
     logic [3:0] lanes;
     logic [31:0] expected;
     if (hreset_count > 0) begin
-      hreset_count--;
       hreset_edges++;
       if (fabric_reset_seen && hreset_edges >= 2 && (!ahb_hreadyout || ahb_hresp))
         error($sformatf("in fabric reset hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
       d_valid <= 1'b0;
+
+      // Release no earlier than the predictor that the run names
+      if (hreset_count > 1 || pred_index > hreset_release_after)
+        hreset_count--;
       if (hreset_count == 0) begin
         ahb_hresetn <= 1'b1;
         ahb_hold = 1'b0;
+        if (fabric_reset_seen)
+          $display("ahb_hresetn released at %0t ps, after %0d predictors", $realtime, pred_index);
         issue_next();
       end
-    end else if (fabric_reset_request && !a_valid && !d_valid) begin
-      fabric_reset_request = 1'b0;
-      fabric_reset_seen = 1'b1;
-      ahb_hresetn <= 1'b0;
-      hreset_count = FABRIC_RESET_EDGES;
-      hreset_edges = 0;
-      shadow_lambda = LAMBDA_RESET;
-      shadow_window_base = WINDOW_BASE_RESET;
-      $display("ahb_hresetn asserted at %0t ps", $realtime);
-      issue_next();
     end else if (ahb_hready) begin
       if (d_valid) begin
         if (ahb_hresp)
@@ -641,9 +688,22 @@ module ime_tb;
         wait_log[d_num % LOG_SIZE] = d_waits;
         ahb_done++;
       end
-      d_valid <= a_valid;
-      d_op <= a_op;
-      d_num <= a_num;
+
+      // Assert the fabric reset in the cycle right after a cut write's data phase
+      if (d_valid && d_op.cut) begin
+        fabric_reset_seen = 1'b1;
+        ahb_hresetn <= 1'b0;
+        hreset_count = FABRIC_RESET_EDGES;
+        hreset_edges = 0;
+        shadow_lambda = LAMBDA_RESET;
+        shadow_window_base = WINDOW_BASE_RESET;
+        $display("ahb_hresetn asserted at %0t ps, right after the data phase of a write to %03h", $realtime, d_op.addr);
+        d_valid <= 1'b0;
+      end else begin
+        d_valid <= a_valid;
+        d_op <= a_op;
+        d_num <= a_num;
+      end
       d_waits = 0;
       if (a_valid && a_op.write)
         ahb_hwdata <= a_op.data;
@@ -659,13 +719,14 @@ module ime_tb;
 
   // AHB requests from the sequence
   function automatic int ahb_push(input bit write, input logic [11:0] addr, input logic [2:0] size,
-                                  input logic [31:0] data, input bit check);
+                                  input logic [31:0] data, input bit check, input bit cut = 1'b0);
     ahb_op_t op;
     op.write = write;
     op.addr = addr;
     op.size = size;
     op.data = data;
     op.check = check;
+    op.cut = cut;
     ahb_queue.push_back(op);
     ahb_pushed++;
     return ahb_pushed - 1;
@@ -848,13 +909,13 @@ module ime_tb;
   endtask
 
   // Writes that follow a given predictor, back to back
-  task automatic launch_writes(input int generation, input int skip_after);
+  task automatic launch_writes(input int generation);
     int i;
     int after;
     i = 0;
     while (i < nwrites && case_generation == generation) begin
       after = int'(write_mem[i][63:48]);
-      if (write_mem[i][63:48] == BEFORE_FIRST || after == skip_after) begin
+      if (write_mem[i][63:48] == BEFORE_FIRST) begin
         i++;
         continue;
       end
@@ -927,30 +988,55 @@ module ime_tb;
     return 1'b0;
   endfunction
 
-  // Predictor after which the fabric reset comes: that of the first write during the case
-  function automatic int fabric_reset_point();
+  // Predictor after which a group of writes during the case comes, in file order
+  function automatic int write_group(input int number);
+    int count;
+    int after;
+    count = 0;
+    after = -1;
     for (int i = 0; i < nwrites; i++)
-      if (write_mem[i][63:48] != BEFORE_FIRST)
-        return int'(write_mem[i][63:48]);
-    return npreds > 1 ? 1 : 0;
+      if (write_mem[i][63:48] != BEFORE_FIRST && int'(write_mem[i][63:48]) != after) begin
+        after = int'(write_mem[i][63:48]);
+        if (count == number)
+          return after;
+        count++;
+      end
+    return -1;
   endfunction
 
-  // Fabric reset during a search, then a write in the first cycle after it
+  // Fabric reset that cuts the crossing of a write, then writes in the first cycle after its release
+  // The reset is held until the predictor of the second group of writes has been taken, so that the next
+  // row starts with the pair that the cut crossing left in the core.
   task automatic fabric_reset_in_traffic();
-    int after;
+    int cut_after;
     int count;
+    int last;
     logic [31:0] value;
-    after = fabric_reset_point();
-    wait (pred_index > after);
+    cut_after = write_group(0);
+    hreset_release_after = write_group(1);
+    if (cut_after < 0 || hreset_release_after <= cut_after || write_group(2) >= 0) begin
+      error($sformatf("case %s needs exactly two groups of writes during the case for the fabric reset", case_name));
+      return;
+    end
+    wait (pred_index > cut_after);
     repeat (400) @(posedge clk);
-    ahb_hold = 1'b1;
     ahb_sync();
-    $display("fabric reset during the search of block %0d", after);
+    $display("fabric reset during the search of block %0d, held until predictor %0d is taken", cut_after, hreset_release_after);
+
+    // Write the first group, the last write carrying the reset
+    last = -1;
+    for (int i = 0; i < nwrites; i++)
+      if (int'(write_mem[i][63:48]) == cut_after)
+        last = i;
+    for (int i = 0; i <= last; i++)
+      if (int'(write_mem[i][63:48]) == cut_after)
+        void'(ahb_push(1'b1, write_mem[i][43:32], 3'b010, write_mem[i][31:0], 1'b0, i == last));
+    wait (fabric_reset_seen);
 
     // Write LAMBDA one byte lane at a time, so that the first read shows the other lane at its reset value
     count = 0;
     for (int i = 0; i < nwrites; i++)
-      if (int'(write_mem[i][63:48]) == after && write_mem[i][63:48] != BEFORE_FIRST) begin
+      if (int'(write_mem[i][63:48]) == hreset_release_after) begin
         if (count == 0 && write_mem[i][43:34] == 10'd0) begin
           void'(ahb_write_narrow(LAMBDA + 12'h1, 3'b000, write_mem[i][31:0]));
           void'(ahb_read(LAMBDA));
@@ -959,15 +1045,9 @@ module ime_tb;
           void'(ahb_write(write_mem[i][43:32], write_mem[i][31:0]));
         count++;
       end
-    if (count == 0) begin
-      void'(ahb_write_narrow(LAMBDA + 12'h1, 3'b000, {16'h0, shadow_lambda}));
-      void'(ahb_read(LAMBDA));
-      void'(ahb_write_narrow(LAMBDA, 3'b000, {16'h0, shadow_lambda}));
-    end
     void'(ahb_read(LAMBDA));
     void'(ahb_read(WINDOW_BASE));
     void'(ahb_read(12'h00c));
-    fabric_reset_request = 1'b1;
     ahb_sync();
     $display("fabric reset done, LAMBDA reads %04h, WINDOW_BASE reads %02h", shadow_lambda, shadow_window_base);
     read_status(value);
@@ -993,7 +1073,7 @@ module ime_tb;
     int stall;
     row_blocks = npreds;
     for (int i = 1; i < npreds; i++)
-      if (pred_mem[i][27]) begin
+      if (pred_at(i)[27]) begin
         row_blocks = i;
         break;
       end
@@ -1015,6 +1095,9 @@ module ime_tb;
         error($sformatf("a block took %0d cycles from predictor to last result, over %0d", worst_block_cycles, SLOT_CYCLES));
       if (interval > SLOT_CYCLES)
         error($sformatf("blocks within a row are %0d cycles apart, over %0d", interval, SLOT_CYCLES));
+      else if (interval > ROW_INTERVAL_CYCLES)
+        error($sformatf("blocks within a row are %0d cycles apart, over the %0d that ten slots a block give",
+                        interval, ROW_INTERVAL_CYCLES));
     end
   endtask
 
@@ -1035,10 +1118,12 @@ module ime_tb;
       $display("source pauses %0d cycles before row 28 of every current block", CURRENT_TAIL_GAP);
     if (predictor_holds)
       $display("every second predictor held back %0d cycles", PREDICTOR_HOLD);
+    if (row_end_holds)
+      $display("the last predictor of every row held back %0d cycles", PREDICTOR_HOLD);
 
     // Watchdog from the size of the run
     total_blocks = npreds + (second_case != "" ? 8 : 0);
-    per_block = source_mode == SOURCE_RATE ? 9000 : source_mode == SOURCE_RANDOM ? 9000 : predictor_holds ? 6000 : 3500;
+    per_block = source_mode == SOURCE_RATE ? 9000 : source_mode == SOURCE_RANDOM ? 9000 : predictor_holds || row_end_holds ? 6000 : 3500;
     edge_limit = 20000 + longint'(total_blocks) * per_block + (ready_mode == READY_STALL ? STALL_CYCLES : 0);
 
     // Both resets released, fabric first
@@ -1048,9 +1133,10 @@ module ime_tb;
       register_checks();
     setup_writes();
     status_update_check = status_poll && !later_writes();
-    fork
-      launch_writes(case_generation, fabric_reset_run ? fabric_reset_point() : -1);
-    join_none
+    if (!fabric_reset_run)
+      fork
+        launch_writes(case_generation);
+      join_none
     @(posedge clk);
     pred_enable = 1'b1;
 
@@ -1074,7 +1160,7 @@ module ime_tb;
       wait (case_final);
       second_case_writes();
       fork
-        launch_writes(case_generation, -1);
+        launch_writes(case_generation);
       join_none
     end
     if (fabric_reset_run)
