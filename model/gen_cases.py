@@ -40,13 +40,14 @@ class Scenario:
     writes lists (after_pred, addr, data) in the order the bench issues them.
     fabric_reset_before is the index of the write that directly follows a
     fabric reset.  initial gives the register values that the fabric holds
-    when the case starts.
+    when the case starts.  overrides replaces the predictors of some blocks,
+    by block number, after all of them have been drawn.
     """
 
     def __init__(self, name, seed, rows, writes=(), fabric_reset_before=None,
                  initial=(model.LAMBDA_RESET, model.WINDOW_BASE_RESET), plateaus=3,
                  motion=((0, 0), ((0, 0), (0, 0)), 1), predictors=None,
-                 reference_paints=(), current_paints=(), spare_bits=False):
+                 reference_paints=(), current_paints=(), spare_bits=False, overrides=None):
         self.name = name
         self.seed = seed
         self.rows = rows
@@ -59,6 +60,7 @@ class Scenario:
         self.reference_paints = reference_paints
         self.current_paints = current_paints
         self.spare_bits = spare_bits
+        self.overrides = overrides or {}
 
 
 def layout(rows):
@@ -141,6 +143,8 @@ def build(scenario):
             block.predictor = scenario.predictors[block.number]
         if scenario.spare_bits:
             block.spare = prng.below(16)
+    for number, predictor in scenario.overrides.items():
+        blocks[number].predictor = predictor
 
     # Search every block
     for block in blocks:
@@ -279,17 +283,24 @@ def scenarios():
                          (2, LAMBDA, 0x000000C8),
                          (2, STATUS, 0xFFFFFFFF),
                          (5, LAMBDA, 0x0400)],
-                 plateaus=3, motion=((2, 5), ((-10, 0), (0, -8)), 2)),
+                 plateaus=3, motion=((2, 5), ((-10, 0), (0, -8)), 2),
+                 # Block 3 matches the padded rows above the picture from the
+                 # top-left corner of its region, so a fill that ran into the
+                 # next row's second column would change its results.
+                 overrides={3: (-2048, -2048)},
+                 reference_paints=[(0, 0, 64, 1, 40), (0, 20, 32, 1, 200)],
+                 current_paints=[(32, 32, 32, 32, 40)]),
         Scenario("short", 0x1004, [(1, False)],
                  writes=[(BEFORE_FIRST, LAMBDA, 0x0040), (BEFORE_FIRST, WINDOW_BASE, 30)],
                  plateaus=2, motion=((-6, -3), ((8, 4), (0, 12)), 2)),
         Scenario("short_b", 0x1005, [(1, False)], initial="short",
                  plateaus=3, motion=((5, 7), ((0, -12), (-6, 0)), 2)),
-        Scenario("fabric_reset", 0x1006, [(1, False), (1, True)],
+        Scenario("fabric_reset", 0x1006, [(1, False), (1, False), (1, True)],
                  writes=[(BEFORE_FIRST, LAMBDA, 0x0070),
                          (BEFORE_FIRST, WINDOW_BASE, 36),
-                         (1, LAMBDA, 0x0150)],
-                 fabric_reset_before=2,
+                         (1, LAMBDA, 0x0230),
+                         (4, LAMBDA, 0x0150)],
+                 fabric_reset_before=3,
                  plateaus=3, motion=((-2, 4), ((6, 6), (-6, 6)), 2)),
         Scenario("edges", 0x1007, [(1, False), (1, False)],
                  writes=[(BEFORE_FIRST, LAMBDA, 0xFFFF),
