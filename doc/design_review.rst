@@ -7,10 +7,15 @@ the architecture alone, by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 clock and power plans, and the design's own hazards. Findings R1 to R13 come
 from that review, and each was fixed in the architecture or kept with its
-reason. Findings D1 to D6 came up while the micro-architecture was worked out
-and are kept in the same form. Bench runs are those of the self-checking
-testbench, which compares every result with the reference model. A covering
-check marked planned does not exist yet.
+reason. Findings D1 to D7 came up while the micro-architecture and the RTL
+were worked out and are kept in the same form. Bench runs are those of the
+self-checking testbench, which compares every result with the reference model.
+The sign-off coverage and mutant checks repeat all twelve runs, so the runs
+named below also count toward the coverage and mutant bars. The flow
+checks are ``make check`` (floorplan check of the placed database),
+``make report`` (placed timing and utilization by region) and
+``make congestion`` (global route of the placed database). A covering check
+marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +35,10 @@ check marked planned does not exist yet.
      - high
      - A slot is a bubble in the strip sequence. The current group is written
        in the current banks' idle cycle and the window group two cycles later.
-     - bench runs workload and random, and the assertion in ``ime_sram_64x256``
-       that no SRAM is read and written in one cycle
+     - bench runs workload, random and rate_limited, the assertion in
+       ``ime_sram_64x256`` that no SRAM is read and written in one cycle, and
+       the fill's assertion that no beat enters a staging entry that still
+       waits for its write
    * - R2
      - With bank ``{y[1:0], w[0]}``, rows 0 and 1 of both word parities fall
        in banks 0 to 3, so slice 0 takes both of its words from column WA and
@@ -39,8 +46,8 @@ check marked planned does not exist yet.
      - medium
      - Bank ``{w[0], y[1:0]}``. Banks 0 to 3 hold even slots (WA) and banks 4
        to 7 odd slots (WB).
-     - bench runs against the model, and the floorplan check of bank instances to
-       columns (planned)
+     - every bench run against the model, and the floorplan check
+       (``make check``) of each bank instance's column, row and orientation
    * - R3
      - At a CTU row change the ring position came from a register written
        over AHB, with no order against the predictors. The fill could
@@ -50,18 +57,23 @@ check marked planned does not exist yet.
        outside the budget.
      - high
      - ``pix_tuser`` marks the first beat of a row, and ``ime_fill`` owns the
-       ring pointer. The row-change stall (256 cycles) is budgeted once a
-       row, and ``block_interval_cycles`` is measured within a row.
-     - bench runs row_change and workload, which prints the row-change stall
+       ring pointer. The row change is budgeted once a row. It adds two
+       columns of direct writes, 256 cycles more than a change of block
+       column, and the bench run workload measures a stall of 312 cycles over
+       the row's mean interval. ``block_interval_cycles`` is measured within a
+       row.
+     - bench runs workload and row_change, which print the row-change stall
+       (312 and 324 cycles)
    * - R4
      - ``LAMBDA`` written between pictures reaches the core at an arbitrary
        candidate of a block (say 150 of 289), so one block is costed with two
        values, depending on the phase of the clocks.
      - medium
-     - The core applies its copies of ``LAMBDA`` and ``WINDOW_BASE`` at the
+     - The core takes its copies of ``LAMBDA`` and ``WINDOW_BASE`` at the
        first block of a CTU row, and that block waits while a capture is in
-       progress.
-     - bench run lambda_update
+       progress. Every other block reloads the active copies unchanged.
+     - bench run lambda_update (writes during a search, old values until the
+       next row)
    * - R5
      - An 8K picture is 67.5 CTUs high, so its last row has only top blocks.
        Without the block position in ``pred_data``, a top-right block is
@@ -100,24 +112,26 @@ check marked planned does not exist yet.
        current fill, current rows, current bank controls and SADs cross WB
        (about 1,400). The west pins are on M6, and M6 straps over the columns
        are held to about a tenth of the tracks.
-     - global-route congestion over the columns in the first full flow run
-       (planned), and the floorplan check of pin layers (planned)
+     - global route of the placed database (``make congestion``), and the
+       floorplan check (``make check``) of pin sides and layers and of the M6
+       straps over column WB
    * - R9
      - S2 held about 4,350 flip-flops (about 1,950 um\ :sup:`2`) in about
        3,125 um\ :sup:`2`, 62% at the start of placement, while S1 was at 35%
        and the south arm at 17%.
      - medium
      - The move of R8, with S1 about 62 um and S2 about 28 um wide.
-     - utilization by region in the placement report of the first full
-       netlist (planned)
+     - utilization of S1, S2 and the south arm in the placement report
+       (``make report``), and the widths of S1 and S2 in the floorplan check
    * - R10
      - With the result drain in series, the block interval was 2,388 cycles
        against 2,390, and a row change (at least 193 stall cycles) broke it
        for rows under 25 CTUs.
      - high
      - A 51-entry result buffer lets the drain overlap the next search. The
-       mean interval is 2,381 cycles within a full-height row and about 2,382
-       over an 8K picture.
+       bench run workload measures a ``block_cycles`` of 2,387 and a
+       ``block_interval_cycles`` of 2,372. The mean interval is 2,376.5 cycles
+       within a long full-height row and about 2,377.5 over an 8K picture.
      - bench run workload (``block_cycles`` and ``block_interval_cycles``,
        locked goals), and bench run result_stall
    * - R11
@@ -133,9 +147,10 @@ check marked planned does not exist yet.
        the estimate of 50,000 before anything fails.
      - low
      - None. The ceiling is twice the estimate because synthesis settings
-       alone move the count by half. The estimate is checked at the first
-       synthesis, and ``PE_ROWS`` is set from it.
-     - cell count of the first synthesis in the run records (planned)
+       alone move the count by half. The first synthesis gave 61,292 cells
+       at ``PE_ROWS`` of 4, 20% over the estimate. ``PE_ROWS`` stays 4,
+       because 2 would cut the search to 11x11.
+     - run record "First synthesis and the choice of PE_ROWS"
    * - R13
      - With ten slots a block, a source that sends at the average rate (96
        beats in 2,390 cycles) is held off for about 650 cycles a block, and a
@@ -145,8 +160,9 @@ check marked planned does not exist yet.
      - The interface states the source's duty, and the integration notes ask
        for at least 96 beats buffered for each instance. Deeper staging (about
        6,000 flip-flops) is not taken.
-     - bench run workload (source follows the duty), and bench run rate_limited
-       prints its interval, reported and not a target
+     - bench run workload (source follows the duty), and bench run
+       rate_limited, which prints its interval (3,168 cycles for one CTU),
+       reported and not a target
    * - D1
      - ``pix_tready`` is a register and cannot see the next beat's
        ``pix_tdest``. The source sends W0, W1, W2, C(A0), W3, W4, C(A1). During
@@ -158,7 +174,9 @@ check marked planned does not exist yet.
      - The stream follows the need order, so a beat that waits for the ring
        never holds back data of the next search.
      - bench runs workload, row_change and random (need-order streams from
-       the model), whose watchdog fails a run that stops
+       the model), and edges and lambda_update, which hold predictors back so
+       that the stream runs as far ahead as the ring allows. The watchdog
+       fails a run that stops.
    * - D2
      - Staging groups with one bank address per group write only four beats
        of one address together. Between searches a group takes four beats,
@@ -212,3 +230,18 @@ check marked planned does not exist yet.
        parameters are computed from the registered predictor before it, which
        gives 2,387 cycles.
      - bench run workload (``block_cycles``)
+   * - D7
+     - Software writes ``LAMBDA`` = 0x0230, and ``ahb_hresetn`` is asserted in
+       the next ``hclk`` cycle. The core crossed the fabric registers
+       themselves, and its capture comes about two ``clk`` cycles after the
+       request, when the registers are returning to 0 and 32. The core takes
+       the reset values, or a mix of old and reset bits where the capture edge
+       meets the reset edge, and the next CTU row is costed and placed with
+       values that software never wrote.
+     - medium
+     - The fabric side keeps the values that a crossing carries in copies
+       without reset (``lambda_cross`` and ``wbase_cross`` in ``ime_regs``),
+       loaded when a write completes or a refresh starts. The core then takes
+       either its old pair or the complete new pair.
+     - bench run fabric_reset, which cuts a ``LAMBDA`` crossing with
+       ``ahb_hresetn`` and checks the next row against the written pair

@@ -39,12 +39,16 @@ asynchronously and released through the block's own synchronizer. Its path to
 the block is bounded by a maximum delay, so that ``pix_tready``, ``pred_ready``
 and ``res_valid`` fall before the next ``clk`` edge. A core reset alone is a way
 to abandon the work of one instance. The DMA and the predictor source must
-then restart at the beginning of a CTU row, as "ime interface" specifies.
+then restart at the beginning of a CTU row, the DMA with the ``pix_tuser``
+column and the predictor source with a first-of-row predictor, as "ime
+interface" specifies.
 
 ``ahb_hresetn`` comes from the AHB fabric's own reset, synchronous to ``hclk``.
 After a fabric reset alone, software writes ``LAMBDA`` and ``WINDOW_BASE`` again,
 because the registers read their reset values while the core keeps the values
-that it took before.
+that it took before, and a write to one of them carries the other to the core
+too. A fabric reset may cut a crossing, and the core then keeps a complete
+pair of values.
 
 
 Pixel DMA
@@ -56,22 +60,27 @@ window column so that the CTU's top row lies at window row ``WINDOW_BASE``
 
 A full-height CTU row needs 96 beats of 32 bytes a block on average. At 8K60,
 with 486,000 blocks a second for each instance, this is 1.49 GB/s for an
-instance and 5.97 GB/s for four. The engine takes most of it in bursts at one
-beat a cycle, 32 bytes a cycle or 37 GB/s at 1.166 GHz, after each search:
+instance and 5.97 GB/s for four. A search takes about 44 beats, and the engine
+takes the rest in bursts at one beat a cycle, 32 bytes a cycle or 37 GB/s at
+1.166 GHz, after the search:
 
-==========================================  =====
-Burst after a search                        Beats
-==========================================  =====
-full-height row, before a new block column  112
-half-high row, before every block           120
-row change                                  368
-==========================================  =====
+==========================================  ==========  =========================
+Burst after a search                        Beats       Interval before the block
+==========================================  ==========  =========================
+full-height row, before a new block column  about 104   2,428 cycles
+half-high row, before every block           about 116   2,440 cycles
+row change                                  about 360   2,684 cycles
+==========================================  ==========  =========================
 
-Keep at least one block of fill (96 beats) buffered for each instance, and
-size the buffer and its refill from these bursts. Every cycle in which
-``pix_tready`` is high and no beat is presented adds a cycle to the block
-interval. A source that only keeps the average rate holds each block off by
-about 650 cycles.
+The intervals are measured by the bench runs workload and row_change, against
+2,325 cycles for a block that needs no burst. Keep at least one block of fill
+(96 beats) buffered for each instance, and size the buffer and its refill from
+these bursts. Every cycle in which ``pix_tready`` is high and no beat is
+presented adds a cycle to the block interval. The bench run rate_limited
+feeds one CTU from a source that presents a beat only every 25 cycles, the
+average rate, and its blocks are 3,168 cycles apart on average. The first CTU
+of the bench run row_change, fed by a source that keeps the duty, has them
+2,360 cycles apart.
 
 
 Predictor source and result sink
@@ -83,22 +92,24 @@ predictor that waits for its fill deadlocks the instance, because the fill of
 the row's second and third window columns waits for that predictor.
 
 The result sink takes 51 beats a block and should keep ``res_ready`` high. It
-may stall for any time. One finished block then waits in the result buffer and
-one in the trackers, and the instance takes no further predictor until the
-buffer is empty. At a core reset, ``res_valid`` falls without a transfer, and
-the sink discards the partial block.
+finds the end of a block from bit 6 of ``res_data``, because the gap between
+blocks is not fixed. It may stall for any time. One finished block then waits
+in the result buffer and one in the trackers, and the instance takes no further
+predictor until the buffer is empty. At a core reset, ``res_valid`` falls
+without a transfer, and the sink discards the partial block.
 
 
 Four instances
 ==============
 
 At 8K60 each instance searches 486,000 blocks a second. The mean interval of
-about 2,382 cycles over an 8K picture needs 1.158 GHz, which the late stepping
-covers. Each CTU row (or horizontal run of CTUs) given to an instance costs 256
-cycles at its start, and the interval within a full-height row is 2,381
-cycles. A run of n CTUs then averages 2,381 + 256 / (4n) cycles a block, which
-stays within 2,390 for runs of at least 8 CTUs. The four instances can take
-whole CTU rows of the picture in turn.
+about 2,377.5 cycles over an 8K picture needs 1.156 GHz, which the late
+stepping covers. Within a full-height row the intervals alternate between
+2,325 and 2,428 cycles, 2,376.5 on average. Each CTU row (or horizontal run of
+CTUs) given to an instance costs 256 cycles more at its start. A run of n CTUs
+then averages 2,376.5 + 64 / n cycles a block, which stays within 2,390 for
+runs of at least 5 CTUs. The four instances can take whole CTU rows of the
+picture in turn.
 
 
 Power

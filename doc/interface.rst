@@ -32,7 +32,8 @@ Port                Dir  Width  Clock  Budget    Meaning
 ``pix_tuser``       in   1      clk    in 45%    1 on the first beat of the first window
                                                  column of a CTU row
 ``pix_tlast``       in   1      clk    in 45%    1 on the last beat of each column and
-                                                 block, not read
+                                                 block, not read, because the bank
+                                                 counters mark those ends
 ``pix_tvalid``      in   1      clk    in 45%    beat valid
 ``pix_tready``      out  1      clk    out 45%   registered, cleared by ``rst_n``
 ``pred_data``       in   32     clk    in 45%    predictor word
@@ -43,10 +44,13 @@ Port                Dir  Width  Clock  Budget    Meaning
 ``res_ready``       in   1      clk    in 40%    result ready
 ``ahb_hsel``        in   1      hclk   in 50%    slave select
 ``ahb_haddr``       in   12     hclk   in 50%    byte address
-``ahb_htrans``      in   2      hclk   in 50%    bit 1 marks a transfer, bit 0 is not read
+``ahb_htrans``      in   2      hclk   in 50%    bit 1 marks a transfer, bit 0
+                                                 (sequential) is not read
 ``ahb_hwrite``      in   1      hclk   in 50%    1 for a write
-``ahb_hsize``       in   3      hclk   in 50%    0 byte, 1 halfword, 2 word
-``ahb_hwdata``      in   32     hclk   in 50%    write data
+``ahb_hsize``       in   3      hclk   in 50%    0 byte, 1 halfword, 2 and 3 word,
+                                                 bit 2 is not read
+``ahb_hwdata``      in   32     hclk   in 50%    write data, bits 31:16 are not read,
+                                                 because no register has bits there
 ``ahb_hready``      in   1      hclk   in 50%    previous transfer complete
 ``ahb_hreadyout``   out  1      hclk   out 50%   registered, 1 during reset
 ``ahb_hrdata``      out  32     hclk   out 50%   registered read data
@@ -72,9 +76,11 @@ Bits        Field
 23:12       predictor y, quarter samples, two's complement
 25:24       block position in the CTU: 0 top-left, 1 bottom-left,
             2 top-right, 3 bottom-right (bit 24 bottom, bit 25 right)
-26          last block of the CTU, not used by the engine
+26          last block of the CTU, not read, because the position
+            and the first-of-row flag give the block's window
+            columns
 27          first block of a CTU row
-31:28       ignored
+31:28       not read
 ==========  ==========================================================
 
 Blocks are sent in search order, positions 0, 1, 2, 3 in a full-height CTU row
@@ -97,10 +103,12 @@ when all of these hold:
 * the core is out of reset.
 
 The source must raise ``pred_valid`` without waiting for ``pred_ready`` or for
-the fill of the block, and hold ``pred_data`` until the transfer. At a row
-change, the second and third window columns of the new row are accepted only
-once its first predictor is presented, so a source that waits for the fill
-before it presents that predictor will deadlock.
+the fill of the block, and keep ``pred_valid`` and ``pred_data`` unchanged until
+the transfer. The block loads the predictor's parameters in the cycle in which
+``pred_ready`` is high, so a predictor withdrawn in that cycle gives undefined
+results. At a row change, the second and third window columns of the new row
+are accepted only once its first predictor is presented, so a source that
+waits for the fill before it presents that predictor will deadlock.
 
 
 Results
@@ -127,10 +135,15 @@ earliest, with partition 0 on ``res_data``. Each beat is transferred at an edge
 where ``res_valid`` and ``res_ready`` are both 1, and the next beat follows in the
 next cycle, so with ``res_ready`` high the 51 beats take 51 consecutive cycles.
 ``res_valid`` stays high with unchanged data until the transfer, except on a
-core reset, and it is low for at least one cycle between blocks. The sink may
-hold ``res_ready`` low for any time. A finished block then waits in the trackers
-until the result buffer is empty, and the next predictor is not taken while
-the buffer holds a block.
+core reset. The sink may hold ``res_ready`` low for any time. A finished block
+then waits in the trackers until the result buffer is empty, and the next
+predictor is not taken while the buffer holds a block.
+
+After the last beat of a block, ``res_valid`` is low for at least one cycle.
+If the next block is already waiting in the trackers, it is low for exactly
+one cycle, and otherwise until the next block's last tracker update, so the gap
+between blocks is not fixed. The sink must find the end of a block from bit 6
+and not from the gap.
 
 
 Pixel stream
@@ -152,9 +165,12 @@ at picture column Xc holds columns Xc + 32 * pos[1] to Xc + 32 * pos[1] + 31
 and rows Y + 32 * pos[0] to Y + 32 * pos[0] + 31 of the current picture.
 
 ``pix_tuser`` must be 1 on row 0 of a row's first window column and 0 on every
-other beat. ``pix_tlast`` should be 1 on row 127 of a window column and on row 31
-of a current block. The engine counts rows itself and does not check either
-flag, so a stream that places them elsewhere gives undefined results.
+other beat. The engine counts rows itself and does not check where the flag
+falls, so a stream that places it elsewhere gives undefined results.
+``pix_tlast`` should be 1 on row 127 of a window column and on row 31 of a
+current block, but the engine does not read it, because its own row counters
+mark the end of every column and block. A misplaced ``pix_tlast`` has no
+effect.
 
 Need order
 ----------
@@ -213,12 +229,13 @@ Acceptance and duty
 -------------------
 
 A beat is accepted at an edge where ``pix_tvalid`` and ``pix_tready`` are both 1.
-``pix_tready`` does not depend on ``pix_tvalid``, and it cannot see the kind of
-the next beat. It is high in a cycle only if all of these held at the edge that
-starts the cycle:
+``pix_tready`` is a register and does not depend on ``pix_tvalid``, and it
+cannot see the kind of the next beat. It is high in a cycle only if the beat
+accepted at the end of that cycle can be stored, whatever its kind, that is
+only if all of these hold:
 
-* the staging entries for the next window beat and for the next current beat
-  are free, or are written at that edge,
+* a staging entry is free for the next window beat and for the next current
+  beat by the time the beat reaches it from the input register,
 * the next window column ``q`` is allowed in the ring, that is
   ``(q - base) mod 8 <= 3``, where ``base`` is L of the block being searched,
   or when no search runs L of the presented predictor (for a first-of-row
@@ -229,11 +246,18 @@ starts the cycle:
   searched, or of the next block when no search runs,
 * the core is out of reset.
 
-The source may therefore run one window column and seven current blocks ahead
-of the search. During a search, ``pix_tready`` is low for most cycles. The fill
-stages four beats of a kind and then waits for a slot, and after ten slots it
-waits for the end of the search. Between searches, beats are accepted at one a
-cycle.
+The fill decides one cycle ahead and keeps room for a beat that may be accepted
+meanwhile, so ``pix_tready`` can fall one beat before these rules alone would
+require.
+
+In need order, the ring admits one window column beyond the three that the
+block being searched uses, and the current blocks that precede the next column
+in the stream are at most three blocks ahead of the search (one in a half-high
+row). The stream therefore stops at the ring, and the current-block rule, which
+would allow seven, never holds it back. During a search, ``pix_tready`` is low
+for most cycles. The fill stages four beats of a kind and then waits for a
+slot, and after ten slots it waits for the end of the search. Between searches,
+beats are accepted at one a cycle.
 
 Once ``pix_tvalid`` is 1, the source must keep it and the beat unchanged until
 the beat is accepted. For the throughput figures, the source must present a
@@ -252,14 +276,16 @@ Offset        Register         Access  Reset        Bits
                                                     units, 31:16 read 0
 0x004         ``WINDOW_BASE``  RW      0x0000_0020  6:0 window row of the CTU's top
                                                     row, 31:7 read 0
-0x008         ``STATUS``       RO      0x0000_0000  0 search busy, 1 results pending
-                                                    (trackers or result buffer hold
-                                                    a block), 2 update pending
-                                                    (a write to ``LAMBDA`` or
-                                                    ``WINDOW_BASE`` is crossing),
-                                                    15:3 read 0, 31:16 blocks
-                                                    completed since core reset
-                                                    modulo 65,536
+0x008         ``STATUS``       RO      0x0000_0000  0 search busy (from the predictor
+                                                    transfer to the block's last
+                                                    tracker update), 1 results
+                                                    pending (trackers or result
+                                                    buffer hold a block), 2 update
+                                                    pending (a write to ``LAMBDA``
+                                                    or ``WINDOW_BASE`` is
+                                                    crossing), 15:3 read 0, 31:16
+                                                    blocks completed since core
+                                                    reset modulo 65,536
 others                         RO      0            read 0
 ============  ===============  ======  ===========  ===============================
 
@@ -276,25 +302,31 @@ same register returns the new value.
 A write to ``LAMBDA`` or ``WINDOW_BASE`` updates the register at the end of its
 data phase and starts a crossing to the core, whatever bytes it selects. A
 crossing takes at most about 10 fabric cycles while the core runs. If a write
-to either
-register reaches its data phase while a crossing is in progress,
+to either register reaches its data phase while a crossing is in progress,
 ``ahb_hreadyout`` is low until that crossing has finished, and the write then
 completes and starts a new crossing. Writes to other offsets never wait.
 
-The core keeps its own copies of ``LAMBDA`` and ``WINDOW_BASE`` and applies them
-at the transfer of a first-of-row predictor, so every block of a CTU row uses
-one value. The core takes a crossing about 4 core cycles after the write's data
-phase ends. A write taken before a first-of-row transfer applies to that row.
-A write nearer to the transfer applies to that row or to the next one, never
-to part of a row. Until then, a read returns the new value while the core
-still uses the old one.
+The core keeps two copies of ``LAMBDA`` and ``WINDOW_BASE``. A crossing loads the
+next copies, and the search control holds the active copies that a block is
+costed and placed with. At every predictor transfer the active copies are
+reloaded from a selection made before the transfer: the next copies for a
+first-of-row predictor, and the active copies themselves otherwise. Nothing
+else changes them, so every block of a CTU row uses one value. The core takes
+a crossing about 4 core cycles after the write's data phase ends. A write
+taken before a first-of-row transfer applies to that row. A write nearer to
+the transfer applies to that row or to the next one, never to part of a row.
+Until then, a read returns the new value while the core still uses the old
+one.
 
 ``STATUS`` bit 2 is 1 from the data phase of the write until its crossing has
-finished, so a ``STATUS`` read right behind the write already shows it. Bits 1:0
-and 31:16 are a snapshot that the fabric copies from the core in a continuous
-handshake, at least every 10 fabric cycles. A read returns the core's state of
-at most 15 fabric cycles (37.5 ns) before its address phase.
-Blocks completed counts blocks whose last result beat has been transferred.
+finished, so a ``STATUS`` read right behind the write already shows it. The
+refresh crossing after a core reset does not set it. Bits 1:0 and 31:16 are a
+snapshot that the fabric copies from the core in a continuous handshake, at
+least every 10 fabric cycles. A read returns the core's state of at most 15
+fabric cycles (37.5 ns) before its address phase. Bit 0 stays 1 until the last
+tracker update of the block, ten cycles after its last window read, so that
+bit 1 takes over without a gap. Blocks completed counts blocks whose last
+result beat has been transferred.
 
 
 Resets
@@ -319,15 +351,17 @@ further write to ``LAMBDA`` or ``WINDOW_BASE`` during the core reset waits with
 ``ahb_hreadyout`` low until the core has left reset and taken the crossing
 before it.
 
-The core leaves reset at the second or third ``clk`` edge after ``rst_n`` rises.
-``pix_tready`` can rise in the cycle after the first edge at which the core is
-out of reset, and a beat presented in that cycle is accepted at the next edge.
-The stream must restart at the beginning of a CTU row, with the
-``pix_tuser`` beat of its first window column, and the predictor source must
-restart with that row's first-of-row predictor. Beats, predictors and results
-of the aborted work are lost and must be sent again. The first predictor also
-waits for the refresh crossing, which ends long before the 416 beats of its
-fill have arrived.
+The core leaves reset at the second or third ``clk`` edge after ``rst_n``
+rises. ``pix_tready`` rises at the third or fourth edge, and a beat presented
+in the cycle after that edge is accepted at the next one. The stream must
+restart at the beginning of a CTU row, with the ``pix_tuser`` beat of its first
+window column, and the predictor source must restart with that row's
+first-of-row predictor. This is a rule for both sources, because the window
+column numbers restart at 0 and only a first-of-row predictor takes the row's
+start column and the refreshed ``LAMBDA`` and ``WINDOW_BASE``. Beats,
+predictors and results of the aborted work are lost and must be sent again. The
+first predictor also waits for the refresh crossing, which ends long before the
+416 beats of its fill have arrived.
 
 Fabric reset alone
 ------------------
@@ -336,12 +370,18 @@ When ``ahb_hresetn`` is low, the slave takes no transfer, ``ahb_hreadyout`` is 1
 and a transfer in its data phase is abandoned. ``LAMBDA``, ``WINDOW_BASE`` and
 ``STATUS`` return to their reset values. The core keeps running with the copies
 that it holds, so the blocks that follow use the values last crossed, and the
-registers read back the reset values until software writes them again.
+registers read back the reset values until software writes them again. A
+write to either register after the reset carries both to the core, the other
+one with its reset value, so write both again.
 
-If a crossing was in progress when ``ahb_hresetn`` was asserted, the register
-bits change while the core may be taking them, and the core's copies are
-undefined. Write both ``LAMBDA`` and ``WINDOW_BASE`` again after such a reset.
-Rows that start before those writes have crossed use the undefined values.
+If a crossing was in progress when ``ahb_hresetn`` was asserted, the core still
+takes it. The values that a crossing carries are held in copies on the fabric
+side that the reset does not clear, so the core ends with either the pair that
+it held before or the complete pair of the interrupted crossing, never a mix
+of the two or of reset values. With the clocks of this specification the
+request has been up for at least one ``hclk`` cycle, which the core's
+synchronizer always sees, so the core takes the pair of the interrupted
+crossing, and the next CTU row uses it.
 
 The slave takes a transfer in the first cycle after ``ahb_hresetn`` rises. A
 read then returns the reset value, and ``STATUS`` reads 0 until its first
@@ -373,8 +413,12 @@ Fill of a row's columns 2 and 3   The fill waits until the row's first
 and the row's first predictor     predictor is presented, and the predictor is
                                   taken once the fill is in the banks.
 Core copies: crossing and         A first-of-row predictor is not taken while a
-first-of-row predictor            capture or refresh is in progress. Each row
-                                  uses one value.
+first-of-row predictor            capture or refresh is in progress. A capture
+                                  in the cycle in which ``pred_ready`` is high
+                                  applies from the next row. Each row uses one
+                                  value.
+Core copies: crossing and fabric  The core takes the complete pair of the
+reset                             crossing, which the reset does not clear.
 ``LAMBDA`` or ``WINDOW_BASE``:    The second write waits (``ahb_hreadyout`` low)
 write and a crossing in progress  until the first crossing ends. Writes cross
                                   in order, and the core ends with the last.

@@ -3,7 +3,7 @@ ime integer motion estimation engine
 =====================================
 
 ime is the integer motion estimation engine of a VVC encoder chip. It is one
-flat ASAP7 block (top module ``ime``) with twelve 64x256 SRAMs and about 51,000
+flat ASAP7 block (top module ``ime``) with twelve 64x256 SRAMs and about 61,000
 cells, and the chip carries four instances. For every 32x32 luma block, ime
 searches the 17x17 integer positions (plus or minus 8 samples) around a
 predictor from the chip's coarse-search stage, and it returns the best motion
@@ -20,7 +20,8 @@ The ports, formats and registers that you see from outside are specified in
 "ime interface", and the chip-level requirements in "ime integration notes".
 Figures marked *(estimate)* rest on cell counts before synthesis or on the
 typical-only timing view of the SRAM, and are replaced by measured figures as
-the runs come in.
+the runs come in. Cycle counts said to be measured come from the runs of the
+self-checking testbench.
 
 
 Function
@@ -33,7 +34,7 @@ Each block lies in a window of 128x128 reference samples that the pixel
 stream delivers. The block's own position in the 96x128 region of the three
 window columns that it uses is ``bx = 32`` and ``by = WINDOW_BASE + 32 * bottom``,
 where ``bottom`` is bit 24 of the predictor word and ``WINDOW_BASE`` is the
-value that the core applied at the start of the CTU row.
+value that the core took for the CTU row at its first block.
 
 The predictor ``(px, py)`` is given in quarter samples. It is rounded to whole
 samples as ``ix = (px + 2) >> 2`` and ``iy = (py + 2) >> 2`` (arithmetic shift),
@@ -109,15 +110,20 @@ fabric  ``hclk``  2.5 ns (400 MHz)      2.5 ns                AHB-Lite slave and
 
 The two clocks are asynchronous. ``rst_n`` resets the core. It is asserted
 asynchronously and released through a two-flop synchronizer on ``clk``
-(``ime_sync`` with an asynchronous clear). Every core flip-flop takes the
-synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an
-asynchronous reset. The same output gates ``pix_tready``, ``pred_ready`` and
-``res_valid`` at the top, so those three fall as soon as ``rst_n`` is asserted
-and no transfer completes into logic in reset. ``ahb_hresetn`` is synchronous to
-``hclk`` as on any AHB-Lite bus. It is timed as an AHB input and used directly as
-the synchronous reset of the fabric side, so the slave takes a transfer in the
-first cycle after it. What each reset does alone is specified in
-"ime interface".
+(``ime_sync`` with an asynchronous clear). Every core flip-flop with a reset
+takes the synchronizer's output as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. A second copy of the synchronizer gates
+``pix_tready``, ``pred_ready`` and ``res_valid`` at the top, so those three fall
+as soon as ``rst_n`` is asserted and no transfer completes into logic in reset.
+The copy keeps the gates off the far end of the core reset tree. The two copies
+can release one edge apart, which is harmless, because the three output
+registers are cleared in reset and can rise only after the core reset has
+ended.
+
+``ahb_hresetn`` is synchronous to ``hclk`` as on any AHB-Lite bus. It is timed
+as an AHB input and used directly as the synchronous reset of the fabric side,
+so the slave takes a transfer in the first cycle after it. What each reset does
+alone is specified in "ime interface".
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, both clocks run at
 10 ns from the tester, ``scan_mode`` and ``scan_en`` are 1, and ``scan_mode``
@@ -145,15 +151,16 @@ result drain, 51 beats             51      buffer load H+2336, last beat H+2387
 transfer to last result            2,387   goal at most 2,390
 =================================  ======  =================================================
 
-``block_cycles`` is therefore 2,387, 3 cycles inside the goal. The margin
-belongs to no stage, and a register added anywhere in this path takes from it.
+``block_cycles`` is therefore 2,387, 3 cycles inside the goal, and the bench
+run workload measures exactly that. The margin belongs to no stage, and a
+register added anywhere in this path takes from it.
 
 The next predictor can be transferred at H+2325 at the earliest, because
 ``pred_ready`` is set at the same edge as the last window read address (H+2324).
 Three further conditions apply. The banks must hold what the new block needs,
 the result buffer must be empty, and for the first block of a CTU row no
-parameter capture or refresh may be in progress. The drain of one block overlaps the search of
-the next.
+parameter capture or refresh may be in progress. The drain of one block
+overlaps the search of the next.
 
 Fill
 ----
@@ -162,23 +169,31 @@ A full-height CTU row gives each block 96 beats of fill on average: 64 beats
 of window (one 128-row column for every block column of two blocks) and 32
 beats of the current block. During a search, the fill can only write in slots.
 A slot is a cycle with no strip token, and it writes the four staged beats of
-one group, so 10 slots carry 40 beats. The other 56 beats go to the banks
-directly between searches, at one beat a cycle, and the next predictor waits
-for them.
+one group, so 10 slots carry 40 beats. A search therefore takes about 44 beats,
+because the staging entries are full again when the slots run out and are
+written in the idle cycles after the last strip read. The rest of the fill goes
+to the banks directly between searches, at one beat a cycle, and the next
+predictor waits for it.
 
 In the need order of the stream (see "ime interface"), the second block of a
-block column finds all its data in the banks when the first ends, and the
-direct writes come in one burst of 112 beats before the first block of the next
-column (80 beats of the window column and 32 beats of the current block). The
-mean interval within a full-height row is therefore::
+block column finds all its data in the banks when the first ends, so it
+follows 2,325 cycles after the first. A block column brings 192 beats (a window
+column and two current blocks), of which the two searches take about 88, so the
+direct writes come in one burst of about 104 beats before the first block of
+the next column, which follows 2,428 cycles after the block before. Both
+intervals are measured by the bench run workload. The mean interval within a
+long full-height row is therefore::
 
-    2,325 + (0 + 112) / 2 = 2,381 cycles
+    (2,325 + 2,428) / 2 = 2,376.5 cycles
 
-plus one or two cycles per burst from the last write to ``pred_ready``, which
-the workload run includes in ``block_interval_cycles``.
+The row of the workload run has 12 blocks, and 5 of its 11 intervals come
+before a new block column, so it measures a ``block_interval_cycles`` of
+(6 x 2,325 + 5 x 2,428) / 11 = 2,372 (rounded up).
 
-In a half-high row, every block starts a new block column and takes 160 beats,
-of which 120 are direct, so its interval is about 2,445 cycles.
+In a half-high row, every block starts a new block column and needs 160
+beats, a window column and its current block. The search takes about 44 of
+them, and the interval is 2,440 cycles a block (measured by the bench run
+row_change).
 
 Row changes
 -----------
@@ -186,9 +201,13 @@ Row changes
 The first window column of a new CTU row goes into the free ring slot during
 the last block column of the row before. The second and third columns can only
 be written after the last strip read of that row, because they overwrite slots
-in use. A row change therefore adds two columns of direct writes, 256 cycles,
-to one interval. ``block_interval_cycles`` is measured within a row, and the
-workload run prints the row-change stall on its own line.
+in use. A row change therefore adds two columns of direct writes, 256 beats, to
+the interval before the row's first block. The bench run workload measures that
+interval at 2,684 cycles, which is 256 more than before the first block of any
+other block column. The run prints the row-change stall as the excess over the
+row's mean interval, 2,684 - 2,372 = 312 cycles. The bench run row_change,
+whose first row has only one CTU and a mean interval of 2,360 cycles, prints
+324. ``block_interval_cycles`` is measured within a row.
 
 8K60
 ----
@@ -200,12 +219,14 @@ the four instances. A budget of 2,390 cycles a block then needs
 cycles a block. The base stepping sells 8K50, which allows 2,765 cycles a block
 at 1.120 GHz.
 
-The picture has 67 full-height CTU rows of 120 CTUs (32,160 blocks) and one
-half-high row (240 blocks), and 68 row changes. The mean interval is::
+The picture has 67 full-height CTU rows of 120 CTUs (32,160 blocks, half of
+them first blocks of a block column) and one half-high row (240 blocks), and
+68 row changes. With the measured intervals, the mean is::
 
-    (32,160 x 2,381 + 240 x 2,445 + 68 x 256) / 32,400 = 2,382 cycles
+    (16,080 x 2,325 + 16,080 x 2,428 + 240 x 2,440 + 68 x 256) / 32,400
+        = 2,377.5 cycles
 
-which needs 486,000 x 2,382 = 1.158 GHz.
+which needs 486,000 x 2,377.5 = 1.156 GHz.
 
 
 Banks
@@ -238,35 +259,46 @@ in one cycle.
 Units
 =====
 
-The cell counts are ASAP7 cells before scan *(estimate)*. ``PE_ROWS`` sets the
-strip height and is 4. At 2, a candidate would take 16 cycles and the slot
-would cover an 11x11 search.
+The strip height is four rows, and a candidate takes 8 cycles. The plan allowed
+``PE_ROWS`` of 2 or 4, and the RTL implements 4 only, because at 2 a candidate
+would take 16 cycles and the 2,390-cycle slot would cover only an 11x11 search.
+The cell counts below are ASAP7 cells before scan, as planned and as the first
+synthesis mapped each unit alone (run record "First synthesis and the choice of
+PE_ROWS"). The whole block came to 61,292 cells with its SRAMs and wrappers,
+20% over the plan and well inside the ceiling of 100,000.
 
-===================  ======  =================================================
-Unit                 Cells   Job
-===================  ======  =================================================
-``ime_fill``         3,000   stream intake, ring pointer, window and current
-                             staging groups of four entries, slot requests,
-                             bank writes
-``ime_search_ctrl``  1,500   predictor intake, block readiness, clamp,
-                             candidate order, strip tokens, bank read
-                             addresses, slot grants
-``ime_rotator``      14,000  window read registers, word swap and 0 to 31
-                             sample shift for each of four rows
-``ime_cur_align``    4,000   current read registers, rotation of the current
-                             rows by ``(cy + dy) mod 4``, transport to the
-                             array
-``ime_pe_array``     12,000  32x4 absolute differences, an 8-sample adder for
-                             each row and slice
-``ime_sad_acc``      1,500   sums across rows, 8x8 SADs over two strips
-``ime_merge``        5,300   51 partition SADs from sixteen 8x8 SADs, MVD
-                             length, ``LAMBDA`` product, costs
-``ime_tracker``      5,500   best cost and candidate of each partition
-``ime_result_buf``   2,500   51-entry result buffer, drain to ``res_*``
-``ime_regs``         1,700   AHB-Lite slave, ``LAMBDA``, ``WINDOW_BASE``,
-                             ``STATUS``, crossings
-total                51,000
-===================  ======  =================================================
+===================  ======  =========  ============================================
+Unit                 Plan    Synthesis  Job
+===================  ======  =========  ============================================
+``ime_fill``         3,000   4,480      stream intake and input register, ring
+                                        pointer, window and current staging groups
+                                        of four entries, slot requests, bank writes
+``ime_search_ctrl``  1,500   1,384      predictor intake, block readiness, active
+                                        ``LAMBDA`` and ``WINDOW_BASE``, clamp,
+                                        candidate order, strip tokens, bank read
+                                        addresses, slot grants
+``ime_rotator``      14,000  14,963     window read registers, word swap and 0 to 31
+                                        sample shift for each of four rows
+``ime_cur_align``    4,000   9,234      current read registers, rotation of the
+                                        current rows by ``(cy + dy) mod 4``,
+                                        transport to the array
+``ime_pe_array``     12,000  10,808     32x4 absolute differences, an 8-sample adder
+                                        for each row and slice
+``ime_sad_acc``      1,500   864        sums across rows, 8x8 SADs over two strips
+``ime_merge``        5,300   9,342      51 partition SADs from sixteen 8x8 SADs, MVD
+                                        length, ``LAMBDA`` product, costs
+``ime_tracker``      5,500   4,694      best cost and candidate of each partition
+``ime_result_buf``   2,500   4,686      51-entry result buffer, drain to ``res_*``
+``ime_regs``         1,700   547        AHB-Lite slave, ``LAMBDA``, ``WINDOW_BASE``,
+                                        ``STATUS``, crossings
+total                51,000  61,292     with the SRAMs and wrappers
+===================  ======  =========  ============================================
+
+The current alignment holds four 1,024-bit register stages, because the
+current strip is read two cycles ahead of the window strip and waits for it,
+where the plan counted two. The merge tree keeps the partial sums of the first
+three rows of 8x8 blocks in registers, so that the last row needs only two
+adder levels.
 
 Hold repair will add about two buffers to each of the 3,168 SRAM inputs
 (12 SRAMs of 264 inputs), about 6,000 cells *(estimate)*. SRAMs, clock gates
@@ -308,7 +340,9 @@ E5      SAD accumulation               four 8x8 SADs (14 bits), on the second st
 E6      merge                          transport register in the south arm
 E7, E8  merge                          partition sums over two levels
 E9      merge                          51 costs of 19 bits
-E10     tracker                        compare and update of the 51 best costs
+E10     tracker, result buffer         compare and update of the 51 best costs, and
+                                       the buffer's load decision for the last
+                                       candidate
 E11     result buffer                  load of the block (at the earliest), with
                                        partition 0 on ``res_data``
 ======  =============================  =================================================
@@ -323,7 +357,9 @@ A slot is a cycle in which the token register gets no token. The current banks
 are then idle two edges later, and the window banks two edges after that, so
 the fill writes the current group first and the window group two cycles later
 in the same slot. The fill requests a slot when the entry for its next beat is
-occupied, and at most 10 are granted in a block.
+occupied, and at most 10 are granted in a block. A beat passes an input
+register before it is staged, so outside a search it reaches the banks three
+edges after it was accepted.
 
 
 Design decisions
@@ -343,7 +379,7 @@ Need-order stream
 Per-entry staging addresses
     Each of the four entries of a staging group keeps its own bank address
     (and, for the window, its slot parity). A direct write then takes one beat
-    a cycle, two cycles after it was staged, without waiting for the group to
+    a cycle, two edges after it was staged, without waiting for the group to
     fill.
 
 Readiness from the registered predictor
@@ -360,6 +396,13 @@ Refresh after a core reset
     block of a row is not taken until that crossing is done. The core's copies
     then match the registers that software wrote before the reset.
 
+Crossing copies without reset
+    The fabric side keeps the two values that a crossing carries in registers
+    of their own (``lambda_cross`` and ``wbase_cross``). They are loaded when a
+    write completes or a refresh starts, and ``ahb_hresetn`` does not clear
+    them. A fabric reset that cuts a crossing then leaves the core either its
+    old pair or the complete new pair, never a mix of old and reset bits.
+
 Forwarding on AHB reads
     A read whose address phase coincides with the data phase of a write to the
     same register returns the value being written.
@@ -368,7 +411,10 @@ First token at the transfer edge
     The first strip token of a block is loaded at the edge of the predictor
     transfer. The block's center, left column, bank address bases and
     parameters are therefore computed from the registered predictor before the
-    transfer.
+    transfer. The parameters are the active copies of ``LAMBDA`` and
+    ``WINDOW_BASE`` in the search control, which every transfer reloads from a
+    selection made in advance: the next copies (the last values crossed) for a
+    first-of-row block, and the active copies themselves otherwise.
 
 
 Timing budget
@@ -509,14 +555,17 @@ The core clock tree is built for the registers, and the SRAM clock pins are
 joined to it afterwards, so that the SRAMs and their registers share one tree.
 Clock gates (``ime_clock_gate``, an ICG with its test enable on ``scan_en``)
 stop the data registers of the rotator, current alignment, PE array and
-accumulation when no search runs, the staging entries between beats, each
-tracker bank between updates, and the result buffer between loads and shifts.
-Valid and control flip-flops with resets stay on the ungated clock.
+accumulation when no search runs, the fill's input register and staging entries
+between beats, each tracker bank between updates, and the result buffer between
+loads and shifts. Valid and control flip-flops with resets stay on the ungated
+clock.
 
 Every signal between the two clocks passes a two-flop ``ime_sync``. The
 parameter and status words cross as qualified data, held stable by a
 four-phase request and acknowledge handshake, and every crossing path keeps a
-maximum-delay bound in the constraints.
+maximum-delay bound in the constraints. The parameter words cross from the
+fabric side's copies without reset, so a fabric reset cannot change them while
+the core takes them.
 
 
 Power grid
@@ -582,7 +631,7 @@ on the routed base database.
 
 The RTL, netlist function, floorplan, pins, macros and clock tree are frozen.
 Cells may be resized, swapped in Vt, buffered or moved, with at most 4% of the
-instances touched over all rounds, about 2,300 of about 57,000 instances
+instances touched over all rounds, about 2,700 of about 67,000 instances
 *(estimate)*. Each round is a script on the routed base. It is proved
 equivalent to the frozen RTL and signed off at 857.6 ps with the same limits,
 the SLVT cap included. The stepping's configuration adds a goal of
