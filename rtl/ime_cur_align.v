@@ -10,47 +10,45 @@ module ime_cur_align (
   output reg [1023:0] cur_row
 );
 
-  wire          read_clk;
+  wire          select_clk;
   wire          align_clk;
   wire          hold_clk;
   wire          row_clk;
-  reg  [1023:0] read_q;
   reg  [3:0]    rot_select;
   reg  [1023:0] align_q;
   reg  [1023:0] hold_q;
-  reg           read_valid;
+  reg           select_valid;
   reg           align_valid;
   reg           hold_valid;
   wire [1023:0] align_next;
 
-  // E-1 read registers
-  ime_clock_gate u_read_gate (
+  // E-2 rotation select
+  ime_clock_gate u_select_gate (
     .clk(clk),
     .enable(cur_valid),
     .test_en(test_en),
-    .gclk(read_clk)
+    .gclk(select_clk)
   );
 
-  always @(posedge read_clk) begin
-    read_q <= cur_rd_data;
+  always @(posedge select_clk) begin
     rot_select <= 4'b0001 << cur_rot;
   end
 
-  // Rotate banks onto PE rows
+  // Rotate the bank outputs onto PE rows
   genvar j;
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_row
-      assign align_next[256*j +: 256] = ({256{rot_select[0]}} & read_q[256*j +: 256])
-                                      | ({256{rot_select[1]}} & read_q[256*((j+3)%4) +: 256])
-                                      | ({256{rot_select[2]}} & read_q[256*((j+2)%4) +: 256])
-                                      | ({256{rot_select[3]}} & read_q[256*((j+1)%4) +: 256]);
+      assign align_next[256*j +: 256] = ({256{rot_select[0]}} & cur_rd_data[256*j +: 256])
+                                      | ({256{rot_select[1]}} & cur_rd_data[256*((j+3)%4) +: 256])
+                                      | ({256{rot_select[2]}} & cur_rd_data[256*((j+2)%4) +: 256])
+                                      | ({256{rot_select[3]}} & cur_rd_data[256*((j+1)%4) +: 256]);
     end
   endgenerate
 
-  // E0 aligned rows
+  // E-1 aligned rows
   ime_clock_gate u_align_gate (
     .clk(clk),
-    .enable(read_valid),
+    .enable(select_valid),
     .test_en(test_en),
     .gclk(align_clk)
   );
@@ -59,7 +57,7 @@ module ime_cur_align (
     align_q <= align_next;
   end
 
-  // E1 transport
+  // E0 transport
   ime_clock_gate u_hold_gate (
     .clk(clk),
     .enable(align_valid),
@@ -71,7 +69,7 @@ module ime_cur_align (
     hold_q <= align_q;
   end
 
-  // E2 output
+  // E1 output
   ime_clock_gate u_row_gate (
     .clk(clk),
     .enable(hold_valid),
@@ -86,12 +84,12 @@ module ime_cur_align (
   // Stage valids
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
+      select_valid <= 1'b0;
       align_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
-      read_valid <= cur_valid;
-      align_valid <= read_valid;
+      select_valid <= cur_valid;
+      align_valid <= select_valid;
       hold_valid <= align_valid;
     end
   end

@@ -73,6 +73,14 @@ module ime_merge (
   reg          product_top;
   reg          product_par;
   reg  [17:0]  mv_cost;
+  wire [17:0]  mv_cost_next;
+
+  // Copies of the MVD cost, one for each group of partitions
+  // Each copy drives about twelve adders, so the cost add at E9 does not wait
+  // on a buffer tree of 49 loads. keep stops synthesis from merging them.
+  (* keep *) reg [17:0] mv_cost_quarter;
+  (* keep *) reg [17:0] mv_cost_eighth;
+  (* keep *) reg [17:0] mv_cost_cell;
 
   wire [19:0]  product_sum;
   wire [17:0]  digit_low;
@@ -242,8 +250,13 @@ module ime_merge (
     product_low <= product_sum[19:3];
     product_top <= half_bins[4];
     product_par <= bins_par;
-    mv_cost <= {1'b0, product_low} + (product_top ? {1'b0, lambda[product_par], 1'b0} : 18'd0);
+    mv_cost <= mv_cost_next;
+    mv_cost_quarter <= mv_cost_next;
+    mv_cost_eighth <= mv_cost_next;
+    mv_cost_cell <= mv_cost_next;
   end
+
+  assign mv_cost_next = {1'b0, product_low} + (product_top ? {1'b0, lambda[product_par], 1'b0} : 18'd0);
 
   // Pair each partition sum with its addend
   assign addend_a[18:0] = head32x32;
@@ -272,8 +285,14 @@ module ime_merge (
     for (p = 0; p < 16; p = p + 1) begin : g_cell
       assign addend_a[19*(35+p) +: 19] = {5'b00000, sum8x8[14*p +: 14]};
     end
-    for (p = 7; p < 51; p = p + 1) begin : g_rate
-      assign addend_b[19*p +: 19] = {1'b0, mv_cost};
+    for (p = 7; p < 19; p = p + 1) begin : g_rate_quarter
+      assign addend_b[19*p +: 19] = {1'b0, mv_cost_quarter};
+    end
+    for (p = 19; p < 35; p = p + 1) begin : g_rate_eighth
+      assign addend_b[19*p +: 19] = {1'b0, mv_cost_eighth};
+    end
+    for (p = 35; p < 51; p = p + 1) begin : g_rate_cell
+      assign addend_b[19*p +: 19] = {1'b0, mv_cost_cell};
     end
     for (p = 0; p < 51; p = p + 1) begin : g_cost
       assign cost_next[19*p +: 19] = addend_a[19*p +: 19] + addend_b[19*p +: 19];

@@ -13,19 +13,17 @@ module ime_pe_array (
   output reg [15:0]   pe_tag
 );
 
-  wire          diff_clk;
+  wire          pair_clk;
   wire          sum_clk;
-  reg  [1023:0] diff_q;
-  reg  [127:0]  greater_q;
-  reg           diff_valid;
-  reg  [15:0]   diff_tag;
+  reg  [575:0]  pair_q;
+  reg  [63:0]   greater_q;
+  reg           pair_valid;
+  reg  [15:0]   pair_tag;
   wire [1023:0] diff_next;
   wire [127:0]  greater_next;
+  wire [575:0]  pair_next;
   wire [175:0]  sum_next;
 
-  // Form absolute differences
-  // Store win + ~cur, inverted unless it carries, and the carry. The absolute
-  // difference is the stored value plus the carry, which the slice adders add.
   genvar p;
   generate
     for (p = 0; p < 128; p = p + 1) begin : g_pixel
@@ -41,58 +39,57 @@ module ime_pe_array (
     end
   endgenerate
 
-  // E3 difference registers
-  ime_clock_gate u_diff_gate (
+  wire [63:0] odd_greater;
+
+  genvar q;
+  generate
+    for (q = 0; q < 64; q = q + 1) begin : g_pair
+      assign odd_greater[q] = greater_next[2*q+1];
+      assign pair_next[9*q +: 9] = diff_next[16*q +: 8] + diff_next[16*q+8 +: 8] + {8'd0, greater_next[2*q]};
+    end
+  endgenerate
+
+  ime_clock_gate u_pair_gate (
     .clk(clk),
     .enable(win_valid),
     .test_en(test_en),
-    .gclk(diff_clk)
+    .gclk(pair_clk)
   );
 
-  always @(posedge diff_clk) begin
-    diff_q <= diff_next;
-    greater_q <= greater_next;
+  always @(posedge pair_clk) begin
+    pair_q <= pair_next;
+    greater_q <= odd_greater;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      diff_valid <= 1'b0;
-      diff_tag <= 16'd0;
+      pair_valid <= 1'b0;
+      pair_tag <= 16'd0;
     end else begin
-      diff_valid <= win_valid;
-      diff_tag <= win_tag;
+      pair_valid <= win_valid;
+      pair_tag <= win_tag;
     end
   end
 
-  // Sum eight columns per slice
   genvar s;
   generate
     for (s = 0; s < 16; s = s + 1) begin : g_slice
-      wire [63:0] term;
-      wire [7:0]  carry;
-      wire [8:0]  pair0;
-      wire [8:0]  pair1;
-      wire [8:0]  pair2;
-      wire [8:0]  pair3;
+      wire [35:0] pair;
+      wire [3:0]  carry;
       wire [9:0]  quad0;
       wire [9:0]  quad1;
 
-      assign term = diff_q[64*s +: 64];
-      assign carry = greater_q[8*s +: 8];
-      assign pair0 = term[7:0] + term[15:8] + carry[0];
-      assign pair1 = term[23:16] + term[31:24] + carry[1];
-      assign pair2 = term[39:32] + term[47:40] + carry[2];
-      assign pair3 = term[55:48] + term[63:56] + carry[3];
-      assign quad0 = pair0 + pair1 + carry[4];
-      assign quad1 = pair2 + pair3 + carry[5];
-      assign sum_next[11*s +: 11] = quad0 + quad1 + carry[6] + carry[7];
+      assign pair = pair_q[36*s +: 36];
+      assign carry = greater_q[4*s +: 4];
+      assign quad0 = pair[8:0] + pair[17:9] + carry[0];
+      assign quad1 = pair[26:18] + pair[35:27] + carry[1];
+      assign sum_next[11*s +: 11] = quad0 + quad1 + carry[2] + carry[3];
     end
   endgenerate
 
-  // E4 slice sum registers
   ime_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(diff_valid),
+    .enable(pair_valid),
     .test_en(test_en),
     .gclk(sum_clk)
   );
@@ -106,8 +103,8 @@ module ime_pe_array (
       pe_valid <= 1'b0;
       pe_tag <= 16'd0;
     end else begin
-      pe_valid <= diff_valid;
-      pe_tag <= diff_tag;
+      pe_valid <= pair_valid;
+      pe_tag <= pair_tag;
     end
   end
 

@@ -14,21 +14,21 @@ module ime_rotator (
   output reg [15:0]   win_tag
 );
 
-  reg         read_valid;
-  reg  [15:0] read_tag;
+  reg         select_valid;
+  reg  [15:0] select_tag;
 
-  // E1 and E2 controls
+  // E0 and E1 controls
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_tag <= 16'd0;
+      select_valid <= 1'b0;
+      select_tag <= 16'd0;
       win_valid <= 1'b0;
       win_tag <= 16'd0;
     end else begin
-      read_valid <= rot_valid;
-      read_tag <= rot_tag;
-      win_valid <= read_valid;
-      win_tag <= read_tag;
+      select_valid <= rot_valid;
+      select_tag <= rot_tag;
+      win_valid <= select_valid;
+      win_tag <= select_tag;
     end
   end
 
@@ -39,10 +39,10 @@ module ime_rotator (
   genvar j;
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_row
-      wire         read_clk;
+      wire         select_clk;
       wire         row_clk;
-      reg  [255:0] even_word;
-      reg  [255:0] odd_word;
+      wire [255:0] even_word;
+      wire [255:0] odd_word;
       reg  [3:0]   swap16_select;
       reg  [3:0]   shift4_select;
       reg  [3:0]   shift1_select;
@@ -53,24 +53,27 @@ module ime_rotator (
       wire [255:0] row_next;
       reg  [255:0] row_q;
 
-      // E1 read registers
-      ime_clock_gate u_read_gate (
+      // E0 select registers
+      ime_clock_gate u_select_gate (
         .clk(clk),
         .enable(rot_valid),
         .test_en(test_en),
-        .gclk(read_clk)
+        .gclk(select_clk)
       );
 
       // Decode the selects ahead of the register to keep the decoder out of
       // the select fan-out. Every 4:1 mux bit is then a plain AND-OR.
-      always @(posedge read_clk) begin
-        even_word <= win_rd_data[256*j +: 256];
-        odd_word <= win_rd_data[256*(4+j) +: 256];
+      always @(posedge select_clk) begin
         swap16_select <= 4'b0001 << {rot_shift[4], rot_swap};
         shift4_select <= 4'b0001 << rot_shift[3:2];
         shift1_select <= 4'b0001 << rot_shift[1:0];
       end
 
+      // Feed the bank outputs straight into the muxes
+      // There is no read register. The 218 ps SRAM clock-to-output leaves
+      // about 600 ps of the cycle after E0 for the three mux levels.
+      assign even_word = win_rd_data[256*j +: 256];
+      assign odd_word = win_rd_data[256*(4+j) +: 256];
       assign even_left = {odd_word[247:0], even_word};
       assign odd_left = {even_word[247:0], odd_word};
 
@@ -93,10 +96,10 @@ module ime_rotator (
                       | ({256{shift1_select[2]}} & by4[271:16])
                       | ({256{shift1_select[3]}} & by4[279:24]);
 
-      // E2 row registers
+      // E1 row registers
       ime_clock_gate u_row_gate (
         .clk(clk),
-        .enable(read_valid),
+        .enable(select_valid),
         .test_en(test_en),
         .gclk(row_clk)
       );

@@ -399,6 +399,17 @@ module ime_search_ctrl (
     end
   end
 
+  // Current alignment controls
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_rot <= 2'd0;
+    end else begin
+      cur_valid <= tok0_valid;
+      cur_rot <= tok0_y[1:0];
+    end
+  end
+
   // Token stage 1
   reg       tok1_valid;
   reg       tok1_end;
@@ -429,17 +440,6 @@ module ime_search_ctrl (
     tok1_first <= (tok0_dx == 5'd0) & (tok0_dy == 5'd0);
     tok1_last <= (tok0_dx == 5'd16) & (tok0_dy == 5'd16);
     tok1_slot <= left_last[1:0] + tok0_x[6:5];
-  end
-
-  // Current alignment controls
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      cur_valid <= 1'b0;
-      cur_rot <= 2'd0;
-    end else begin
-      cur_valid <= tok1_valid;
-      cur_rot <= tok1_y[1:0];
-    end
   end
 
   // Token stage 2
@@ -508,27 +508,7 @@ module ime_search_ctrl (
     end
   end
 
-  // Token stage 3
-  reg        tok3_valid;
-  reg [15:0] tok3_tag;
-  reg [4:0]  tok3_shift;
-  reg        tok3_swap;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tok3_valid <= 1'b0;
-    end else begin
-      tok3_valid <= tok2_valid;
-    end
-  end
-
-  always @(posedge clk) begin
-    tok3_tag <= tok2_tag;
-    tok3_shift <= tok2_shift;
-    tok3_swap <= tok2_slot[0];
-  end
-
-  // Rotator controls beside the window bank outputs
+  // Rotator controls beside the window bank addresses
   always @(posedge clk) begin
     if (!rst_n) begin
       rot_valid <= 1'b0;
@@ -536,10 +516,10 @@ module ime_search_ctrl (
       rot_swap <= 1'b0;
       rot_tag <= 16'd0;
     end else begin
-      rot_valid <= tok3_valid;
-      rot_shift <= tok3_shift;
-      rot_swap <= tok3_swap;
-      rot_tag <= tok3_tag;
+      rot_valid <= tok2_valid;
+      rot_shift <= tok2_shift;
+      rot_swap <= tok2_slot[0];
+      rot_tag <= tok2_tag;
     end
   end
 
