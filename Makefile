@@ -1,0 +1,106 @@
+# ime build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+OUT ?= build/ime
+RTL ?= $(sort $(wildcard rtl/*.v))
+CLK_PERIOD ?= 892.8
+ABC_PERIOD ?= 857.6
+UNIT_STAT ?= 1
+THREADS ?= 4
+PLACE_THREADS ?= 8
+
+export IME_OUT := $(OUT)
+export IME_CLK_PERIOD := $(CLK_PERIOD)
+
+OPENROAD = openroad -no_init -no_splash -exit
+LOGS = $(OUT)/logs
+SDC = flow/ime.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all ci synth floorplan pdn scan place report congestion ir check check_floorplan clean FORCE
+
+all: place report check check_floorplan
+
+ci:
+	bash scripts/ci.sh
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+scan: $(OUT)/4_scan.odb
+place: $(OUT)/6_dpl.odb
+
+# Rewrite a stage's hash only when the content of its inputs changes
+# A new checkout gives every file a new date, so stages follow content.
+define hash
+	@mkdir -p $(@D) $(LOGS)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Synthesis
+$(OUT)/1_synth.hash: FORCE
+	$(call hash,$(RTL) flow/platform.tcl flow/synth.tcl flow/abc_speed.script,$(RTL) $(ABC_PERIOD))
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.hash
+	IME_RTL="$(RTL)" IME_ABC_PERIOD=$(ABC_PERIOD) IME_UNIT_STAT=$(UNIT_STAT) \
+	  yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	@grep -A3 "Chip area" $(OUT)/reports/synth_stat.txt
+
+# Floorplan, grid and scan flops
+$(OUT)/2_floorplan.hash: $(OUT)/1_synth.v FORCE
+	$(call hash,$< flow/platform.tcl flow/floorplan.tcl)
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.hash
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(OUT)/3_pdn.hash: $(OUT)/2_floorplan.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/pdn.tcl)
+
+$(OUT)/3_pdn.odb: $(OUT)/3_pdn.hash
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/3_pdn.log flow/pdn.tcl
+
+$(OUT)/4_scan.hash: $(OUT)/3_pdn.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/scan.tcl)
+
+$(OUT)/4_scan.odb: $(OUT)/4_scan.hash
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/4_scan.log flow/scan.tcl
+
+# Placement
+$(OUT)/5_gpl.hash: $(OUT)/4_scan.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/global_place.tcl)
+
+$(OUT)/5_gpl.odb: $(OUT)/5_gpl.hash
+	$(OPENROAD) -threads $(PLACE_THREADS) -log $(LOGS)/5_gpl.log flow/global_place.tcl
+
+$(OUT)/6_dpl.hash: $(OUT)/5_gpl.odb FORCE
+	$(call hash,$< $(SDC) flow/platform.tcl flow/detail_place.tcl,$(CLK_PERIOD))
+
+$(OUT)/6_dpl.odb: $(OUT)/6_dpl.hash
+	$(OPENROAD) -threads $(PLACE_THREADS) -log $(LOGS)/6_dpl.log flow/detail_place.tcl
+
+# Placed timing and utilization
+report: $(OUT)/6_dpl.odb
+	IME_MODE=func IME_CORNER=SS $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_func_SS.log flow/report_place.tcl
+	IME_MODE=shift IME_CORNER=SS $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_shift_SS.log flow/report_place.tcl
+	IME_MODE=func IME_CORNER=FF $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_func_FF.log flow/report_place.tcl
+
+congestion: $(OUT)/6_dpl.odb
+	$(OPENROAD) -threads $(PLACE_THREADS) -log $(LOGS)/congestion.log flow/congestion.tcl
+
+ir: $(OUT)/6_dpl.odb
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_ir.log flow/report_ir.tcl
+
+# Constraint, macro and supply checks on the placed database
+check: $(OUT)/6_dpl.odb
+	IME_MODE=func $(OPENROAD) -threads $(THREADS) -log $(LOGS)/check_func.log flow/check.tcl
+	IME_MODE=shift $(OPENROAD) -threads $(THREADS) -log $(LOGS)/check_shift.log flow/check.tcl
+
+# Floorplan and scan targets on the placed database
+check_floorplan: $(OUT)/6_dpl.odb
+	IME_CHECK_DB=$(OUT)/6_dpl.odb $(OPENROAD) -threads $(THREADS) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(OUT)
