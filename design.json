@@ -72,7 +72,12 @@
   "fakeram7_64x256"
  ],
  "platform": "asap7",
- "flow": null,
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "flow/ime.sdc"
+  ]
+ },
  "goal": null,
  "lineage": {
   "kind": "own",
