@@ -265,7 +265,9 @@ would take 16 cycles and the 2,390-cycle slot would cover only an 11x11 search.
 The cell counts below are ASAP7 cells before scan, as planned and as the first
 synthesis mapped each unit alone (run record "First synthesis and the choice of
 PE_ROWS"). The whole block came to 61,292 cells with its SRAMs and wrappers,
-20% over the plan and well inside the ceiling of 100,000.
+20% over the plan and well inside the ceiling of 100,000. These counts predate
+the retiming of the data path, which removed the window and current read
+registers (3,072 flip-flops) and gave their stage to the adders.
 
 ===================  ======  =========  ============================================
 Unit                 Plan    Synthesis  Job
@@ -277,14 +279,15 @@ Unit                 Plan    Synthesis  Job
                                         ``LAMBDA`` and ``WINDOW_BASE``, clamp,
                                         candidate order, strip tokens, bank read
                                         addresses, slot grants
-``ime_rotator``      14,000  14,963     window read registers, word swap and 0 to 31
-                                        sample shift for each of four rows
-``ime_cur_align``    4,000   9,234      current read registers, rotation of the
-                                        current rows by ``(cy + dy) mod 4``,
-                                        transport to the array
-``ime_pe_array``     12,000  10,808     32x4 absolute differences, an 8-sample adder
-                                        for each row and slice
-``ime_sad_acc``      1,500   864        sums across rows, 8x8 SADs over two strips
+``ime_rotator``      14,000  14,963     word swap and 0 to 31 sample shift of the
+                                        window bank outputs for each of four rows,
+                                        row registers
+``ime_cur_align``    4,000   9,234      rotation of the current bank outputs by
+                                        ``(cy + dy) mod 4``, transport to the array
+``ime_pe_array``     12,000  10,808     32x4 absolute differences added in pairs, an
+                                        8-sample adder for each row and slice
+``ime_sad_acc``      1,500   864        sums of row pairs and across rows, 8x8 SADs
+                                        over two strips
 ``ime_merge``        5,300   9,342      51 partition SADs from sixteen 8x8 SADs, MVD
                                         length, ``LAMBDA`` product, costs
 ``ime_tracker``      5,500   4,694      best cost and candidate of each partition
@@ -294,11 +297,14 @@ Unit                 Plan    Synthesis  Job
 total                51,000  61,292     with the SRAMs and wrappers
 ===================  ======  =========  ============================================
 
-The current alignment holds four 1,024-bit register stages, because the
-current strip is read two cycles ahead of the window strip and waits for it,
-where the plan counted two. The merge tree keeps the partial sums of the first
-three rows of 8x8 blocks in registers, so that the last row needs only two
-adder levels.
+The current alignment holds three 1,024-bit register stages (E-1, E0 and E1),
+where the plan counted two, because the current strip is read two cycles ahead
+of the window strip and waits for it. The merge tree keeps the partial sums of
+the first three rows of 8x8 blocks in registers, so that the last row needs
+only two adder levels. Its MVD cost register has four copies, one for each
+group of partitions (0 to 6, 7 to 18, 19 to 34 and 35 to 50), so that no copy
+drives more than 16 cost adders. The copies carry a keep attribute, because
+synthesis would otherwise merge them.
 
 Hold repair will add about two buffers to each of the 3,168 SRAM inputs
 (12 SRAMs of 264 inputs), about 6,000 cells *(estimate)*. SRAMs, clock gates
@@ -316,36 +322,46 @@ tree. It holds the strip (0 to 7), the candidate indexes ``dx + 8`` and
 ``dy + 8``, the block parity and flags for the first and last candidates of the
 block.
 
-======  =============================  =================================================
-Edge    Unit                           Registered at the edge
-======  =============================  =================================================
-E-4     search control                 strip token (the first token of a block at the
-                                       predictor transfer edge)
-E-3     search control                 current bank read enables and addresses
-E-2     current banks                  current read, with the rotation amount beside
-                                       the SRAM outputs
-E-1     current align, search control  current read register, window bank read enables
-                                       and addresses
-E0      window banks, current align    window read, with shift, swap and tag beside the
-                                       SRAM outputs, and the current rows rotated into
-                                       array order
-E1      rotator, current align         window read register of all eight banks and the
-                                       current transport register
-E2      rotator, current align         four reference rows after word swap and sample
-                                       shift, and the current rows at the array
-E3      PE array                       128 absolute differences
-E4      PE array                       16 slice sums of 8 samples (11 bits)
-E5      SAD accumulation               four 8x8 SADs (14 bits), on the second strip of
-                                       each pair
-E6      merge                          transport register in the south arm
-E7, E8  merge                          partition sums over two levels
-E9      merge                          51 costs of 19 bits
-E10     tracker, result buffer         compare and update of the 51 best costs, and
-                                       the buffer's load decision for the last
-                                       candidate
-E11     result buffer                  load of the block (at the earliest), with
-                                       partition 0 on ``res_data``
-======  =============================  =================================================
+======  ==================================  =================================================
+Edge    Unit                                Registered at the edge
+======  ==================================  =================================================
+E-4     search control                      strip token (the first token of a block at the
+                                            predictor transfer edge)
+E-3     search control                      current bank read enables and addresses, and the
+                                            current rotation amount
+E-2     current banks, current align        current read, and the one-hot rotation select
+E-1     current align, search control       current rows rotated into array order straight
+                                            from the SRAM outputs, window bank read enables
+                                            and addresses, and the rotator's shift, swap and
+                                            tag
+E0      window banks, rotator,              window read, the rotator's one-hot swap and
+        current align                       shift selects with valid and tag, and the
+                                            current rows held in S2
+E1      rotator, current align              four reference rows after word swap and sample
+                                            shift, and the current rows at the array
+E2      PE array                            128 absolute differences added in pairs (64
+                                            sums of 9 bits, each with one carry still to
+                                            add)
+E3      PE array                            16 slice sums of 8 samples (11 bits)
+E4      SAD accumulation                    sums of rows 0 and 1 and of rows 2 and 3 for
+                                            each 8-column group (12 bits)
+E5      SAD accumulation                    the four-row sums of the first strip of each
+                                            pair (13 bits), and on the second strip four
+                                            8x8 SADs (14 bits)
+E6      merge                               transport register in the south arm
+E7, E8  merge                               partition sums over two levels
+E9      merge                               51 costs of 19 bits
+E10     tracker, result buffer              compare and update of the 51 best costs, and
+                                            the buffer's load decision for the last
+                                            candidate
+E11     result buffer                       load of the block (at the earliest), with
+                                            partition 0 on ``res_data``
+======  ==================================  =================================================
+
+Neither bank group has a read register. The window bank outputs feed the three
+mux levels of the rotator, and the current bank outputs feed the rotation mux.
+Each one-hot select is registered at the edge at which its banks sample the
+read, so it has settled when the SRAM data arrives.
 
 The four rows of a strip always lie in one row of 8x8 blocks, so the row
 alignment is applied to the current strip (1,024 bits) and not to the
@@ -432,18 +448,22 @@ Path                                        Fixed parts                         
 ==========================================  ===================================  =========================================
 register to register                        26.8 + 80 + 35 ps                    716 ps, 682 ps after the 5% derate
 register to SRAM input                      26.8 + 80 + 50 ps                    701 ps with two hold buffers *(estimate)*
-SRAM output to read register                26.8 + 240 (218 x 1.10) + 35 ps      556 ps *(estimate)*
+SRAM output through muxes to register       26.8 + 240 (218 x 1.10) + 35 ps      556 ps *(estimate)*
 ``pix_*``, ``pred_*`` input to register     386 ps outside (45%) + 26.8 + 35 ps  410 ps
 register to ``pix_tready``, ``pred_ready``  386 ps outside + 26.8 + 80 ps        365 ps, reset gate included
 register to ``res_*`` output                343 ps outside (40%) + 26.8 + 80 ps  408 ps
 ``res_ready`` to register                   343 ps outside + 26.8 + 35 ps        453 ps
 ==========================================  ===================================  =========================================
 
-At the base period every figure gains up to 35.2 ps. A register-to-register
-stage holds about ten levels of logic or one 20-bit add. The stages with the
-longest wires are E1 to E2 of the current rows (across column WB) and E5 to E6
-(from S1 to the south arm). The AHB ports have 1,250 ps outside and about
-1,100 ps inside.
+The SRAM output paths carry the three 4:1 mux levels of the rotator from the
+window banks to the E1 row registers, and one 4:1 mux level from the current
+banks to the E-1 register. At the base period every figure gains up to
+35.2 ps. A register-to-register stage holds about ten levels of logic or one
+20-bit add. The current rows cross column WB between the E0 hold register in
+S2 and the E1 output register in S1, and the 8x8 SADs go from S1 to the south
+arm between E5 and E6. Both stages carry wire only. Of the placed paths, the
+longest is E1 to E2 in S1, from the current output register to the pair adders
+of the PE array. The AHB ports have 1,250 ps outside and about 1,100 ps inside.
 
 For hold, the SRAM needs 50 ps at every corner, against about 36 ps of
 clock-to-output of a flip-flop at the fast corner and 8 ps of hold
@@ -494,14 +514,13 @@ WA     33.25 um             window banks 0 to 3, bank row 0 to 3 from
                             south to north, mirrored (MY) so that the
                             pins face east
 S1     62 um     45%        stream intake, window staging, search
-                            control, window read registers, rotator,
-                            PE array, accumulation, last current
-                            transport register, in four slices level
-                            with the bank rows
+                            control, rotator, PE array, accumulation,
+                            current output register, in four slices
+                            level with the bank rows
 WB     33.25 um             window banks 4 to 7, upright (R0), pins
                             facing west
-S2     28 um     34%        current staging group, current read,
-                            rotated and first transport registers
+S2     28 um     25%        current staging group, current rotation,
+                            aligned and hold registers
 C      33.25 um             current banks 0 to 3 from south to north,
                             upright (R0), pins facing west into S2
 =====  ========  =========  ==========================================
@@ -511,9 +530,9 @@ remaining 5 um is edge margin. The densities are estimates at the start of
 placement. S1 (62 x 197 = 12,214 um\ :sup:`2`) holds about 31,000 cells at the
 mean cell area of 0.163 um\ :sup:`2` (8,300 um\ :sup:`2` over 51,000 cells) and
 1,024 flip-flops, about 5,500 um\ :sup:`2`. S2 (28 x 197 = 5,516 um\ :sup:`2`)
-holds about 4,100 flip-flops (4 x 262 staging bits and three registers of
+holds about 3,100 flip-flops (4 x 262 staging bits and two registers of
 1,024 bits) at 0.45 um\ :sup:`2` with their input multiplexers, about
-1,850 um\ :sup:`2`. The south arm holds about 15,000 cells of merge tree, trackers,
+1,400 um\ :sup:`2`. The south arm holds about 15,000 cells of merge tree, trackers,
 result buffer and AHB slave, 2,450 um\ :sup:`2` in 14,560 um\ :sup:`2` (17%).
 The spare room takes the hold buffers (about 4,200 in S1 and 2,100 in S2), scan
 conversion and timing repair.
