@@ -19,7 +19,7 @@ LOGS = $(OUT)/logs
 SDC = flow/ime.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan pdn scan place report congestion ir check check_floorplan clean FORCE
+.PHONY: all ci synth floorplan pdn scan place report congestion ir picture check check_floorplan clean FORCE
 
 all: place report check check_floorplan
 
@@ -92,6 +92,11 @@ congestion: $(OUT)/6_dpl.odb
 
 ir: $(OUT)/6_dpl.odb
 	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_ir.log flow/report_ir.tcl
+
+# Layout picture of the placed design
+picture: $(OUT)/6_dpl.odb
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/dump_boxes.log flow/dump_boxes.tcl
+	python3 scripts/layout_picture.py $(OUT)/boxes.txt $(OUT)/layout.png
 
 # Constraint, macro and supply checks on the placed database
 check: $(OUT)/6_dpl.odb
