@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The records beside
+this file give the cause and the fix. Slack is at the slow corner (SS) for setup
+and the fast corner (FF) for hold, with placement parasitics, ideal clocks, 5%
+derates and the locked uncertainty. Area is standard cells, taps and scan over
+the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - synth-1
+     - 24f7d3c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,003 (61,292 cells)
+     - 
+     - r001
+   * - place-1
+     - 935b71e
+     - detailed placement
+     - -261.1
+     - -44,689
+     - -18.4
+     - not run
+     - not run
+     - 11,342
+     - 53.3%
+     - r002
+   * - place-2
+     - b95aa7d
+     - detailed placement
+     - -131.8
+     - -16,000
+     - -18.4
+     - 0
+     - not run
+     - 11,427
+     - 53.3%
+     - r003
+   * - place-3
+     - see README
+     - detailed placement
+     - -8.7
+     - -15
+     - -18.4
+     - not run
+     - not run
+     - 10,766
+     - 52.4%
+     - r003
+
+Overflow is from the global-route estimate of ``make congestion``. No run has reached routing, so no DRC count exists yet.
