@@ -55,7 +55,7 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 53.3%
      - r003
    * - place-3
-     - see README
+     - 94dcab1
      - detailed placement
      - -8.7
      - -15

@@ -48,7 +48,7 @@ Three changes followed, each judged at placement:
      - -15
      - ``win_row`` to ``pair_q``
 
-The last run is the one committed (record table, run ``place-3``). Hold at FF
+The last run is the one committed (run ``place-3`` of the run table, commit 94dcab1). Hold at FF
 is -18.4 ps on the SRAM write-data pins, as expected before hold repair, and
 shift mode has 4.3 ns of setup slack. Not done at this stage: the clock tree,
 timing repair after it, and routing, so these figures rest on placement

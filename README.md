@@ -13,7 +13,7 @@ timing ECO rounds.
 
 ![Placed ime: SRAM columns WA, WB and C in the west arm, the merge, trackers and result buffer in the south arm, the notch in the north-east](doc/images/ime_placed.png)
 
-The picture is the placed database of run place-3 (`make picture`): SRAMs in
+The picture is the placed database of run place-3 at commit 94dcab1 (`make picture`): SRAMs in
 dark grey, registers coloured by unit (rotator and PE array in S1, current
 alignment in S2, merge in orange and the result buffer in purple in the south
 arm), other cells in light grey, the notch in beige.
