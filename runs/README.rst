@@ -55,15 +55,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 53.3%
      - r003
    * - place-3
-     - 94dcab1
+     - 6520e9c
      - detailed placement
-     - -8.7
-     - -15
+     - -33.2
+     - -181.5
      - -18.4
+     - 0
      - not run
-     - not run
-     - 10,766
-     - 52.4%
+     - 10,581
+     - 52.5%
      - r003
 
-Overflow is from the global-route estimate of ``make congestion``. No run has reached routing, so no DRC count exists yet.
+Overflow is from the global-route estimate of ``make congestion``. Run
+place-3 is ``make place`` and ``make report`` in a clean clone, as CI runs them,
+at the flow's pinned thread counts (4, and 8 for placement). No run has reached routing, so no DRC count exists yet.

@@ -43,13 +43,28 @@ Three changes followed, each judged at placement:
      - -108.2
      - -716
      - ``cur_row`` to ``pair_q`` (crosses WB with logic)
-   * - the same with timing-driven global placement
+   * - the same with timing-driven global placement, 6 placement threads
      - -8.7
      - -15
      - ``win_row`` to ``pair_q``
+   * - the same from a clean clone, pinned threads (run place-3)
+     - -33.2
+     - -181.5
+     - ``win_row`` to ``pair_q``
 
-The last run is the one committed (run ``place-3`` of the run table, commit 94dcab1). Hold at FF
+Run place-3 is the reference: ``make place`` in a clean clone of commit
+6520e9c with the flow's pinned thread counts. The 6-thread trial placed a
+netlist synthesized without the per-unit count, which ABC maps slightly
+differently, so its figures are not reproduced by ``make``. Hold at FF
 is -18.4 ps on the SRAM write-data pins, as expected before hold repair, and
-shift mode has 4.3 ns of setup slack. Not done at this stage: the clock tree,
+shift mode has 4.2 ns of setup slack. Not done at this stage: the clock tree,
 timing repair after it, and routing, so these figures rest on placement
 estimates of the wires and ideal clocks.
+
+On place-3, ``make congestion`` reports no overflow (M6 22.8% used, all layers
+20.7%), and ``make ir`` estimates 2.73% of static drop on VDD and 3.91% on VSS
+at SS with default activity, 53 mW of cells and the SRAMs' 3 mW each not
+added, fed from every M9 strap. The VSS figure is over the 3% limit even in
+this optimistic estimate. It was not analysed in this run and stays open; the
+IR check of sign-off, with the workload's activity and the real supply
+sources, has not been run.

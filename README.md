@@ -13,7 +13,7 @@ timing ECO rounds.
 
 ![Placed ime: SRAM columns WA, WB and C in the west arm, the merge, trackers and result buffer in the south arm, the notch in the north-east](doc/images/ime_placed.png)
 
-The picture is the placed database of run place-3 at commit 94dcab1 (`make picture`): SRAMs in
+The picture is the placed database of run place-3 (`make picture` after `make place` in a clean clone of commit 6520e9c): SRAMs in
 dark grey, registers coloured by unit (rotator and PE array in S1, current
 alignment in S2, merge in orange and the result buffer in purple in the south
 arm), other cells in light grey, the notch in beige.
@@ -28,21 +28,22 @@ commit. Runs are listed in [runs/README.rst](runs/README.rst).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 1.120 GHz (892.8 ps), func, SS, setup | WNS -8.7 ps, TNS -15 ps at placement | place-3 | open: placement estimate, no clock tree |
+| Core clock 1.120 GHz (892.8 ps), func, SS, setup | WNS -33.2 ps, TNS -181.5 ps at placement | place-3 | open: placement estimate, no clock tree |
 | Core clock 1.166 GHz (857.6 ps) after ECO | not run | | open |
-| Fabric clock 400 MHz (2.5 ns) | WNS +775 ps at placement | place-3 | open: not signed off |
-| Shift mode, 10 ns | WNS +4,300 ps at placement | place-3 | open: chains not stitched |
+| Fabric clock 400 MHz (2.5 ns) | WNS +711 ps at placement | place-3 | open: not signed off |
+| Shift mode, 10 ns | WNS +4,236 ps at placement | place-3 | open: chains not stitched |
 | Hold at FF, 8 ps uncertainty | -18.4 ps on SRAM write-data pins | place-3 | open: no hold repair yet |
 | Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | signoff bench | met on RTL |
 | Block interval at most 2,390 cycles | 2,372 (`bench_block_interval_cycles`) | signoff bench | met on RTL |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | signoff bench | reported |
-| Starting utilization 50% over the L | 49.8% from the netlist, 52.4% placed | place-3 | met |
+| Starting utilization 50% over the L | 49.9% from the netlist, 52.5% placed | place-3 | met |
 | SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | synth, place-3 | met |
-| Cells, planned about 50,000 | 62,767 after synthesis (limit 150,000) | place-3 | 26% over the plan, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45% | 334.4 x 209.0 um, notch 133.5 x 94.0 um | place-3 | met |
+| Cells, planned about 50,000 | 60,584 after synthesis (limit 150,000) | place-3 | 21% over the plan, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45% | 333.1 x 208.2 um, notch 133.1 x 93.4 um | place-3 | met |
 | Pins: west, notch faces, south | as planned, west pins on M6 | `make check_floorplan` | met |
 | Signal layers M1 to M7, power M8 and M9 | as planned | `make check_floorplan` | met |
-| Static IR drop at most 3% per rail | 1.99% VDD, 1.88% VSS (estimate) | `make ir` on place-2, not rerun | open: default activity, every M9 strap a source |
+| Static IR drop at most 3% per rail | 2.73% VDD, 3.91% VSS (estimate at SS, 53 mW, SRAM power not added) | `make ir` on place-3 | open: VSS over the limit in the estimate; default activity, every M9 strap a source |
+| Global-route overflow | 0 (M6 22.8% used) | `make congestion` on place-3 | met at placement |
 | Bench, coverage, mutants | pass | `signoff run --only lock,design,bench,coverage,mutants` | met |
 
 ## What is closed and what is open
@@ -51,7 +52,7 @@ Closed: the specification, interface and review documents; the reference
 model and its generated cases; the full RTL; the self-checking testbench with
 its twelve runs, coverage and mutants; the constraints for `func` and `shift`;
 the flow through detailed placement with the L outline, SRAM columns, pins,
-power grid and scan flop swap; placed setup within 9 ps of the base period.
+power grid and scan flop swap; placed setup within 34 ps of the base period.
 
 Open: scan chain stitching, the clock tree, timing and hold repair, routing,
 GDS, the full `signoff run` in both modes, the project's own scan-shift and
@@ -68,7 +69,7 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
 detailed placement, the placed constraint, macro and supply checks, an early
 sign-off run on the placed database, and the floorplan and scan targets. It
-takes about 25 minutes on 15 cores and prints `N passed, N failed`.
+took 25 minutes on 15 cores in a clean clone and prints `N passed, N failed`.
 
 | Command | Result |
 |---|---|
