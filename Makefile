@@ -109,3 +109,26 @@ check_floorplan: $(OUT)/6_dpl.odb
 
 clean:
 	rm -rf $(OUT)
+
+# Scan chains and clock tree
+.PHONY: stitch cts report_cts
+CTS_THREADS ?= 6
+stitch: $(OUT)/7_stitch.odb
+cts: $(OUT)/8_cts.odb
+
+$(OUT)/7_stitch.hash: $(OUT)/6_dpl.odb FORCE
+	$(call hash,$< $(SDC) flow/platform.tcl flow/stitch.tcl,$(CLK_PERIOD))
+
+$(OUT)/7_stitch.odb: $(OUT)/7_stitch.hash
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/7_stitch.log flow/stitch.tcl
+
+$(OUT)/8_cts.hash: $(OUT)/7_stitch.odb FORCE
+	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl,$(CLK_PERIOD))
+
+$(OUT)/8_cts.odb: $(OUT)/8_cts.hash
+	$(OPENROAD) -threads $(CTS_THREADS) -log $(LOGS)/8_cts.log flow/cts.tcl
+
+# Timing after the tree by mode
+report_cts: $(OUT)/8_cts.odb
+	IME_MODE=func $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_func.log flow/report_cts.tcl
+	IME_MODE=shift $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_shift.log flow/report_cts.tcl

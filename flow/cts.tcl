@@ -1,0 +1,172 @@
+# Clock tree and timing repair of ime
+
+source [file dirname [info script]]/platform.tcl
+set out $::env(IME_OUT)
+set sdc [file dirname [info script]]/ime.sdc
+
+read_db $out/7_stitch.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read both corners
+# Setup is repaired at SS and hold at FF in one session, so that neither
+# repair undoes the other. The sequential views are copies without the
+# clock gates' falling-arc condition, as in read_libraries.
+define_corners SS FF
+file mkdir $out/liberty
+foreach corner {SS FF} {
+  foreach lib [liberty_files $corner $flavours] {
+    if {[string match *_SEQ_* $lib]} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+      set lib $out/liberty/[file tail $lib]
+      set file [open $lib.[pid] w]
+      puts -nonewline $file $text
+      close $file
+      file rename -force $lib.[pid] $lib
+    }
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $sram_lib
+}
+
+# Read the constraints with scan free
+set ::env(IME_MODE) flow
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
+
+# Estimate clock wires on M5
+# The platform's clock estimate (51 ohm/um) is nearly three times M5's.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers. They join the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set iterm [$inst findITerm clk]
+  dict set sram_clocks [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "Disconnected [dict size $sram_clocks] SRAM clock pins"
+
+# Build the trees of clk and hclk
+# The tree builder's dummy load (CKINVDCx5p33) has no layout in the
+# platform's LEF, so none is used.
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# Hang each SRAM clock pin on the register tree
+# Each SRAM gets its own clock buffer at its pin, fed from the ungated net
+# that clocks the nearest ICG. The SRAM is then clocked with the root of
+# that gated branch, about one subtree ahead of the gated write-data
+# registers, which eases the 50 ps hold of its inputs. The long wire
+# carries one buffer input instead of the SRAM's 25 fF.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+dict for {name net_name} $sram_clocks {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 1e12
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $gate
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_[string map {. _} $name]]
+  set offset [expr {[$inst getOrient] eq "MY" ? 0 : -[$buffer_master getWidth]}]
+  $buffer setLocation [expr {$x + $offset}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "  %-22s from %-30s next to %s, %.1f um away" $name [$parent getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Time the built tree
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Leave the scan controls untimed in this session
+# scan_en and scan_mode are constant in both sign-off modes. The flow mode
+# leaves them free so that shift paths are repaired, but it would also time
+# their own fanout trees (13,600 pins) at the core period.
+set_false_path -from [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+proc say_slack {stage} {
+  set slow [sta::find_scene SS]
+  set fast [sta::find_scene FF]
+  puts [format "%-10s setup SS %.1f ps (TNS %.1f), hold FF %.1f ps (TNS %.1f)" $stage \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+}
+say_slack "tree"
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+
+# Repair setup
+repair_timing -setup -setup_margin 5 -repair_tns 100
+say_slack "setup"
+
+# Open the SRAM pin channels for hold buffers
+# The soft blockages only kept global placement out of them.
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box getDX] == round(5.0 * $dbu)} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+puts "Removed $opened channel blockages"
+
+# Repair hold at FF
+# The SRAM write data needs about 50 ps of hold, so the delay cells HB1 to
+# HB4 are freed for this step. Each does the work of several buffers there.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+say_slack "hold"
+
+# Legalize and repair hold again
+# Legalization moves the new buffers by up to 30 um, which reopens a few
+# hold paths. A second pass repairs them, and its buffers are legalized
+# in place.
+detailed_placement -max_displacement {80 40}
+estimate_parasitics -placement
+say_slack "legalized"
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {80 40}
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+say_slack "final"
+
+write_db $out/8_cts.odb

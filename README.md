@@ -54,10 +54,13 @@ its twelve runs, coverage and mutants; the constraints for `func` and `shift`;
 the flow through detailed placement with the L outline, SRAM columns, pins,
 power grid and scan flop swap; placed setup within 34 ps of the base period.
 
-Open: scan chain stitching, the clock tree, timing and hold repair, routing,
+Open: routing,
 GDS, the full `signoff run` in both modes, the project's own scan-shift and
 four-state simulations, the SLVT and skew scripts, RTL freeze, and the
-stepping's ECO rounds. The block is flat, so flat timing across a hierarchy
+stepping's ECO rounds. Scan stitching and a first clock tree with timing and
+hold repair run (`make stitch cts report_cts`, record r006), but the tree's
+367 ps of skew is far from the limit and the stage is not yet part of any
+reference run. The block is flat, so flat timing across a hierarchy
 does not apply. Weaknesses found and not closed are listed in
 [runs/r004_mutants.rst](runs/r004_mutants.rst) (unreachable mutants) and in
 the review table of [doc/design_review.rst](doc/design_review.rst).
