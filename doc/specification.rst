@@ -259,18 +259,18 @@ in one cycle.
 Units
 =====
 
-The strip height is four rows, and a candidate takes 8 cycles. The plan allowed
+The strip height is four rows, and a candidate takes 8 cycles. The architecture allows
 ``PE_ROWS`` of 2 or 4, and the RTL implements 4 only, because at 2 a candidate
 would take 16 cycles and the 2,390-cycle slot would cover only an 11x11 search.
-The cell counts below are ASAP7 cells before scan, as planned and as the first
+The cell counts below are ASAP7 cells before scan, as estimated and as the first
 synthesis mapped each unit alone (run record "First synthesis and the choice of
 PE_ROWS"). The whole block came to 61,292 cells with its SRAMs and wrappers,
-20% over the plan and well inside the ceiling of 100,000. These counts predate
+20% over the estimate and well inside the ceiling of 100,000. These counts predate
 the retiming of the data path, which removed the window and current read
 registers (3,072 flip-flops) and gave their stage to the adders.
 
 ===================  ======  =========  ============================================
-Unit                 Plan    Synthesis  Job
+Unit                 Est.    Synthesis  Job
 ===================  ======  =========  ============================================
 ``ime_fill``         3,000   4,480      stream intake and input register, ring
                                         pointer, window and current staging groups
@@ -298,7 +298,7 @@ total                51,000  61,292     with the SRAMs and wrappers
 ===================  ======  =========  ============================================
 
 The current alignment holds three 1,024-bit register stages (E-1, E0 and E1),
-where the plan counted two, because the current strip is read two cycles ahead
+where the estimate counted two, because the current strip is read two cycles ahead
 of the window strip and waits for it. The merge tree keeps the partial sums of
 the first three rows of 8x8 blocks in registers, so that the last row needs
 only two adder levels. Its MVD cost register has four copies, one for each

@@ -12,7 +12,7 @@ count. The design holds the full 32x4 PE array, all twelve SRAM banks, all
    * - Unit
      - Cells
      - Area (um2)
-     - Plan estimate
+     - Estimate
    * - ime_rotator
      - 14,963
      - 2,181
@@ -58,7 +58,7 @@ count. The design holds the full 32x4 PE array, all twelve SRAM banks, all
      - 27,676
      - about 51,000
 
-The count is 20% over the plan's 51,000 at ``PE_ROWS`` of 4. Most of the
+The count is 20% over the estimated 51,000 at ``PE_ROWS`` of 4. Most of the
 difference is in two units. ``ime_cur_align`` holds four 1,024-bit register
 stages, because the current strip is read two cycles ahead of the window strip
 and must wait for it, where the estimate counted two. ``ime_merge`` keeps the

@@ -38,7 +38,7 @@ commit. Runs are listed in [runs/README.rst](runs/README.rst).
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | signoff bench | reported |
 | Starting utilization 50% over the L | 49.9% from the netlist, 52.5% placed | place-3 | met |
 | SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | synth, place-3 | met |
-| Cells, planned about 50,000 | 60,584 after synthesis (limit 150,000) | place-3 | 21% over the plan, record r001 |
+| Cells, planned about 50,000 | 60,584 after synthesis (limit 150,000) | place-3 | 21% over the estimate, record r001 |
 | Outline: 1.6:1 L, notch 40% x 45% | 333.1 x 208.2 um, notch 133.1 x 93.4 um | place-3 | met |
 | Pins: west, notch faces, south | as planned, west pins on M6 | `make check_floorplan` | met |
 | Signal layers M1 to M7, power M8 and M9 | as planned | `make check_floorplan` | met |
