@@ -90,9 +90,10 @@ marked planned does not exist yet.
        predictor is taken into logic that resets at that edge.
        ``pix_tready`` and ``res_valid`` fail the same way.
      - high
-     - The reset synchronizer's output, cleared asynchronously, gates
-       ``pix_tready``, ``pred_ready`` and ``res_valid``. ``rst_n`` has a
-       maximum-delay bound.
+     - The reset synchronizer's output gates ``pix_tready``, ``pred_ready``
+       and ``res_valid``. ``rst_n`` has a maximum-delay bound. The gate was
+       first cleared asynchronously, and R16 changed it to a synchronized
+       assertion.
      - bench runs reset_pix, reset_pred and reset_res
    * - R7
      - AHB-Lite releases its reset on an ``hclk`` edge, and a master may start
@@ -241,7 +242,97 @@ marked planned does not exist yet.
      - medium
      - The fabric side keeps the values that a crossing carries in copies
        without reset (``lambda_cross`` and ``wbase_cross`` in ``ime_regs``),
-       loaded when a write completes or a refresh starts. The core then takes
-       either its old pair or the complete new pair.
+       loaded when a crossing starts (after R17, only from an idle
+       handshake). The core then takes either its old pair or the complete
+       new pair.
      - bench run fabric_reset, which cuts a ``LAMBDA`` crossing with
        ``ahb_hresetn`` and checks the next row against the written pair
+
+
+Second review
+=============
+
+The architecture was reviewed again in the same way once the RTL ran, and
+findings R14 to R19 were fixed in the specification and the RTL. The runs
+named below are runs of the same testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R14
+     - A DMA fetches window columns and current blocks from two queues and
+       sends one beat of each in turn after a core reset. When W0 and W1 are
+       in, current blocks 0 to 7 are in too, so block 8 is refused
+       (8 - 0 = 8 > 7). ``pix_tready`` needs both kinds to fit and stays low,
+       W2 never arrives, and block 0, which needs W2, is never ready.
+     - high
+     - A rule of the interface: for each block column in search order, the
+       window columns that it lacks, then its current blocks, then the next
+       block column. The design does not detect a stream that breaks it, and
+       the reference model has a check of the rule for stream generators.
+     - bench run src_order, model self-test ``test_stream_order``
+   * - R15
+     - A core reset comes while the DMA presents row 40 of W3 and the
+       predictor source a position-1 predictor. After the reset the fill
+       stores the remaining rows of W3 as rows 0 onward of column 0, and the
+       search control takes the stale predictor as block 0 with L = 0. The
+       ring and the block numbers slip, and every later result is wrong.
+     - high
+     - After a core reset the fill accepts and drops beats until one with
+       ``pix_tuser`` 1, and the search control accepts and drops predictors
+       until one with bit 27. Ready stays high while they drop.
+     - bench run reset_realign, model self-test ``test_realign``
+   * - R16
+     - ``rst_n`` falls 100 ps before a ``clk`` edge. The gate cleared by the
+       synchronizer pulls ``pix_tready`` low before that edge, well inside the
+       45% that the DMA takes for its input, so the DMA can count a beat as
+       taken that the block did not take, and the port fails its output
+       budget.
+     - high
+     - ``rst_n`` is synchronized for assertion too (two flops, no
+       asynchronous clear), and two registers of the synchronizer output
+       drive the core reset and the port gates at the same edge. The scan
+       mode bypass stays.
+     - bench runs reset_sync, reset_pix, reset_pred and reset_res
+   * - R17
+     - Software writes ``LAMBDA`` during a core reset held for 1 ms. The
+       refresh crossing that the reset requested cannot be acknowledged
+       while the core is in reset, and the write waits in its data phase
+       until it is, so the AHB fabric, which four instances and other slaves
+       share, stops for 1 ms.
+     - high
+     - AHB writes complete at once. ``lambda_cross`` and ``wbase_cross`` load
+       only when no request is pending and the acknowledge is back at 0, and
+       not for two ``hclk`` cycles after a fabric reset. A write during a
+       crossing sends the registers again once the handshake is idle.
+     - bench runs fabric_reset_cross and registers
+   * - R18
+     - The sink holds ``res_ready`` low for 100 cycles in each drain. Before
+       the first block of a new block column the fill holds the next
+       predictor until 2,428 cycles after the one before, while the block
+       before drains from 2,336 to 2,487. The predictor waited for an empty
+       buffer, so it went at 2,487, and the mean interval in a full-height
+       row became 2,406 cycles against 2,390.
+     - medium
+     - The predictor is taken once the block before has moved its results to
+       the result buffer, or finds the buffer empty so that it will take
+       them at its last tracker update. The trackers still hold a block until
+       the buffer is free.
+     - bench run drain_overlap
+   * - R19
+     - The fallback for a core lower than 197 um moved the current banks to
+       the south arm, but the window columns still stacked four SRAMs
+       (197 um), so the fallback did not fit the case it was made for.
+     - low
+     - The fallback keeps at most three SRAMs in a column, with the bus
+       lengths and the extra window read stage in the specification. The
+       first synthesis area gave a core 206.0 um high, so the L with
+       four-SRAM columns is used.
+     - floorplan check (``make check``) of the L in use, the fallback is not
+       built

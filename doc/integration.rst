@@ -34,21 +34,25 @@ sits across the die), the result sink 40%, and the AHB fabric 50% of the
 Resets
 ======
 
-``rst_n`` may come from any reset source of the chip, since it is asserted
-asynchronously and released through the block's own synchronizer. Its path to
-the block is bounded by a maximum delay, so that ``pix_tready``, ``pred_ready``
-and ``res_valid`` fall before the next ``clk`` edge. A core reset alone is a way
-to abandon the work of one instance. The DMA and the predictor source must
-then restart at the beginning of a CTU row, the DMA with the ``pix_tuser``
-column and the predictor source with a first-of-row predictor, as "ime
-interface" specifies.
+``rst_n`` may come from any reset source of the chip, since the block
+synchronizes it on ``clk`` for assertion and release. ``pix_tready``,
+``pred_ready`` and ``res_valid`` fall three or four ``clk`` edges after
+``rst_n``, at a ``clk`` edge, so the DMA, the predictor source and the result
+sink see an ordinary handshake. Transfers completed in those cycles are lost
+in the reset. A core reset alone is a way to abandon the work of one instance.
+The DMA and the predictor source then continue with the beginning of a CTU
+row, the DMA with the ``pix_tuser`` column and the predictor source with a
+first-of-row predictor. Beats and predictors that they still present from
+the abandoned work need not be withdrawn, because the block accepts and drops
+them until that row start.
 
 ``ahb_hresetn`` comes from the AHB fabric's own reset, synchronous to ``hclk``.
 After a fabric reset alone, software writes ``LAMBDA`` and ``WINDOW_BASE`` again,
 because the registers read their reset values while the core keeps the values
 that it took before, and a write to one of them carries the other to the core
 too. A fabric reset may cut a crossing, and the core then keeps a complete
-pair of values.
+pair of values. AHB writes never wait, so software can write both registers
+back to back at any time, and the core ends with the last pair written.
 
 
 Pixel DMA
@@ -56,7 +60,12 @@ Pixel DMA
 
 The DMA sends each instance one stream in need order, and it lays out each
 window column so that the CTU's top row lies at window row ``WINDOW_BASE``
-(32 after reset). It pads reference samples outside the picture.
+(32 after reset). It pads reference samples outside the picture. A DMA that
+fetches window columns and current blocks on two channels must still merge
+them in that order, a block column at a time, because both kinds share one
+ready. Merging them beat by beat, for example one beat from each channel in
+turn, stops the instance for good at the first row start, and the block does
+not detect it.
 
 A full-height CTU row needs 96 beats of 32 bytes a block on average. At 8K60,
 with 486,000 blocks a second for each instance, this is 1.49 GB/s for an
@@ -93,10 +102,12 @@ the row's second and third window columns waits for that predictor.
 
 The result sink takes 51 beats a block and should keep ``res_ready`` high. It
 finds the end of a block from bit 6 of ``res_data``, because the gap between
-blocks is not fixed. It may stall for any time. One finished block then waits
-in the result buffer and one in the trackers, and the instance takes no further
-predictor until the buffer is empty. At a core reset, ``res_valid`` falls
-without a transfer, and the sink discards the partial block.
+blocks is not fixed. Short stalls in each drain cost no throughput, because
+the next block starts while the buffer drains. The sink may stall for any
+time. One finished block then waits in the result buffer and one in the
+trackers, and the instance takes no further predictor until the trackers are
+free. At a core reset, ``res_valid`` falls without a transfer, and the sink
+discards the partial block.
 
 
 Four instances

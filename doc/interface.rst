@@ -21,9 +21,9 @@ the module header in the order of this table.
 Port                Dir  Width  Clock  Budget    Meaning
 ==================  ===  =====  =====  ========  =========================================
 ``clk``             in   1                       core clock
-``rst_n``           in   1      async            core reset, active low, asserted
-                                                 asynchronously, bounded by a maximum
-                                                 delay
+``rst_n``           in   1      async            core reset, active low, synchronized
+                                                 on ``clk`` for assertion and release,
+                                                 bounded by a maximum delay
 ``hclk``            in   1                       fabric clock
 ``ahb_hresetn``     in   1      hclk   in 50%    fabric reset, active low, synchronous
 ``pix_tdata``       in   256    clk    in 45%    32 samples of one row, sample ``i`` in
@@ -35,12 +35,15 @@ Port                Dir  Width  Clock  Budget    Meaning
                                                  block, not read, because the bank
                                                  counters mark those ends
 ``pix_tvalid``      in   1      clk    in 45%    beat valid
-``pix_tready``      out  1      clk    out 45%   registered, cleared by ``rst_n``
+``pix_tready``      out  1      clk    out 45%   registered, gated by the synchronized
+                                                 ``rst_n``
 ``pred_data``       in   32     clk    in 45%    predictor word
 ``pred_valid``      in   1      clk    in 45%    predictor valid
-``pred_ready``      out  1      clk    out 45%   registered, cleared by ``rst_n``
+``pred_ready``      out  1      clk    out 45%   registered, gated by the synchronized
+                                                 ``rst_n``
 ``res_data``        out  64     clk    out 40%   result word
-``res_valid``       out  1      clk    out 40%   registered, cleared by ``rst_n``
+``res_valid``       out  1      clk    out 40%   registered, gated by the synchronized
+                                                 ``rst_n``
 ``res_ready``       in   1      clk    in 40%    result ready
 ``ahb_hsel``        in   1      hclk   in 50%    slave select
 ``ahb_haddr``       in   12     hclk   in 50%    byte address
@@ -52,7 +55,7 @@ Port                Dir  Width  Clock  Budget    Meaning
 ``ahb_hwdata``      in   32     hclk   in 50%    write data, bits 31:16 are not read,
                                                  because no register has bits there
 ``ahb_hready``      in   1      hclk   in 50%    previous transfer complete
-``ahb_hreadyout``   out  1      hclk   out 50%   registered, 1 during reset
+``ahb_hreadyout``   out  1      hclk   out 50%   always 1, no transfer waits
 ``ahb_hrdata``      out  32     hclk   out 50%   registered read data
 ``ahb_hresp``       out  1      hclk   out 50%   always 0 (OKAY)
 ``scan_en``         in   1      shift            shift enable and clock-gate test enable,
@@ -86,7 +89,10 @@ Bits        Field
 Blocks are sent in search order, positions 0, 1, 2, 3 in a full-height CTU row
 and 0, 2 in the half-high last row of an 8K picture. The first block of a row
 is always position 0 with bit 27 set, and so is the first block after a core
-reset.
+reset. After a core reset, ``pred_ready`` rises for every predictor without
+bit 27, and such a predictor is transferred and dropped, until the first
+predictor with bit 27 set is taken. A dropped predictor is followed by two
+cycles with ``pred_ready`` low.
 
 A predictor is transferred at a clock edge where ``pred_valid`` and
 ``pred_ready`` are both 1. ``pred_ready`` is computed from a registered copy of
@@ -97,7 +103,9 @@ when all of these hold:
 * no search runs, or the current search has issued its last window read,
 * window columns L, L+1 and L+2 of the block are in the banks,
 * the block's current block is in the banks,
-* the result buffer is empty,
+* the block before has moved its results from the trackers to the result
+  buffer, or the buffer is empty, so that it takes them at that block's last
+  tracker update,
 * for a first-of-row block, the first beat of the row's first window column
   has been accepted and no parameter capture or refresh is in progress,
 * the core is out of reset.
@@ -136,8 +144,11 @@ where ``res_valid`` and ``res_ready`` are both 1, and the next beat follows in t
 next cycle, so with ``res_ready`` high the 51 beats take 51 consecutive cycles.
 ``res_valid`` stays high with unchanged data until the transfer, except on a
 core reset. The sink may hold ``res_ready`` low for any time. A finished block
-then waits in the trackers until the result buffer is empty, and the next
-predictor is not taken while the buffer holds a block.
+then waits in the trackers until the result buffer is empty. The next
+predictor is not taken while the trackers hold a finished block, nor while the
+block before is still searched or in the pipeline and the buffer is not empty.
+A sink that stalls a few cycles in each drain therefore does not delay the
+next block.
 
 After the last beat of a block, ``res_valid`` is low for at least one cycle.
 If the next block is already waiting in the trackers, it is low for exactly
@@ -166,7 +177,11 @@ and rows Y + 32 * pos[0] to Y + 32 * pos[0] + 31 of the current picture.
 
 ``pix_tuser`` must be 1 on row 0 of a row's first window column and 0 on every
 other beat. The engine counts rows itself and does not check where the flag
-falls, so a stream that places it elsewhere gives undefined results.
+falls, so a stream that places it elsewhere gives undefined results. After a
+core reset, the engine accepts beats and drops them (``pix_tready`` high, beat
+discarded) until the first beat with ``pix_tuser`` 1, which it stores as row 0
+of the first window column of a new CTU row. Every current beat after it
+belongs to the new row.
 ``pix_tlast`` should be 1 on row 127 of a window column and on row 31 of a
 current block, but the engine does not read it, because its own row counters
 mark the end of every column and block. A misplaced ``pix_tlast`` has no
@@ -175,13 +190,21 @@ effect.
 Need order
 ----------
 
-The source sends window columns and current blocks in the order in which the
-searches first need them. A CTU row starts with its first three window columns
-(the first marked by ``pix_tuser``) and the current block of its first block.
-For every following block, if it starts a block column (position 0 or 2), the
+Window beats and current beats share one ready, so the source must send them
+in the order in which the searches first need them. For each block column in
+search order, it sends first the window columns that this block column still
+lacks, then its current blocks, and only then any beat of a later block
+column. A CTU row therefore starts with its first three window columns (the
+first marked by ``pix_tuser``) and the current block of its first block. For
+every following block, if it starts a block column (position 0 or 2), the
 window column that this block column needs on its right comes first, and then
 the block's current block. The first window column of the next row follows the
 last current block of the row before.
+
+The engine does not detect a stream that breaks this rule. For example, a
+source that takes one beat from a window queue and one from a current queue
+in turn at a row start fills the current slots while the window still lacks a
+column, and the engine then waits for ever.
 
 This table gives the stream for a full-height row A of two CTUs, which starts
 after a core reset, followed by a half-high row B of two CTUs. Window columns
@@ -299,12 +322,15 @@ Reads have no wait states, and ``ahb_hrdata`` is registered at the end of the
 address phase. A read whose address phase is the data phase of a write to the
 same register returns the new value.
 
-A write to ``LAMBDA`` or ``WINDOW_BASE`` updates the register at the end of its
-data phase and starts a crossing to the core, whatever bytes it selects. A
-crossing takes at most about 10 fabric cycles while the core runs. If a write
-to either register reaches its data phase while a crossing is in progress,
-``ahb_hreadyout`` is low until that crossing has finished, and the write then
-completes and starts a new crossing. Writes to other offsets never wait.
+Every transfer completes without wait states. A write to ``LAMBDA`` or
+``WINDOW_BASE`` updates the register at the end of its data phase and starts a
+crossing to the core, whatever bytes it selects. A crossing takes at most
+about 10 fabric cycles while the core runs. The crossing starts only when the
+handshake is fully idle, that is when no request is pending and the core's
+acknowledge has returned to 0. A write made while a crossing is in progress
+completes at once, and a second crossing then starts as soon as the first has
+ended and carries both registers as they are at that moment, so the core
+ends with the last values written.
 
 The core keeps two copies of ``LAMBDA`` and ``WINDOW_BASE``. A crossing loads the
 next copies, and the search control holds the active copies that a block is
@@ -318,8 +344,9 @@ the transfer applies to that row or to the next one, never to part of a row.
 Until then, a read returns the new value while the core still uses the old
 one.
 
-``STATUS`` bit 2 is 1 from the data phase of the write until its crossing has
-finished, so a ``STATUS`` read right behind the write already shows it. The
+``STATUS`` bit 2 is 1 from the data phase of the write until the crossing that
+carries its value has finished, so a ``STATUS`` read right behind the write
+already shows it. The
 refresh crossing after a core reset does not set it. Bits 1:0 and 31:16 are a
 snapshot that the fabric copies from the core in a continuous handshake, at
 least every 10 fabric cycles. A read returns the core's state of at most 15
@@ -335,10 +362,13 @@ Resets
 Core reset alone
 ----------------
 
-When ``rst_n`` is asserted, ``pix_tready``, ``pred_ready`` and ``res_valid``
-fall at once, before the next ``clk`` edge, so no beat, predictor or result is
-transferred while the core is in reset. A result beat that was presented is
-withdrawn without a transfer. The core aborts the block in flight and empties
+``rst_n`` is synchronized on ``clk``. ``pix_tready``, ``pred_ready`` and
+``res_valid`` fall at the third or fourth ``clk`` edge after ``rst_n`` falls,
+at the same edge at which the core enters reset, so no beat, predictor or
+result is transferred while the core is in reset. A transfer at an earlier
+edge completes into logic that is not yet in reset and is then lost in the
+reset. A result beat that was presented is withdrawn without a transfer. The
+core aborts the block in flight and empties
 the banks' valid state, the staging groups, the trackers and the result
 buffer. The block number, the window column number and the current block
 number restart at 0. The registers keep their values, and the core requests a
@@ -347,21 +377,21 @@ reset, and reads busy 0, pending 0 and blocks completed 0 once the first
 snapshot after the reset arrives.
 
 If a crossing is in progress, it completes after the core leaves reset. A
-further write to ``LAMBDA`` or ``WINDOW_BASE`` during the core reset waits with
-``ahb_hreadyout`` low until the core has left reset and taken the crossing
-before it.
+further write to ``LAMBDA`` or ``WINDOW_BASE`` during the core reset completes
+at once, and its crossing follows when the one before has ended.
 
-The core leaves reset at the second or third ``clk`` edge after ``rst_n``
-rises. ``pix_tready`` rises at the third or fourth edge, and a beat presented
-in the cycle after that edge is accepted at the next one. The stream must
-restart at the beginning of a CTU row, with the ``pix_tuser`` beat of its first
-window column, and the predictor source must restart with that row's
-first-of-row predictor. This is a rule for both sources, because the window
-column numbers restart at 0 and only a first-of-row predictor takes the row's
-start column and the refreshed ``LAMBDA`` and ``WINDOW_BASE``. Beats,
-predictors and results of the aborted work are lost and must be sent again. The
-first predictor also waits for the refresh crossing, which ends long before the
-416 beats of its fill have arrived.
+The core leaves reset at the third or fourth ``clk`` edge after ``rst_n``
+rises. ``pix_tready`` rises at the next edge, and a beat presented in the
+cycle after that edge is accepted at the next one. New work starts at the
+beginning of a CTU row, with the ``pix_tuser`` beat of its first window column
+and that row's first-of-row predictor, because the window column numbers
+restart at 0 and only a first-of-row predictor takes the row's start column
+and the refreshed ``LAMBDA`` and ``WINDOW_BASE``. Beats and predictors that the
+sources still present from the aborted work are accepted and dropped until
+then, as described under "Predictor" and "Beats", so the sources need not
+withdraw them. Results of the aborted work are lost, and its blocks must be
+sent again. The first predictor also waits for the refresh crossing, which
+ends long before the 416 beats of its fill have arrived.
 
 Fabric reset alone
 ------------------
@@ -386,8 +416,11 @@ crossing, and the next CTU row uses it.
 The slave takes a transfer in the first cycle after ``ahb_hresetn`` rises. A
 read then returns the reset value, and ``STATUS`` reads 0 until its first
 snapshot arrives. A write to ``LAMBDA`` or ``WINDOW_BASE`` completes without
-wait states and starts a crossing, unless the core is still acknowledging a
-crossing that the reset interrupted, in which case it waits for that to end.
+wait states. Its crossing starts once the handshake is idle, at the earliest
+two ``hclk`` cycles after the reset, and later if the core is still
+acknowledging a crossing that the reset interrupted, so the values held for
+the core never change while the core may take them. A write that was marked
+for a second crossing when the reset came is not sent.
 
 
 Shared resources
@@ -418,16 +451,24 @@ first-of-row predictor            capture or refresh is in progress. A capture
                                   applies from the next row. Each row uses one
                                   value.
 Core copies: crossing and fabric  The core takes the complete pair of the
-reset                             crossing, which the reset does not clear.
-``LAMBDA`` or ``WINDOW_BASE``:    The second write waits (``ahb_hreadyout`` low)
-write and a crossing in progress  until the first crossing ends. Writes cross
-                                  in order, and the core ends with the last.
+reset                             crossing, which the reset does not clear, and
+                                  no new crossing starts until the handshake
+                                  is idle.
+``LAMBDA`` or ``WINDOW_BASE``:    The write completes at once. A second
+write and a crossing in progress  crossing with the register values follows
+                                  when the first ends, and the core ends with
+                                  the last values written.
 Register: write, then read of     The read returns the written value.
 the same register
 Trackers and result buffer        The trackers hold a finished block until the
-                                  buffer is empty, and the next predictor waits
-                                  for an empty buffer. At most one block is in
-                                  the buffer and one in the trackers.
+                                  buffer is empty. The next predictor is taken
+                                  once the block before has left the trackers
+                                  or finds the buffer empty, so a new block
+                                  never meets a full tracker. At most one block
+                                  is in the buffer and one in the trackers.
+Pixel stream: window and current  Both share ``pix_tready``. The source keeps
+beats                             the order of section "Need order", which the
+                                  engine does not check.
 ``STATUS`` and core events        The read may return state up to
                                   15 fabric cycles old, except bit 2.
 ================================  ==============================================

@@ -108,17 +108,19 @@ core    ``clk``   892.8 ps (1.120 GHz)  857.6 ps (1.166 GHz)  every unit except 
 fabric  ``hclk``  2.5 ns (400 MHz)      2.5 ns                AHB-Lite slave and its registers
 ======  ========  ====================  ====================  ==============================================
 
-The two clocks are asynchronous. ``rst_n`` resets the core. It is asserted
-asynchronously and released through a two-flop synchronizer on ``clk``
-(``ime_sync`` with an asynchronous clear). Every core flip-flop with a reset
-takes the synchronizer's output as a synchronous reset, because no ASAP7 scan
-flop has an asynchronous reset. A second copy of the synchronizer gates
-``pix_tready``, ``pred_ready`` and ``res_valid`` at the top, so those three fall
-as soon as ``rst_n`` is asserted and no transfer completes into logic in reset.
-The copy keeps the gates off the far end of the core reset tree. The two copies
-can release one edge apart, which is harmless, because the three output
-registers are cleared in reset and can rise only after the core reset has
-ended.
+The two clocks are asynchronous. ``rst_n`` resets the core. It is synchronized
+on ``clk`` for assertion and release alike by a two-flop ``ime_sync`` without
+an asynchronous clear, and two registers take the synchronizer's output at the
+same edge. One is the synchronous reset of every core flip-flop with a reset,
+because no ASAP7 scan flop has an asynchronous reset. The other gates
+``pix_tready``, ``pred_ready`` and ``res_valid`` at the top, so the three close
+in exactly the cycles in which the core is in reset, and every port output
+changes only after a ``clk`` edge and within its output budget. The gate
+register keeps the three outputs off the far end of the core reset tree. Both
+registers fall at the third or fourth ``clk`` edge after ``rst_n`` falls and
+rise at the third or fourth edge after it rises. A transfer that completes
+before then goes into logic that is not yet in reset, and the reset then
+discards it.
 
 ``ahb_hresetn`` is synchronous to ``hclk`` as on any AHB-Lite bus. It is timed
 as an AHB input and used directly as the synchronous reset of the fabric side,
@@ -158,9 +160,10 @@ register added anywhere in this path takes from it.
 The next predictor can be transferred at H+2325 at the earliest, because
 ``pred_ready`` is set at the same edge as the last window read address (H+2324).
 Three further conditions apply. The banks must hold what the new block needs,
-the result buffer must be empty, and for the first block of a CTU row no
-parameter capture or refresh may be in progress. The drain of one block
-overlaps the search of the next.
+the results of the block before must have moved from the trackers to the
+result buffer or find the buffer empty (see "Drain overlap" below), and for the
+first block of a CTU row no parameter capture or refresh may be in progress.
+The drain of one block overlaps the search of the next.
 
 Fill
 ----
@@ -390,7 +393,12 @@ Need-order stream
     beat would be accepted. The source therefore sends window columns and
     current blocks in the order in which the searches first need them. A beat
     that must wait for the ring then never holds back data that the waiting
-    search needs.
+    search needs. The order is a rule of the interface, and the design does
+    not detect a stream that breaks it. A source that takes one beat from a
+    window queue and one from a current queue in turn at a row start fills
+    the current slots while the window still lacks a column, and the engine
+    then waits for ever. The reference model has a check of the rule for
+    stream generators.
 
 Per-entry staging addresses
     Each of the four entries of a staging group keeps its own bank address
@@ -414,10 +422,50 @@ Refresh after a core reset
 
 Crossing copies without reset
     The fabric side keeps the two values that a crossing carries in registers
-    of their own (``lambda_cross`` and ``wbase_cross``). They are loaded when a
-    write completes or a refresh starts, and ``ahb_hresetn`` does not clear
-    them. A fabric reset that cuts a crossing then leaves the core either its
-    old pair or the complete new pair, never a mix of old and reset bits.
+    of their own (``lambda_cross`` and ``wbase_cross``). They are loaded only
+    when a crossing starts, which needs a fully idle handshake (no request
+    and the acknowledge back at 0), and ``ahb_hresetn`` does not clear them. A
+    fabric reset that cuts a crossing then leaves the core either its old
+    pair or the complete new pair, never a mix of old and reset bits. For two
+    ``hclk`` cycles after a fabric reset no crossing starts, because a
+    request that the reset cut can still reach the core through its
+    synchronizer, and the core may then take the values and acknowledge
+    late. With ``clk`` at least 2.8 times as fast as ``hclk``, both have
+    happened within those two cycles.
+
+Writes without wait states
+    A write to ``LAMBDA`` or ``WINDOW_BASE`` completes at once. If a crossing
+    is in flight, the write marks the values for a second crossing, which
+    starts as soon as the first has ended and carries the register values of
+    that moment, so the core ends with the last values written. A fabric
+    reset clears the mark.
+
+Reset synchronized for assertion
+    An asynchronous gate of the handshake outputs changed them between
+    ``clk`` edges, outside the output budgets. ``rst_n`` is therefore
+    synchronized for assertion too, and the ports close at a ``clk`` edge,
+    together with the core reset.
+
+Realignment after a core reset
+    Items that the sources left at the ports from before a core reset must
+    not be taken as the start of new work. After a core reset the fill
+    accepts and drops beats until the first beat with ``pix_tuser`` 1, which
+    it stores as the first beat of a new CTU row, and the search control
+    accepts and drops predictors until one with bit 27 set. ``pix_tready``
+    and ``pred_ready`` stay high while they drop. A dropped predictor blocks
+    ``pred_ready`` for two cycles, because the registered copy still shows it
+    in the cycle after its transfer.
+
+Drain overlap
+    The next predictor does not wait for an empty result buffer. The search
+    control counts the blocks whose results have not yet entered the buffer
+    (at most two). A predictor is taken when none is owed, or when one is
+    owed and the buffer is empty, because only that block can then fill the
+    buffer, and it does so at its last tracker update, ten or more cycles
+    before the new block's first update. A sink that holds ``res_ready`` low
+    for a few cycles of each drain then costs no block interval. If
+    ``res_ready`` stays low for a whole block, the trackers hold that block
+    until the buffer is free, and the next predictor waits.
 
 Forwarding on AHB reads
     A read whose address phase coincides with the data phase of a write to the
@@ -498,9 +546,11 @@ then joins the locked targets. The west arm is 60% of the width (195 um) and
 spans the full height. The south arm is the 130 x 112 um rectangle east of it.
 
 An SRAM column holds four SRAMs of 46.8 um with three gaps of about 3.2 um,
-197 um in all, so the core must be at least 197 um high. If the frozen outline
-is lower, the current banks move to the south arm as two columns of two. Rows
-in the gaps carry placement blockages.
+197 um in all, so the core must be at least 197 um high. The first synthesis
+area fixed the die at 333.1 x 208.2 um with a notch of 133.1 x 93.4 um, and
+the core (206.0 um) is taller than the columns need, so the L floorplan below
+is used and the fallback at the end of this section is not. Rows in the gaps
+carry placement blockages.
 
 West arm
 --------
@@ -566,6 +616,37 @@ south             124   ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, scan
 
 ``clk`` enters on the south edge below S1, and ``hclk`` next to the AHB pins.
 
+Fallback for a lower core
+-------------------------
+
+A core lower than 197 um cannot stack four SRAMs, so in the fallback no column
+holds more than three. Column WA holds window banks 0 to 2 and column WB banks
+4 to 6, 147 um high each. Window banks 3 and 7 and the four current banks go
+to the south arm, whose core is then lower than 108 um, so they stand as three
+columns of two along its west side, and the merge tree and trackers take the
+width that column C leaves in the west arm. The figures in this table are
+estimates from the outline above and have not been placed.
+
+=====================================  ===========================  =============================
+Bus                                    Length *(estimate)*          Pipeline change
+=====================================  ===========================  =============================
+window banks 3 and 7 to slice 3 of     about 150 um                 one read register near S1 for
+the rotator (512 bits)                                              all eight window banks, so
+                                                                    the window path gains a cycle
+current banks to the array             about 150 um                 none, the E0 hold stage moves
+(1,024 bits)                                                        to the south arm and carries
+                                                                    the rows
+window entry 3 to banks 3 and 7 and    about 150 um                 one transport register for
+current fill (520 bits)                                             each group, direct writes
+                                                                    one cycle later
+=====================================  ===========================  =============================
+
+The window read register adds one cycle to every block, so ``block_cycles``
+becomes 2,388 against the goal of 2,390, and the mean 8K interval grows by one
+cycle. About 2,100 nets (512 window bits, 1,024 current bits, 520 fill bits and
+the bank controls) then run between the south arm and S1 instead of crossing
+column WB, and their routing has not been estimated.
+
 
 Clocking
 ========
@@ -604,8 +685,8 @@ Scan
 Scan has 16 chains, 15 on ``clk`` and one on ``hclk``, stitched by location so
 that no chain changes clock. They shift at 100 MHz. ``scan_mode`` bypasses the
 reset synchronizer, and ``scan_en`` drives the test enable of every clock gate.
-The synchronizer flops with an asynchronous clear are not scan flops, and no
-chain ends on the first stage of a synchronizer. The ASAP7 scan flop has only
+No flip-flop has an asynchronous clear, so the synchronizer flops are scan
+flops like the rest, and no chain ends on the first stage of a synchronizer. The ASAP7 scan flop has only
 an inverted output, so a chain may invert its data. In the RTL, ``scan_in`` is
 unread and ``scan_out`` is tied to 0 until the chains are stitched.
 

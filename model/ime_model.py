@@ -231,17 +231,21 @@ class Registers:
     A write to LAMBDA or WINDOW_BASE updates its field in the fabric and
     starts a crossing, which delivers both fabric fields to the core's next
     copy.  Bits outside a field are dropped, and writes to STATUS or to an
-    unmapped offset change nothing.  A fabric reset returns the fabric fields
-    to their reset values and leaves both core copies alone.  The core takes
-    next into its active copy at the first block of every CTU row.
+    unmapped offset change nothing.  A write made while a crossing is in
+    flight completes at once and is marked for a second crossing, which
+    starts when the first has ended, so the core ends with the last values
+    written.  A fabric reset returns the fabric fields to their reset values,
+    drops that mark and leaves both core copies alone.  The core takes next
+    into its active copy at the first block of every CTU row.
     """
 
     def __init__(self, lam=LAMBDA_RESET, window_base=WINDOW_BASE_RESET):
         self.fabric = (lam, window_base)
         self.next = self.fabric
         self.active = self.fabric
+        self.resend = False
 
-    def write(self, addr, data):
+    def write(self, addr, data, in_flight=False):
         lam, window_base = self.fabric
         if addr == LAMBDA_ADDR:
             lam = data & 0xFFFF
@@ -250,10 +254,19 @@ class Registers:
         else:
             return
         self.fabric = (lam, window_base)
-        self.next = self.fabric
+        if in_flight:
+            self.resend = True
+        else:
+            self.next = self.fabric
+
+    def crossing_done(self):
+        if self.resend:
+            self.resend = False
+            self.next = self.fabric
 
     def fabric_reset(self):
         self.fabric = (LAMBDA_RESET, WINDOW_BASE_RESET)
+        self.resend = False
 
     def core_reset(self):
         self.next = self.fabric
@@ -261,3 +274,85 @@ class Registers:
 
     def row_start(self):
         self.active = self.next
+
+
+def block_columns(preds):
+    """Block columns of a predictor sequence in search order.
+
+    Returns, for each block column, the number of window columns that it adds
+    to the stream (three for the first of a CTU row, one otherwise) and the
+    indexes of its blocks.
+    """
+    columns = []
+    for index, word in enumerate(preds):
+        fields = unpack_pred(word)
+        if fields["first"]:
+            columns.append([3, [index]])
+        elif fields["pos"] in (0, 2) or not columns:
+            columns.append([1, [index]])
+        else:
+            columns[-1][1].append(index)
+    return columns
+
+
+def stream_order_errors(beats, preds, limit=4):
+    """Beats that break the beat order rule of the pixel stream.
+
+    Window and current beats share one ready, so for each block column in
+    search order the source must send the window columns that the block
+    column still lacks, then its current blocks, and only then any beat of a
+    later block column.  The engine does not detect a stream that breaks the
+    rule.  It can fill the current slots while the window still lacks a
+    column and then wait for ever.  beats are words as in beats.hex.
+    """
+    columns = block_columns(preds)
+    window_owner = []
+    block_owner = {}
+    windows_through = []
+    blocks_before = []
+    windows = 0
+    blocks = 0
+    for number, (added, members) in enumerate(columns):
+        window_owner += [number] * added
+        windows += added
+        windows_through.append(windows)
+        blocks_before.append(blocks)
+        blocks += len(members)
+        for index in members:
+            block_owner[index] = number
+    errors = []
+    window_beats = 0
+    current_beats = 0
+    for position, beat in enumerate(beats):
+        if (beat >> 256) & 1:
+            block = current_beats // 32
+            if block not in block_owner:
+                errors.append("beat %d: current block %d has no predictor" % (position, block))
+            elif window_beats < 128 * windows_through[block_owner[block]]:
+                errors.append("beat %d: current block %d before its window columns are complete"
+                              % (position, block))
+            current_beats += 1
+        else:
+            column = window_beats // 128
+            if column >= len(window_owner):
+                errors.append("beat %d: window column %d that no block needs" % (position, column))
+            elif current_beats < 32 * blocks_before[window_owner[column]]:
+                errors.append("beat %d: window column %d before the current blocks of the block "
+                              "columns ahead of it" % (position, column))
+            window_beats += 1
+        if len(errors) >= limit:
+            break
+    return errors
+
+
+def realign(beats, preds):
+    """What the core keeps of the items presented after a core reset.
+
+    The fill accepts and drops beats up to the first with pix_tuser set, and
+    the search control accepts and drops predictors up to the first with
+    bit 27 set, so items left at the ports from before the reset are never
+    taken as new.
+    """
+    first_beat = next((i for i, beat in enumerate(beats) if (beat >> 257) & 1), len(beats))
+    first_pred = next((i for i, word in enumerate(preds) if (word >> 27) & 1), len(preds))
+    return beats[first_beat:], preds[first_pred:]

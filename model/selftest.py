@@ -134,6 +134,22 @@ def test_registers():
     registers.fabric_reset()
     expect(registers.next == (7, 9) and registers.fabric == (0, 32), "fabric reset keeps the core copies")
 
+    # Write during a crossing, then resend
+    registers = model.Registers(7, 9)
+    registers.write(model.LAMBDA_ADDR, 0x11)
+    registers.write(model.WINDOW_BASE_ADDR, 0x22, in_flight=True)
+    expect(registers.next == (0x11, 9), "a write during a crossing waits for the resend")
+    registers.crossing_done()
+    expect(registers.next == (0x11, 0x22), "the resend carries the last values written")
+
+    # Fabric reset before the resend starts
+    registers = model.Registers(7, 9)
+    registers.write(model.LAMBDA_ADDR, 0x11)
+    registers.write(model.LAMBDA_ADDR, 0x33, in_flight=True)
+    registers.fabric_reset()
+    registers.crossing_done()
+    expect(registers.next == (0x11, 9), "a fabric reset leaves the core the pair that crossed")
+
 
 def window_cell_sads(columns, left, window_base, current_block, pos):
     """Cell SADs read from the 96x128 window region, not from the picture."""
@@ -222,9 +238,51 @@ def test_streams():
     check_stream(scenario)
 
 
+def test_stream_order():
+    scenario = gen_cases.scenarios()[1]
+    files = gen_cases.build(scenario)[0]
+    beats = [int(line, 16) for line in files["beats.hex"].split()]
+    preds = [int(line, 16) for line in files["preds.hex"].split()]
+    errors = model.stream_order_errors(beats, preds)
+    expect(errors == [], "need-order stream of %s breaks the order rule: %s" % (scenario.name, errors))
+
+    # Interleave window and current beats at the row start
+    windows = [beat for beat in beats if not (beat >> 256) & 1]
+    currents = [beat for beat in beats if (beat >> 256) & 1]
+    mixed = []
+    while windows or currents:
+        if windows:
+            mixed.append(windows.pop(0))
+        if currents:
+            mixed.append(currents.pop(0))
+    errors = model.stream_order_errors(mixed, preds)
+    expect(errors and errors[0].startswith("beat 1: current block 0"),
+           "an interleaved stream is not caught: %s" % errors)
+
+    # Send a later window column ahead of a current block
+    swapped = beats[:384] + beats[384 + 64:384 + 64 + 128] + beats[384:384 + 64] + beats[384 + 64 + 128:]
+    errors = model.stream_order_errors(swapped, preds)
+    expect(errors and "window column 3" in errors[0], "an early window column is not caught: %s" % errors)
+
+
+def test_realign():
+    scenarios = {scenario.name: scenario for scenario in gen_cases.scenarios()}
+    old, _, _, fabric = gen_cases.build(scenarios["short"])
+    scenarios["short_b"].initial = fabric
+    new = gen_cases.build(scenarios["short_b"])[0]
+    old_beats = [int(line, 16) for line in old["beats.hex"].split()]
+    old_preds = [int(line, 16) for line in old["preds.hex"].split()]
+    new_beats = [int(line, 16) for line in new["beats.hex"].split()]
+    new_preds = [int(line, 16) for line in new["preds.hex"].split()]
+    beats, preds = model.realign(old_beats[200:230] + new_beats, old_preds[2:] + new_preds)
+    expect(beats == new_beats and preds == new_preds, "leftover items are taken after a core reset")
+    beats, preds = model.realign(new_beats, new_preds)
+    expect(beats == new_beats and preds == new_preds, "a stream that starts a row loses nothing")
+
+
 def main():
     tests = [test_binarization, test_partitions, test_clamp, test_ties, test_packing,
-             test_registers, test_streams]
+             test_registers, test_streams, test_stream_order, test_realign]
     failed = 0
     for test in tests:
         try:

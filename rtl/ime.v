@@ -43,39 +43,38 @@ module ime (
   assign scan_out = 16'd0;
 
   // Core reset
-  // The synchronizer clears at once and releases on clk. Scan mode takes the
-  // pin directly so that the tester controls every flop.
+  // rst_n is sampled on clk for assertion and release alike, so the ports and
+  // the core change only at clk edges. Two copies of the synchronizer output
+  // take the same edge, one for the core and one for the port gates, so that
+  // the gates stay off the far end of the core reset tree and close in
+  // exactly the cycles in which the core is in reset. Scan mode takes the pin
+  // directly so that the tester controls every flop.
   wire rst_sync_n;
+  reg  rst_core_q;
+  reg  rst_port_q;
   wire core_rst_n;
+  wire port_rst_n;
 
   ime_sync u_rst_sync (
     .clk(clk),
-    .clear_n(rst_n),
-    .d(1'b1),
+    .d(rst_n),
     .q(rst_sync_n)
   );
 
-  assign core_rst_n = scan_mode ? rst_n : rst_sync_n;
+  (* keep *)
+  always @(posedge clk) begin
+    rst_core_q <= rst_sync_n;
+    rst_port_q <= rst_sync_n;
+  end
 
-  // Handshake outputs drop with the reset pin
-  // A copy of the synchronizer gates the three outputs, so that their path is
-  // not the far end of the core reset tree. The two copies can release one
-  // edge apart, which is harmless because none of the three registers can rise
-  // before the first edge after the core reset ends.
-  wire port_sync_n;
-  wire port_rst_n;
+  assign core_rst_n = scan_mode ? rst_n : rst_core_q;
+  assign port_rst_n = scan_mode ? rst_n : rst_port_q;
+
+  // Gate the handshake outputs
   wire pix_tready_q;
   wire pred_ready_q;
   wire res_valid_q;
 
-  ime_sync u_port_sync (
-    .clk(clk),
-    .clear_n(rst_n),
-    .d(1'b1),
-    .q(port_sync_n)
-  );
-
-  assign port_rst_n = scan_mode ? rst_n : port_sync_n;
   assign pix_tready = pix_tready_q & port_rst_n;
   assign pred_ready = pred_ready_q & port_rst_n;
   assign res_valid = res_valid_q & port_rst_n;
@@ -89,6 +88,7 @@ module ime (
   wire          row_start_seen;
   wire [3:0]    cur_done;
   wire          buf_empty;
+  wire          buf_load;
   wire          slot_req;
   wire          strip_issue;
   wire          strip_issue_d2;
@@ -129,7 +129,8 @@ module ime (
     .row_start(row_start),
     .row_start_seen(row_start_seen),
     .cur_done(cur_done),
-    .res_empty(buf_empty),
+    .buf_empty(buf_empty),
+    .buf_load(buf_load),
     .slot_req(slot_req),
     .pred_ready_q(pred_ready_q),
     .strip_issue(strip_issue),
@@ -444,7 +445,6 @@ module ime (
 
   // Best costs
   wire         trk_full;
-  wire         buf_load;
   wire [968:0] best_cost;
   wire [254:0] best_dxi;
   wire [254:0] best_dyi;

@@ -33,16 +33,28 @@ module ime_fill (
   // cycles in which they hold an accepted beat.
   wire         input_clk;
   reg          ready_q;
+  reg          aligned;
   reg          beat_valid_q;
   reg  [255:0] beat_data_q;
   reg          beat_dest_q;
   reg          beat_user_q;
 
+  // Drop beats until a row start after reset
+  // Beats left at the port from before a core reset are accepted and
+  // discarded, so the first beat stored is the pix_tuser beat of a new row.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else if (pix_tvalid & ready_q & pix_tuser) begin
+      aligned <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= pix_tvalid & ready_q;
+      beat_valid_q <= pix_tvalid & ready_q & (aligned | pix_tuser);
     end
   end
 

@@ -19,7 +19,7 @@ module ime_regs (
   input      [31:0] ahb_hwdata,
   /* verilator lint_on UNUSEDSIGNAL */
   input             ahb_hready,
-  output reg        ahb_hreadyout,
+  output            ahb_hreadyout,
   output reg [31:0] ahb_hrdata,
   output            ahb_hresp,
   input             clk,
@@ -44,6 +44,8 @@ module ime_regs (
   wire sreq_sync;
   wire sack_sync;
 
+  // Complete every transfer at once
+  assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
   // Address phase decode
@@ -64,20 +66,17 @@ module ime_regs (
   reg        write_lambda;
   reg        write_wbase;
   reg [1:0]  write_lanes;
-  wire       write_done;
+  wire       write_param;
 
-  assign write_done = (write_lambda | write_wbase) & ahb_hreadyout;
+  assign write_param = write_lambda | write_wbase;
 
   always @(posedge hclk) begin
     if (!ahb_hresetn) begin
       write_lambda <= 1'b0;
       write_wbase <= 1'b0;
-    end else if (take) begin
-      write_lambda <= ahb_hwrite & sel_lambda;
-      write_wbase <= ahb_hwrite & sel_wbase;
-    end else if (ahb_hreadyout) begin
-      write_lambda <= 1'b0;
-      write_wbase <= 1'b0;
+    end else begin
+      write_lambda <= take & ahb_hwrite & sel_lambda;
+      write_wbase <= take & ahb_hwrite & sel_wbase;
     end
   end
 
@@ -101,39 +100,52 @@ module ime_regs (
     if (!ahb_hresetn) begin
       lambda_q <= 16'd0;
       wbase_q <= 7'd32;
-    end else if (write_done) begin
+    end else if (write_param) begin
       lambda_q <= lambda_new;
       wbase_q <= wbase_new;
     end
   end
 
   // Parameter crossing, fabric side
-  reg  update_pending;
-  wire cross_idle;
-  wire param_take;
-  wire refresh_start;
-  wire xreq_next;
+  reg        resend;
+  reg        update_pending;
+  reg  [1:0] settle;
+  wire       cross_idle;
+  wire       cross_start;
+  wire       xreq_next;
 
   ime_sync u_xack_sync (
     .clk(hclk),
-    .clear_n(1'b1),
     .d(xack),
     .q(xack_sync)
   );
 
   ime_sync u_refresh_sync (
     .clk(hclk),
-    .clear_n(1'b1),
     .d(refresh),
     .q(refresh_sync)
   );
 
-  // A core refresh starts only while no parameter write is on the bus, so
-  // that such a write never finds the crossing taken after its wait.
-  assign cross_idle = ~xreq & ~xack_sync;
-  assign param_take = take & ahb_hwrite & (sel_lambda | sel_wbase);
-  assign refresh_start = refresh_sync & cross_idle & ~write_lambda & ~write_wbase & ~param_take;
-  assign xreq_next = write_done | refresh_start | (xreq & ~xack_sync);
+  // Hold the crossing for two cycles after a fabric reset
+  // A request cut by the reset can still reach the core through its
+  // synchronizer, and the core may take the values and acknowledge late.
+  // The wait covers both at the clock ratio of the design, so the transfer
+  // register never changes while the core may sample it.
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      settle <= 2'd0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  // Start a crossing only when the handshake is fully idle
+  // A write during a crossing completes at once and marks the values for a
+  // second crossing, which starts once the first has ended, so the core
+  // ends with the last values written.
+  assign cross_idle = ~xreq & ~xack_sync & settle[1];
+  assign cross_start = cross_idle & (write_param | resend | refresh_sync);
+  assign xreq_next = cross_start | (xreq & ~xack_sync);
 
   always @(posedge hclk) begin
     if (!ahb_hresetn) begin
@@ -143,44 +155,38 @@ module ime_regs (
     end
   end
 
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      resend <= 1'b0;
+    end else if (cross_start) begin
+      resend <= 1'b0;
+    end else if (write_param) begin
+      resend <= 1'b1;
+    end
+  end
+
   // Values carried by the crossing
   // These copies have no reset, so that a fabric reset in mid-crossing still
-  // hands the core a consistent pair of the values written before it.
+  // hands the core a consistent pair of the values written before it. They
+  // load only at the start of a crossing.
   reg  [15:0] lambda_cross;
   reg  [6:0]  wbase_cross;
 
   always @(posedge hclk) begin
-    if (write_done) begin
+    if (cross_start) begin
       lambda_cross <= lambda_new;
       wbase_cross <= wbase_new;
-    end else if (refresh_start) begin
-      lambda_cross <= lambda_q;
-      wbase_cross <= wbase_q;
     end
   end
 
+  // Flag a written value until its crossing has ended
   always @(posedge hclk) begin
     if (!ahb_hresetn) begin
       update_pending <= 1'b0;
-    end else if (write_done) begin
+    end else if (write_param) begin
       update_pending <= 1'b1;
-    end else if (cross_idle) begin
+    end else if (cross_idle & ~resend) begin
       update_pending <= 1'b0;
-    end
-  end
-
-  // Wait states
-  // A parameter write waits in its data phase until the previous crossing
-  // has ended, because the crossing holds the register values stable.
-  always @(posedge hclk) begin
-    if (!ahb_hresetn) begin
-      ahb_hreadyout <= 1'b1;
-    end else if (param_take) begin
-      ahb_hreadyout <= ~xreq_next & ~xack_sync;
-    end else if ((write_lambda | write_wbase) & ~ahb_hreadyout) begin
-      ahb_hreadyout <= cross_idle;
-    end else begin
-      ahb_hreadyout <= 1'b1;
     end
   end
 
@@ -190,7 +196,6 @@ module ime_regs (
 
   ime_sync u_sack_sync (
     .clk(hclk),
-    .clear_n(1'b1),
     .d(sack),
     .q(sack_sync)
   );
@@ -220,7 +225,7 @@ module ime_regs (
 
   assign read_value = sel_lambda ? {16'd0, lambda_new} :
                       sel_wbase ? {25'd0, wbase_new} :
-                      sel_status ? {status_q[17:2], 13'd0, update_pending | write_done, status_q[1:0]} :
+                      sel_status ? {status_q[17:2], 13'd0, update_pending | write_param, status_q[1:0]} :
                       32'd0;
 
   always @(posedge hclk) begin
@@ -236,7 +241,6 @@ module ime_regs (
 
   ime_sync u_xreq_sync (
     .clk(clk),
-    .clear_n(1'b1),
     .d(xreq),
     .q(xreq_sync)
   );
@@ -276,7 +280,6 @@ module ime_regs (
 
   ime_sync u_sreq_sync (
     .clk(clk),
-    .clear_n(1'b1),
     .d(sreq),
     .q(sreq_sync)
   );

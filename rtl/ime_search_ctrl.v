@@ -16,7 +16,8 @@ module ime_search_ctrl (
   input      [2:0]  row_start,
   input             row_start_seen,
   input      [3:0]  cur_done,
-  input             res_empty,
+  input             buf_empty,
+  input             buf_load,
   input             slot_req,
   output reg        pred_ready_q,
   output            strip_issue,
@@ -99,6 +100,10 @@ module ime_search_ctrl (
   // Readiness
   reg        tok2_valid;
   reg        tok2_end;
+  reg        aligned;
+  reg        drop_q;
+  reg        drop_d;
+  reg  [1:0] owed;
   wire       search_end;
   wire       search_idle;
   wire [2:0] win_ahead;
@@ -106,7 +111,11 @@ module ime_search_ctrl (
   wire       win_ok;
   wire       cur_ok;
   wire       row_ok;
+  wire       room_ok;
+  wire       pred_fresh;
+  wire       pred_usable;
   wire       ready_next;
+  wire       drop_next;
 
   assign search_end = tok2_valid & tok2_end;
   assign search_idle = ~busy | search_end;
@@ -115,7 +124,24 @@ module ime_search_ctrl (
   assign cur_ahead = cur_done - blk_count[3:0];
   assign cur_ok = (cur_ahead != 4'd0) & (cur_ahead <= 4'd8);
   assign row_ok = ~pred_row_first | (row_start_seen & ~param_busy);
-  assign ready_next = pred_valid_q & ~ready_q & search_idle & win_ok & cur_ok & res_empty & row_ok;
+
+  // Find room for the results
+  // owed counts blocks whose results have not yet entered the result buffer.
+  // A new block may start when none is owed, or when the one owed finds the
+  // buffer empty now, because nothing else can fill the buffer before that
+  // block ends. The trackers then never receive a new block while they hold
+  // one.
+  assign room_ok = ~owed[1] & (~owed[0] | buf_empty);
+
+  // Take or drop the presented predictor
+  // The registered copy still shows a predictor in the cycle after its
+  // transfer, so drop_d keeps a dropped one from being seen twice. Until
+  // the first block of a row has been taken after reset, every other
+  // predictor is accepted and dropped.
+  assign pred_fresh = pred_valid_q & ~ready_q & ~drop_q & ~drop_d;
+  assign pred_usable = aligned | pred_row_first;
+  assign ready_next = pred_fresh & pred_usable & search_idle & win_ok & cur_ok & room_ok & row_ok;
+  assign drop_next = pred_fresh & ~pred_usable;
 
   // Register ready twice
   // pred_ready_q only drives the port gate, and ready_q the block logic, so
@@ -129,7 +155,25 @@ module ime_search_ctrl (
       pred_ready_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      pred_ready_q <= ready_next;
+      pred_ready_q <= ready_next | drop_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+      drop_d <= 1'b0;
+    end else begin
+      drop_q <= drop_next;
+      drop_d <= drop_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else if (ready_q) begin
+      aligned <= 1'b1;
     end
   end
 
@@ -249,6 +293,25 @@ module ime_search_ctrl (
   assign blk_par = blk_num[0];
   assign row_start_take = transfer & pred_row_first;
 
+  // Count blocks owed to the result buffer
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 2'd0;
+    end else if (transfer & ~buf_load) begin
+      owed <= owed + 2'd1;
+    end else if (buf_load & ~transfer) begin
+      owed <= owed - 2'd1;
+    end
+  end
+
+  // Check that the buffer loads only owed blocks and at most two are owed
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(buf_load && owed == 2'd0));
+      assert (!(transfer && owed[1]));
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       blk_start <= 1'b0;
@@ -292,7 +355,7 @@ module ime_search_ctrl (
   wire [2:0] base_hold;
   wire [2:0] base_next;
 
-  assign base_hold = (search_idle & pred_valid_q & next_known) ? next_left : left_last;
+  assign base_hold = (search_idle & pred_valid_q & pred_usable & next_known) ? next_left : left_last;
   assign base_next = transfer ? pre_left : base_hold;
   assign cur_hold = busy ? blk_num[3:0] : blk_count[3:0];
 

@@ -2,25 +2,19 @@
 
 module ime_sync (
   input      clk,
-  input      clear_n,
   input      d,
   output reg q
 );
 
   reg meta;
 
-  // Clear asynchronously, release through both flops
-  // The flops are kept, because synthesis would otherwise merge the reset
-  // synchronizer with its copy for the port gates.
+  // Sample twice
+  // The flops are kept so that synthesis never merges two synchronizers of
+  // one signal or moves logic between their stages.
   (* keep *)
-  always @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
-      meta <= 1'b0;
-      q <= 1'b0;
-    end else begin
-      meta <= d;
-      q <= meta;
-    end
+  always @(posedge clk) begin
+    meta <= d;
+    q <= meta;
   end
 
 endmodule
