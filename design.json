@@ -55,12 +55,12 @@
    "+test=workload",
    "+test=row_change",
    "+test=lambda_update",
-   "+test=result_stall",
+   "+test=drain_overlap",
    "+test=rate_limited",
-   "+test=reset_pix",
-   "+test=reset_pred",
-   "+test=reset_res",
-   "+test=fabric_reset",
+   "+test=src_order",
+   "+test=reset_sync",
+   "+test=reset_realign",
+   "+test=fabric_reset_cross",
    "+test=edges",
    "+test=random",
    "+test=registers"

@@ -33,6 +33,8 @@ module ime_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
+  localparam int READY_DRAIN = 3;
+  localparam int SOURCE_ORDER = 3;
   localparam int PORT_NONE = 0;
   localparam int PORT_PIX = 1;
   localparam int PORT_PRED = 2;
@@ -43,6 +45,26 @@ module ime_tb;
   localparam int MID_RESET_EDGES = 6;
   localparam int FABRIC_RESET_EDGES = 4;
   localparam int STALL_CYCLES = 6000;
+
+  // Core reset: edges from the assertion of rst_n until the ports must be quiet
+  // The two synchronizer flops and one register stage behind them may pass
+  // before the handshake outputs close.
+  localparam int RESET_QUIET_EDGES = 3;
+  localparam int RESET_SWITCH_EDGES = 4;
+
+  // Port outputs change only this soon after a clk edge (fraction of the period)
+  localparam real EDGE_WINDOW = 0.05;
+
+  // Receiver of the drain run: res_ready low for a while in every block
+  // The second pass of the case pauses longer, so that a drain is still going
+  // on when a predictor that waited for the fill can be taken.
+  localparam int DRAIN_DROP_CYCLES = 12;
+  localparam int DRAIN_LONG_CYCLES = 100;
+  localparam int DRAIN_DROP_PARTITION = 5;
+
+  // Stale stream left at the ports over a core reset
+  localparam int STALE_ROW = 10;
+  localparam int STALE_ACCEPT_CYCLES = 100;
 
   // Source pauses: before the last rows of a current block, and before every second predictor
   localparam int CURRENT_TAIL_GAP = 300;
@@ -138,7 +160,12 @@ module ime_tb;
   string second_case = "";
   int source_mode = SOURCE_DUTY;
   int ready_mode = READY_HIGH;
-  int reset_port = PORT_NONE;
+  int reset_ports [$];
+  real reset_offsets [$];
+  bit realign_run = 1'b0;
+  bit cross_run = 1'b0;
+  int cut_delay = 0;
+  bit drain_stall = 1'b0;
   bit fabric_reset_run = 1'b0;
   bit register_run = 1'b0;
   bit measure_run = 1'b0;
@@ -193,6 +220,20 @@ module ime_tb;
   bit res_held = 1'b0;
   logic [63:0] res_held_data = '0;
   int reset_edges = 0;
+  int resets_left = 0;
+  realtime clk_rise_time = 0;
+  bit edge_monitor = 1'b0;
+  logic [263:0] stale_mem [32];
+  int stale_pos = 0;
+  int stale_left = 0;
+  logic [31:0] stale_pred = '0;
+  bit stale_pred_pending = 1'b0;
+  bit stale_hold = 1'b0;
+  bit stale_armed = 1'b0;
+  int drain_drop = 0;
+  int window_transfers = 0;
+  int drain_blocks = 0;
+  logic [263:0] last_beat = '0;
   int reset_hold_edges = CORE_RESET_EDGES;
   bit mid_reset = 1'b0;
   bit switch_pending = 1'b0;
@@ -226,6 +267,8 @@ module ime_tb;
   int hreset_count = FABRIC_RESET_EDGES;
   int hreset_edges = 0;
   int hreset_release_after = -1;
+  int cut_countdown = -1;
+  int fabric_resets = 0;
   bit ahb_hold = 1'b0;
   bit fabric_reset_seen = 1'b0;
   logic [15:0] shadow_lambda = LAMBDA_RESET;
@@ -299,6 +342,9 @@ module ime_tb;
     if (nwrites > 0)
       $readmemh({folder, "ahb.hex"}, write_mem);
     case_generation++;
+    case_beats = nbeats;
+    case_preds = npreds;
+    build_units();
     $display("case %s: %0d beats, %0d predictors, %0d result beats, %0d register writes",
              name, nbeats, npreds, nresults, nwrites);
 
@@ -342,6 +388,282 @@ module ime_tb;
     current_beats = 0;
     pred_delay = 0;
     res_held = 1'b0;
+    stale_hold = 1'b0;
+    drain_drop = 0;
+    order_unit = 0;
+    order_beat = 0;
+  endtask
+
+  // Stream order of the case: window columns and current blocks in the order the blocks need them
+  int unit_kind [$];
+  bit unit_row_start [$];
+  int order_unit = 0;
+  int order_beat = 0;
+  int block_row [MAX_PREDS];
+  int block_column [MAX_PREDS];
+  int column_start [16][64];
+  int current_start [MAX_PREDS];
+
+  task automatic build_units();
+    int row;
+    int column;
+    int offset;
+    int block;
+    unit_kind.delete();
+    unit_row_start.delete();
+    row = -1;
+    column = 0;
+    for (int j = 0; j < case_preds; j++) begin
+      if (pred_mem[j][27]) begin
+        for (int c = 0; c < 3; c++) begin
+          unit_kind.push_back(0);
+          unit_row_start.push_back(c == 0);
+        end
+        row++;
+        column = 0;
+      end else if (!pred_mem[j][24]) begin
+        unit_kind.push_back(0);
+        unit_row_start.push_back(1'b0);
+        column++;
+      end
+      unit_kind.push_back(1);
+      unit_row_start.push_back(1'b0);
+      block_row[j] = row < 0 ? 0 : row;
+      block_column[j] = column;
+    end
+
+    // Where each window column and current block starts in the case
+    row = -1;
+    column = 0;
+    offset = 0;
+    block = 0;
+    foreach (unit_kind[u]) begin
+      if (unit_kind[u] == 0) begin
+        if (unit_row_start[u]) begin
+          row++;
+          column = 0;
+        end
+        if (row >= 0 && row < 16 && column < 64)
+          column_start[row][column] = offset;
+        column++;
+        offset += 128;
+      end else begin
+        current_start[block] = offset;
+        block++;
+        offset += 32;
+      end
+    end
+    if (offset != case_beats)
+      error($sformatf("case %s holds %0d beats, its predictors need %0d", case_name, case_beats, offset));
+    order_unit = 0;
+    order_beat = 0;
+  endtask
+
+  // Check a beat against the stream order of the interface
+  task automatic check_order(input logic [263:0] beat);
+    int length;
+    bit user;
+    if (unit_kind.size() == 0)
+      return;
+    length = unit_kind[order_unit] == 0 ? 128 : 32;
+    user = unit_row_start[order_unit] && order_beat == 0;
+    if (beat[256] != 1'(unit_kind[order_unit]))
+      error($sformatf("source order breaks the stream rule: a %s beat where row %0d of a %s is due",
+                      beat[256] ? string'("current") : string'("window"), order_beat,
+                      unit_kind[order_unit] == 0 ? string'("window column") : string'("current block")));
+    else if (beat[257] != user || beat[258] != (order_beat == length - 1))
+      error($sformatf("source marks row %0d of a %s with tuser %0d tlast %0d", order_beat,
+                      unit_kind[order_unit] == 0 ? string'("window column") : string'("current block"), beat[257], beat[258]));
+    order_beat++;
+    if (order_beat == length) begin
+      order_beat = 0;
+      order_unit = (order_unit + 1) % unit_kind.size();
+    end
+  endtask
+
+  // Own search of one block, for rows whose parameters the run leaves open
+  byte unsigned region [128][96];
+  byte unsigned block_pixels [32][32];
+  int cell_sad [16];
+
+  // Search sizes as variables, so that the simulator keeps the loops as loops
+  int region_rows = 128;
+  int region_columns = 3;
+  int block_size = 32;
+  int search_range = 8;
+  int cell_count = 16;
+  int cell_size = 8;
+  int partition_count = 51;
+  logic [63:0] reference_words [2][51];
+
+  function automatic int mvd_bits(input int value);
+    int magnitude;
+    int length;
+    magnitude = value < 0 ? -value : value;
+    if (magnitude == 0)
+      return 1;
+    if (magnitude == 1)
+      return 3;
+    length = 0;
+    while (magnitude > 1) begin
+      magnitude = magnitude >> 1;
+      length++;
+    end
+    return 3 + 2 * length;
+  endfunction
+
+  // Partition p as 8x8 cells: first column, first row, width, height
+  function automatic void partition_cells(input int p, output int x, output int y, output int w, output int h);
+    if (p == 0) begin x = 0; y = 0; w = 4; h = 4; end
+    else if (p <= 2) begin x = 0; y = 2 * (p - 1); w = 4; h = 2; end
+    else if (p <= 4) begin x = 2 * (p - 3); y = 0; w = 2; h = 4; end
+    else if (p == 5) begin x = 0; y = 1; w = 4; h = 2; end
+    else if (p == 6) begin x = 1; y = 0; w = 2; h = 4; end
+    else if (p <= 10) begin x = 0; y = p - 7; w = 4; h = 1; end
+    else if (p <= 14) begin x = p - 11; y = 0; w = 1; h = 4; end
+    else if (p <= 18) begin x = 2 * ((p - 15) % 2); y = 2 * ((p - 15) / 2); w = 2; h = 2; end
+    else if (p <= 26) begin x = 2 * ((p - 19) % 2); y = (p - 19) / 2; w = 2; h = 1; end
+    else if (p <= 34) begin x = (p - 27) % 4; y = 2 * ((p - 27) / 4); w = 1; h = 2; end
+    else begin x = (p - 35) % 4; y = (p - 35) / 4; w = 1; h = 1; end
+  endfunction
+
+  task automatic reference_block(input int block, input int number, input logic [15:0] lam, input logic [6:0] wb,
+                                 input int slot);
+    logic [31:0] word;
+    logic [263:0] beat;
+    int px;
+    int py;
+    int by;
+    int cx;
+    int cy;
+    int mvx;
+    int mvy;
+    int extra;
+    int sum;
+    int x;
+    int y;
+    int w;
+    int h;
+    int best [51];
+    int best_mvx [51];
+    int best_mvy [51];
+    word = pred_at(block);
+    px = int'($signed(word[11:0]));
+    py = int'($signed(word[23:12]));
+    by = int'(wb) + 32 * int'(word[24]);
+    cx = 32 + ((px + 2) >>> 2);
+    cy = by + ((py + 2) >>> 2);
+    cx = cx < 8 ? 8 : cx > 56 ? 56 : cx;
+    cy = cy < 8 ? 8 : cy > 88 ? 88 : cy;
+
+    // Region of three window columns and the current block
+    for (int r = 0; r < region_rows; r++)
+      for (int c = 0; c < region_columns; c++) begin
+        beat = beat_mem[column_start[block_row[block % case_preds]][block_column[block % case_preds] + c] + r];
+        for (int i = 0; i < block_size; i++)
+          region[r][32 * c + i] = beat[8 * i +: 8];
+      end
+    for (int r = 0; r < block_size; r++) begin
+      beat = beat_mem[current_start[block % case_preds] + r];
+      for (int i = 0; i < block_size; i++)
+        block_pixels[r][i] = beat[8 * i +: 8];
+    end
+
+    // Candidates in raster order, a cost kept only when strictly lower
+    for (int dy = -search_range; dy <= search_range; dy++)
+      for (int dx = -search_range; dx <= search_range; dx++) begin
+        for (int n = 0; n < cell_count; n++) begin
+          sum = 0;
+          for (int j = 0; j < cell_size; j++)
+            for (int i = 0; i < cell_size; i++) begin
+              x = 8 * (n % 4) + i;
+              y = 8 * (n / 4) + j;
+              sum += int'(region[cy + dy + y][cx + dx + x]) > int'(block_pixels[y][x])
+                     ? int'(region[cy + dy + y][cx + dx + x]) - int'(block_pixels[y][x])
+                     : int'(block_pixels[y][x]) - int'(region[cy + dy + y][cx + dx + x]);
+            end
+          cell_sad[n] = sum;
+        end
+        mvx = cx - 32 + dx;
+        mvy = cy - by + dy;
+        extra = (int'(lam) * (mvd_bits(4 * mvx - px) + mvd_bits(4 * mvy - py))) >> 4;
+        for (int p = 0; p < partition_count; p++) begin
+          partition_cells(p, x, y, w, h);
+          sum = extra;
+          for (int j = y; j < y + h; j++)
+            for (int i = x; i < x + w; i++)
+              sum += cell_sad[4 * j + i];
+          if ((dx == -8 && dy == -8) || sum < best[p]) begin
+            best[p] = sum;
+            best_mvx[p] = 4 * mvx;
+            best_mvy[p] = 4 * mvy;
+          end
+        end
+      end
+    for (int p = 0; p < partition_count; p++)
+      reference_words[slot][p] = {12'(number), 19'(best[p]), 12'(best_mvy[p]), 12'(best_mvx[p]), word[25:24],
+                                  p == 50, 6'(p)};
+  endtask
+
+  // Rows that may take either of two parameter pairs, and what they took
+  int open_first = -1;
+  int open_end = -1;
+  logic [15:0] open_lambda [2];
+  logic [6:0] open_window_base [2];
+  bit open_match [2];
+
+  task automatic check_result(input int index, input logic [63:0] word);
+    int block;
+    int p;
+    block = index / 51;
+    p = index % 51;
+    if (block < open_first || block >= open_end) begin
+      if (word !== result_at(index))
+        error($sformatf("%s result beat %0d: got %s, expected %s", case_name, index,
+                        result_text(word), result_text(result_at(index))));
+      return;
+    end
+
+    // Both outcomes of the cut crossing, the bench's own search checked on the model's
+    if (p == 0) begin
+      for (int k = 0; k < 2; k++)
+        reference_block(block, block, open_lambda[k], open_window_base[k], k);
+      for (int q = 0; q < partition_count; q++)
+        if (reference_words[1][q] !== result_at(51 * block + q)) begin
+          error($sformatf("bench search of block %0d gives %s, the model %s", block,
+                          result_text(reference_words[1][q]), result_text(result_at(51 * block + q))));
+          break;
+        end
+      if (block == open_first)
+        open_match = '{1'b1, 1'b1};
+    end
+    for (int k = 0; k < 2; k++)
+      if (word !== reference_words[k][p])
+        open_match[k] = 1'b0;
+    if (!open_match[0] && !open_match[1])
+      error($sformatf("block %0d result beat %0d: got %s, LAMBDA %04h WINDOW_BASE %02h give %s, LAMBDA %04h WINDOW_BASE %02h give %s",
+                      block, p, result_text(word), open_lambda[0], open_window_base[0], result_text(reference_words[0][p]),
+                      open_lambda[1], open_window_base[1], result_text(reference_words[1][p])));
+    if (block == open_end - 1 && p == 50 && (open_match[0] || open_match[1]))
+      $display("blocks %0d to %0d all use LAMBDA %04h WINDOW_BASE %02h, the %s pair", open_first, open_end - 1,
+               open_lambda[open_match[1]], open_window_base[open_match[1]], open_match[1] ? string'("new") : string'("old"));
+  endtask
+
+  // Keep what the sources hold over a core reset: the rest of the current block and the waiting predictor
+  task automatic keep_stale();
+    stale_left = 0;
+    stale_pos = 0;
+    for (int i = beat_index; i < nbeats && stale_left < 32; i++) begin
+      stale_mem[stale_left] = beat_at(i);
+      stale_left++;
+      if (beat_at(i)[258])
+        break;
+    end
+    stale_pred_pending = pred_valid;
+    stale_pred = pred_at(pred_index);
+    $display("stale stream kept at the ports: %0d beats from row %0d of current block %0d%s", stale_left,
+             current_beats % 32, current_beats / 32,
+             stale_pred_pending ? $sformatf(", predictor %08h", stale_pred) : string'(""));
   endtask
 
   // Configure the run from its name
@@ -379,21 +701,53 @@ module ime_tb;
       "reset_pix": begin
         first_case = "short";
         second_case = "short_b";
-        reset_port = PORT_PIX;
+        reset_ports = '{PORT_PIX};
+        reset_offsets = '{0.4};
       end
       "reset_pred": begin
         first_case = "short";
         second_case = "short_b";
-        reset_port = PORT_PRED;
+        reset_ports = '{PORT_PRED};
+        reset_offsets = '{0.4};
       end
       "reset_res": begin
         first_case = "short";
         second_case = "short_b";
-        reset_port = PORT_RES;
+        reset_ports = '{PORT_RES};
+        reset_offsets = '{0.4};
+      end
+      "reset_sync": begin
+        first_case = "short";
+        second_case = "short_b";
+        reset_ports = '{PORT_PIX, PORT_PRED, PORT_RES, PORT_PIX, PORT_PRED, PORT_RES};
+        reset_offsets = '{0.97, 0.5, 0.97, 0.15, 0.99, 0.6};
+      end
+      "reset_realign": begin
+        first_case = "short";
+        second_case = "short_b";
+        realign_run = 1'b1;
       end
       "fabric_reset": begin
         first_case = "fabric_reset";
         fabric_reset_run = 1'b1;
+      end
+      "fabric_reset_cross": begin
+        first_case = "fabric_reset";
+        fabric_reset_run = 1'b1;
+        cross_run = 1'b1;
+        cut_delay = 1;
+      end
+      "src_order": begin
+        first_case = "row_change";
+        source_mode = SOURCE_ORDER;
+        ready_mode = READY_RANDOM;
+      end
+      "drain_overlap": begin
+        first_case = "workload";
+        ready_mode = READY_DRAIN;
+        case_repeats = 2;
+        drain_stall = 1'b1;
+        status_poll = 1'b1;
       end
       "edges": begin
         first_case = "edges";
@@ -416,6 +770,7 @@ module ime_tb;
         finish_run();
       end
     endcase
+    void'($value$plusargs("cut_delay=%d", cut_delay));
     $display("test %s, core clock %0.4f ns, fabric clock %0.4f ns, seed %0d", test_name, period_ns, hclk_period_ns, seed);
   end
 
@@ -438,6 +793,7 @@ module ime_tb;
     bit pred_next;
     bit ready_next;
     int cycles;
+    clk_rise_time = $realtime;
     edge_count = edge_count + 1;
 
     if (edge_limit > 0 && edge_count > edge_limit) begin
@@ -446,27 +802,28 @@ module ime_tb;
       finish_run();
     end
 
-    // Core reset: outputs stay low, release after a few edges
+    // Core reset: ports quiet two edges after rst_n falls, release after a few more
     releasing = 1'b0;
     if (!rst_n) begin
       reset_edges++;
-      if (mid_reset && (pix_tready || pred_ready || res_valid))
-        error($sformatf("rst_n is low but pix_tready %0d pred_ready %0d res_valid %0d", pix_tready, pred_ready, res_valid));
-      if (switch_pending) begin
-        switch_pending = 1'b0;
-        load_case(second_case);
-        restart_case();
-        case_final = 1'b1;
-        $display("core reset: %s restarts from its beginning", second_case);
-      end
+      if (mid_reset && reset_edges > RESET_QUIET_EDGES && (pix_tready || pred_ready || res_valid))
+        error($sformatf("rst_n fell %0d edges ago but pix_tready %0d pred_ready %0d res_valid %0d",
+                        reset_edges - 1, pix_tready, pred_ready, res_valid));
       if (reset_edges >= reset_hold_edges && !switch_pending) begin
         releasing = 1'b1;
         reset_releases <= reset_releases + 1;
         release_edge = edge_count;
         first_beat_pending = mid_reset;
+        edge_monitor = 1'b1;
         $display("rst_n released at core cycle %0d", edge_count);
       end
     end
+
+    // Stale items left at the ports: past the release they must be taken and dropped
+    if (rst_n && !releasing && stale_pred_pending && edge_count == release_edge + STALE_ACCEPT_CYCLES)
+      error($sformatf("the stale predictor is still waiting %0d cycles after the core reset", STALE_ACCEPT_CYCLES));
+    if (rst_n && !releasing && stale_left > 0 && edge_count == release_edge + 32 + STALE_ACCEPT_CYCLES)
+      error($sformatf("%0d stale beats still wait %0d cycles after the core reset", stale_left, 32 + STALE_ACCEPT_CYCLES));
 
     // Result valid held until taken
     if (rst_n && res_held) begin
@@ -480,101 +837,88 @@ module ime_tb;
     res_held_data = res_data;
 
     // Pixel transfer
+    // A transfer counts by the port signals alone, also in the edges before the
+    // synchronized reset reaches the core.
     pix_next = pix_tvalid;
-    if (rst_n && pix_tvalid && pix_tready) begin
-      if (first_beat_pending) begin
+    if (edge_monitor && !rst_n && (pix_tvalid && pix_tready || pred_valid && pred_ready || res_valid && res_ready))
+      window_transfers++;
+    if (edge_monitor && pix_tvalid && pix_tready) begin
+      if (first_beat_pending && rst_n) begin
         first_beat_pending = 1'b0;
         $display("first beat after the core reset taken %0d cycles after rst_n rose", edge_count - release_edge);
         if (edge_count - release_edge > 12)
           error($sformatf("first beat after the core reset waited %0d cycles from the release of rst_n, over 12",
                           edge_count - release_edge));
       end
-      if (pix_tdest)
-        current_beats++;
-      beat_index++;
-      beats_total++;
       pix_next = 1'b0;
-      if (source_mode == SOURCE_RANDOM && random_word() % 4 == 0)
-        pix_gap = 1 + random_word() % 8;
-
-      // Pause before the last strip of a current block, which a search reads first
-      if (tail_gaps && beat_index < nbeats && beat_at(beat_index)[256] && current_beats % 32 == 28)
-        pix_gap = CURRENT_TAIL_GAP;
-    end
-
-    // Pixel source
-    if (!(rst_n || releasing))
-      pix_next = 1'b0;
-    else if (!pix_next && beat_index < nbeats) begin
-      case (source_mode)
-        SOURCE_RATE: pix_next = (edge_count >= pix_rise_edge + rate_interval);
-        SOURCE_RANDOM: begin
-          if (pix_gap > 0)
-            pix_gap--;
-          else
-            pix_next = 1'b1;
+      if (stale_left > 0 && rst_n) begin
+        stale_pos++;
+        stale_left--;
+        if (stale_left == 0) begin
+          $display("%0d stale beats taken and dropped, the last %0d cycles after rst_n rose", stale_pos,
+                   edge_count - release_edge);
         end
-        default: pix_next = 1'b1;
-      endcase
-      if (pix_next)
-        pix_rise_edge = edge_count;
-    end
-    pix_tvalid <= pix_next;
-    if (pix_next) begin
-      pix_tdata <= beat_at(beat_index)[255:0];
-      pix_tdest <= beat_at(beat_index)[256];
-      pix_tuser <= beat_at(beat_index)[257];
-      pix_tlast <= beat_at(beat_index)[258];
-    end else if (pix_tvalid) begin
-      pix_tdata <= {8{random_word()}};
-      pix_tdest <= random_word() % 2;
-      pix_tuser <= random_word() % 2;
-      pix_tlast <= random_word() % 2;
+      end else if (stale_left > 0)
+        error("a stale beat was taken while the core was in reset");
+      else begin
+        check_order(beat_at(beat_index));
+        last_beat = beat_at(beat_index);
+        if (pix_tdest)
+          current_beats++;
+        beat_index++;
+        beats_total++;
+        if (source_mode == SOURCE_RANDOM && random_word() % 4 == 0)
+          pix_gap = 1 + random_word() % 8;
+
+        // Random gaps, none where the stream turns to the other bank group or to a new row
+        if (source_mode == SOURCE_ORDER && beat_index < nbeats) begin
+          if (beat_at(beat_index)[256] != last_beat[256] || beat_at(beat_index)[257])
+            pix_gap = 0;
+          else if (random_word() % 64 == 0)
+            pix_gap = 20 + random_word() % 200;
+          else if (random_word() % 3 == 0)
+            pix_gap = 1 + random_word() % 12;
+        end
+
+        // Pause before the last strip of a current block, which a search reads first
+        if (tail_gaps && beat_index < nbeats && beat_at(beat_index)[256] && current_beats % 32 == 28)
+          pix_gap = CURRENT_TAIL_GAP;
+      end
     end
 
     // Predictor transfer
     pred_next = pred_valid;
-    if (rst_n && pred_valid && pred_ready) begin
-      pred_edge[pred_index] = edge_count;
-      $display("predictor %0d taken at cycle %0d, position %0d%s", pred_index, edge_count, pred_data[25:24],
-               pred_data[27] ? string'(", first of row") : string'(""));
-      pred_index++;
+    if (edge_monitor && pred_valid && pred_ready) begin
       pred_next = 1'b0;
-      if (source_mode == SOURCE_RANDOM && random_word() % 2 == 0)
-        pred_delay = random_word() % 200;
+      if (stale_pred_pending && rst_n) begin
+        stale_pred_pending = 1'b0;
+        $display("stale predictor %08h taken and dropped %0d cycles after rst_n rose", pred_data, edge_count - release_edge);
+      end else if (stale_pred_pending)
+        error("the stale predictor was taken while the core was in reset");
+      else begin
+        pred_edge[pred_index] = edge_count;
+        $display("predictor %0d taken at cycle %0d, position %0d%s", pred_index, edge_count, pred_data[25:24],
+                 pred_data[27] ? string'(", first of row") : string'(""));
+        pred_index++;
+        if (source_mode == SOURCE_RANDOM && random_word() % 2 == 0)
+          pred_delay = random_word() % 200;
 
-      // Hold a predictor back, so that the fill runs as far ahead as the window ring allows
-      if (predictor_holds && pred_index % 2 == 0)
-        pred_delay = PREDICTOR_HOLD;
+        // Hold a predictor back, so that the fill runs as far ahead as the window ring allows
+        if (predictor_holds && pred_index % 2 == 0)
+          pred_delay = PREDICTOR_HOLD;
 
-      // Hold the last block of a row back until the next row's first window column is in
-      if (row_end_holds && pred_index + 1 < npreds && pred_at(pred_index + 1)[27])
-        pred_delay = PREDICTOR_HOLD;
+        // Hold the last block of a row back until the next row's first window column is in
+        if (row_end_holds && pred_index + 1 < npreds && pred_at(pred_index + 1)[27])
+          pred_delay = PREDICTOR_HOLD;
+      end
     end
-
-    // Predictor source
-    if (!(rst_n || releasing))
-      pred_next = 1'b0;
-    else if (!pred_next && pred_enable && pred_index < npreds) begin
-      if (pred_delay > 0)
-        pred_delay--;
-      else
-        pred_next = 1'b1;
-    end
-    pred_valid <= pred_next;
-    if (pred_next)
-      pred_data <= pred_at(pred_index);
-    else if (pred_valid)
-      pred_data <= random_word();
 
     // Result sink
-    if (rst_n && res_valid && res_ready) begin
+    if (edge_monitor && res_valid && res_ready) begin
       if (result_index >= nresults)
         error($sformatf("unexpected result beat %s", result_text(res_data)));
       else begin
-        if (res_data !== result_at(result_index))
-          error($sformatf("%s result beat %0d: got %s, expected %s", case_name, result_index,
-                          result_text(res_data), result_text(result_at(result_index))));
+        check_result(result_index, res_data);
         if (result_at(result_index)[6] && blocks_done < npreds) begin
           cycles = int'(edge_count - pred_edge[blocks_done]);
           if (cycles > worst_block_cycles)
@@ -582,9 +926,102 @@ module ime_tb;
           $display("block %0d done at cycle %0d, %0d cycles from its predictor", blocks_done, edge_count, cycles);
           blocks_done++;
         end
+
+        // Receiver of the drain run: a pause in every block, and one longer than a block in the last row
+        if (ready_mode == READY_DRAIN && result_at(result_index)[5:0] == 6'(DRAIN_DROP_PARTITION)) begin
+          if (drain_stall && !stall_started && result_index >= 51 && pred_at(result_index / 51)[27]) begin
+            stall_started = 1'b1;
+            stall_release_edge = edge_count + STALL_CYCLES;
+            $display("res_ready held low for %0d cycles from cycle %0d", STALL_CYCLES, edge_count);
+          end else begin
+            drain_drop = result_index < case_results ? DRAIN_DROP_CYCLES : DRAIN_LONG_CYCLES;
+            drain_blocks++;
+          end
+        end
       end
       result_index++;
       results_total++;
+    end
+
+    // Next case once the core is in reset
+    if (!rst_n && switch_pending && reset_edges == RESET_QUIET_EDGES && realign_run)
+      keep_stale();
+    if (!rst_n && switch_pending && reset_edges >= RESET_SWITCH_EDGES) begin
+      switch_pending = 1'b0;
+      load_case(case_name == first_case ? second_case : first_case);
+      restart_case();
+      case_final = resets_left == 0;
+      $display("core reset: %0d transfers in the edges before the core was in reset, %s restarts from its beginning",
+               window_transfers, case_name);
+      window_transfers = 0;
+    end
+
+    // Pixel source
+    // Before the release the source drops its beat, apart from the stale beat of the realignment run.
+    if (stale_left > 0) begin
+      pix_next = 1'b1;
+      pix_tvalid <= 1'b1;
+      pix_tdata <= stale_mem[stale_pos][255:0];
+      pix_tdest <= stale_mem[stale_pos][256];
+      pix_tuser <= stale_mem[stale_pos][257];
+      pix_tlast <= stale_mem[stale_pos][258];
+    end else begin
+      if (!(rst_n || releasing) && (reset_edges >= RESET_SWITCH_EDGES || !mid_reset))
+        pix_next = 1'b0;
+      else if (!pix_next && beat_index < nbeats && !stale_hold) begin
+        case (source_mode)
+          SOURCE_RATE: pix_next = (edge_count >= pix_rise_edge + rate_interval);
+          SOURCE_RANDOM, SOURCE_ORDER: begin
+            if (pix_gap > 0)
+              pix_gap--;
+            else
+              pix_next = 1'b1;
+          end
+          default: pix_next = 1'b1;
+        endcase
+        if (pix_next)
+          pix_rise_edge = edge_count;
+
+        // Hold back row 10 of the last current block, so that it waits at the port over a core reset
+        if (pix_next && realign_run && !stale_armed && rst_n && beat_at(beat_index)[256]
+            && current_beats == 32 * (case_preds - 1) + STALE_ROW) begin
+          pix_next = 1'b0;
+          stale_hold = 1'b1;
+          $display("source holds row %0d of current block %0d at cycle %0d", STALE_ROW, case_preds - 1, edge_count);
+        end
+      end
+      pix_tvalid <= pix_next;
+      if (pix_next) begin
+        pix_tdata <= beat_at(beat_index)[255:0];
+        pix_tdest <= beat_at(beat_index)[256];
+        pix_tuser <= beat_at(beat_index)[257];
+        pix_tlast <= beat_at(beat_index)[258];
+      end else if (pix_tvalid) begin
+        pix_tdata <= {8{random_word()}};
+        pix_tdest <= random_word() % 2;
+        pix_tuser <= random_word() % 2;
+        pix_tlast <= random_word() % 2;
+      end
+    end
+
+    // Predictor source
+    if (stale_pred_pending) begin
+      pred_valid <= 1'b1;
+      pred_data <= stale_pred;
+    end else begin
+      if (!(rst_n || releasing) && (reset_edges >= RESET_SWITCH_EDGES || !mid_reset))
+        pred_next = 1'b0;
+      else if (!pred_next && pred_enable && pred_index < npreds && !switch_pending) begin
+        if (pred_delay > 0)
+          pred_delay--;
+        else
+          pred_next = 1'b1;
+      end
+      pred_valid <= pred_next;
+      if (pred_next)
+        pred_data <= pred_at(pred_index);
+      else if (pred_valid)
+        pred_data <= random_word();
     end
 
     // Result ready
@@ -598,11 +1035,25 @@ module ime_tb;
         end
         ready_next = stall_started && edge_count >= stall_release_edge;
       end
+      READY_DRAIN: begin
+        if (drain_drop > 0)
+          drain_drop--;
+        ready_next = drain_drop == 0 && !(stall_started && edge_count < stall_release_edge);
+      end
       default: ready_next = 1'b1;
     endcase
     if (register_hold)
       ready_next = 1'b0;
     res_ready <= ready_next;
+  end
+
+  // Port outputs change only right after a clk edge
+  // The synchronized core reset keeps the handshake outputs registered, so a
+  // change at any other time means a path from rst_n to a port.
+  always @(pix_tready or pred_ready or res_valid or res_data) begin
+    if (edge_monitor && $realtime - clk_rise_time > EDGE_WINDOW * period_ns)
+      error($sformatf("pix_tready %0d pred_ready %0d res_valid %0d changed %0.3f ns after the last clk edge",
+                      pix_tready, pred_ready, res_valid, $realtime - clk_rise_time));
   end
 
   // Expected read data of an offset
@@ -689,15 +1140,21 @@ module ime_tb;
         ahb_done++;
       end
 
-      // Assert the fabric reset in the cycle right after a cut write's data phase
-      if (d_valid && d_op.cut) begin
+      // Assert the fabric reset a set number of cycles after a cut write's data phase
+      if (d_valid && d_op.cut)
+        cut_countdown = cut_delay;
+      else if (cut_countdown > 0)
+        cut_countdown--;
+      if (cut_countdown == 0) begin
+        cut_countdown = -1;
         fabric_reset_seen = 1'b1;
+        fabric_resets++;
         ahb_hresetn <= 1'b0;
         hreset_count = FABRIC_RESET_EDGES;
         hreset_edges = 0;
         shadow_lambda = LAMBDA_RESET;
         shadow_window_base = WINDOW_BASE_RESET;
-        $display("ahb_hresetn asserted at %0t ps, right after the data phase of a write to %03h", $realtime, d_op.addr);
+        $display("ahb_hresetn asserted at %0t ps, %0d cycles after the data phase of the access it cuts", $realtime, cut_delay);
         d_valid <= 1'b0;
       end else begin
         d_valid <= a_valid;
@@ -712,6 +1169,9 @@ module ime_tb;
       issue_next();
     end else begin
       d_waits++;
+      if (d_waits == 1)
+        error($sformatf("hreadyout low in the data phase of a %s of offset %03h", d_op.write ? string'("write") : string'("read"),
+                        d_op.addr));
       if (d_waits > 400)
         error($sformatf("AHB transfer to offset %03h waits over %0d cycles", d_op.addr, d_waits));
     end
@@ -820,8 +1280,6 @@ module ime_tb;
     void'(ahb_read(LAMBDA));
     ahb_sync();
     $display("registers: second parameter write waited %0d cycles", wait_log[second % LOG_SIZE]);
-    if (wait_log[second % LOG_SIZE] == 0)
-      error("a parameter write during a crossing completed without wait states");
 
     $display("registers: byte lanes of LAMBDA");
     void'(ahb_write_narrow(LAMBDA, 3'b000, 32'h0000_00ab));
@@ -932,8 +1390,19 @@ module ime_tb;
     end
   endtask
 
-  // Core reset in mid-traffic, one cycle before a transfer on the chosen port
-  task automatic core_reset_in_traffic();
+  // Core reset asserted at an offset within a clk period, before a transfer on the chosen port
+  task automatic assert_core_reset(input string where);
+    reset_edges = 0;
+    reset_hold_edges = MID_RESET_EDGES;
+    mid_reset = 1'b1;
+    resets_left--;
+    reset_asserts++;
+    $display("rst_n asserted at %0t ps, %0.2f ns after a clk edge, %s, after %0d beats, %0d predictors and %0d results",
+             $realtime, $realtime - clk_rise_time, where, beat_index, pred_index, result_index);
+    switch_pending = 1'b1;
+  endtask
+
+  task automatic core_reset_in_traffic(input int port, input real offset);
     bit armed;
     bit due;
     int target;
@@ -941,8 +1410,8 @@ module ime_tb;
     wait (pred_index > 0);
     forever begin
       @(posedge clk);
-      #(0.25 * period_ns);
-      case (reset_port)
+      #(0.01 * period_ns);
+      case (port)
         PORT_PIX: begin
           armed = pred_index > target && edge_count >= pred_edge[target] + 30;
           due = pix_tvalid && pix_tready;
@@ -959,18 +1428,22 @@ module ime_tb;
       if (armed && due)
         break;
     end
-    #(0.15 * period_ns);
-    reset_edges = 0;
-    reset_hold_edges = MID_RESET_EDGES;
-    mid_reset = 1'b1;
-    reset_asserts++;
-    $display("rst_n asserted at %0t ps before a %s transfer, after %0d beats, %0d predictors and %0d results", $realtime,
-             reset_port == PORT_PIX ? string'("pixel") : reset_port == PORT_PRED ? string'("predictor") : string'("result"),
-             beat_index, pred_index, result_index);
-    #0.02;
-    if (pix_tready || pred_ready || res_valid)
-      error($sformatf("pix_tready %0d pred_ready %0d res_valid %0d did not fall with rst_n", pix_tready, pred_ready, res_valid));
-    switch_pending = 1'b1;
+    #((offset - 0.01) * period_ns);
+    assert_core_reset(port == PORT_PIX ? "before a pixel transfer" : port == PORT_PRED ? "before a predictor transfer"
+                      : "before a result transfer");
+  endtask
+
+  // Core reset while a current beat and a predictor wait at the ports
+  task automatic realign_reset();
+    forever begin
+      @(posedge clk);
+      #(0.01 * period_ns);
+      if (stale_hold && pred_valid && !pred_ready)
+        break;
+    end
+    #(0.59 * period_ns);
+    stale_armed = 1'b1;
+    assert_core_reset("with a current beat held back and a predictor waiting");
   endtask
 
   // Writes of the second case before its first predictor; the registers keep their values over a core reset
@@ -1008,6 +1481,7 @@ module ime_tb;
   // The reset is held until the predictor of the second group of writes has been taken, so that the next
   // row starts with the pair that the cut crossing left in the core.
   task automatic fabric_reset_in_traffic();
+    int second_after;
     int cut_after;
     int count;
     int last;
@@ -1021,7 +1495,35 @@ module ime_tb;
     wait (pred_index > cut_after);
     repeat (400) @(posedge clk);
     ahb_sync();
-    $display("fabric reset during the search of block %0d, held until predictor %0d is taken", cut_after, hreset_release_after);
+    second_after = hreset_release_after;
+    if (cross_run)
+      hreset_release_after = -1;
+    $display("fabric reset during the search of block %0d, %s predictor %0d is taken", cut_after,
+             cross_run ? string'("released long before") : string'("held until"), second_after);
+
+    // Row after the cut: either the pair before the cut write or the pair it wrote, the same for every block
+    if (cross_run) begin
+      open_lambda = '{shadow_lambda, shadow_lambda};
+      open_window_base = '{shadow_window_base, shadow_window_base};
+      for (int i = 0; i < nwrites; i++)
+        if (int'(write_mem[i][63:48]) == cut_after) begin
+          if (write_mem[i][43:32] == LAMBDA)
+            open_lambda[1] = write_mem[i][15:0];
+          if (write_mem[i][43:32] == WINDOW_BASE)
+            open_window_base[1] = write_mem[i][6:0];
+        end
+      for (int i = cut_after + 1; i < npreds && open_end < 0; i++)
+        if (pred_at(i)[27]) begin
+          if (open_first < 0)
+            open_first = i;
+          else
+            open_end = i;
+        end
+      if (open_end < 0)
+        open_end = npreds;
+      $display("blocks %0d to %0d may use LAMBDA %04h WINDOW_BASE %02h or LAMBDA %04h WINDOW_BASE %02h", open_first,
+               open_end - 1, open_lambda[0], open_window_base[0], open_lambda[1], open_window_base[1]);
+    end
 
     // Write the first group, the last write carrying the reset
     last = -1;
@@ -1033,10 +1535,27 @@ module ime_tb;
         void'(ahb_push(1'b1, write_mem[i][43:32], 3'b010, write_mem[i][31:0], 1'b0, i == last));
     wait (fabric_reset_seen);
 
+    // Leave the fabric idle until the next row has started, which must take the core's own copies
+    // A second reset, which cuts a read, is then followed by writes in the first cycle after its release.
+    if (cross_run) begin
+      wait (ahb_hresetn);
+      $display("ahb_hresetn released, no access until predictor %0d is taken", second_after);
+      wait (pred_index > second_after);
+      repeat (100) @(posedge clk);
+      void'(ahb_push(1'b0, LAMBDA, 3'b010, 32'h0, 1'b1, 1'b1));
+      wait (fabric_resets == 2);
+    end
+
+    // Write other values first, back to back, so that the core must end with the last ones
+    if (cross_run) begin
+      void'(ahb_write(LAMBDA, 32'h0000_0abc));
+      void'(ahb_write(WINDOW_BASE, 32'h0000_0055));
+    end
+
     // Write LAMBDA one byte lane at a time, so that the first read shows the other lane at its reset value
     count = 0;
     for (int i = 0; i < nwrites; i++)
-      if (int'(write_mem[i][63:48]) == hreset_release_after) begin
+      if (int'(write_mem[i][63:48]) == second_after) begin
         if (count == 0 && write_mem[i][43:34] == 10'd0) begin
           void'(ahb_write_narrow(LAMBDA + 12'h1, 3'b000, write_mem[i][31:0]));
           void'(ahb_read(LAMBDA));
@@ -1045,6 +1564,8 @@ module ime_tb;
           void'(ahb_write(write_mem[i][43:32], write_mem[i][31:0]));
         count++;
       end
+    if (cross_run)
+      void'(ahb_write(WINDOW_BASE, {25'h0, WINDOW_BASE_RESET}));
     void'(ahb_read(LAMBDA));
     void'(ahb_read(WINDOW_BASE));
     void'(ahb_read(12'h00c));
@@ -1063,6 +1584,37 @@ module ime_tb;
       check_status(value, "while running");
       repeat (3) @(posedge hclk);
     end
+  endtask
+
+  // Predictor intervals with a receiver that pauses in every drain
+  task automatic report_drain();
+    int first;
+    int row_blocks;
+    int interval;
+    int pause;
+    for (int pass = 0; pass < case_repeats; pass++) begin
+      first = pass * case_preds;
+      pause = pass == 0 ? DRAIN_DROP_CYCLES : DRAIN_LONG_CYCLES;
+      row_blocks = case_preds;
+      for (int i = 1; i < case_preds; i++)
+        if (pred_at(i)[27]) begin
+          row_blocks = i;
+          break;
+        end
+      for (int i = first + 1; i < first + row_blocks; i++)
+        $display("drain_overlap: predictor %0d taken %0d cycles after the one before", i, pred_edge[i] - pred_edge[i - 1]);
+      interval = int'((pred_edge[first + row_blocks - 1] - pred_edge[first] + row_blocks - 2) / (row_blocks - 1));
+      if (pass == 0)
+        $display("INFO drain_overlap interval %0d", interval);
+      else
+        $display("INFO drain_overlap long_pause_interval %0d", interval);
+      $display("res_ready low for %0d cycles in every drain of blocks %0d to %0d", pause, first, first + row_blocks - 1);
+      if (interval > SLOT_CYCLES)
+        error($sformatf("with res_ready low %0d cycles in each drain, blocks are %0d cycles apart, over %0d",
+                        pause, interval, SLOT_CYCLES));
+    end
+    if (drain_blocks < npreds - 1)
+      error($sformatf("the receiver paused in %0d drains of %0d blocks", drain_blocks, npreds));
   endtask
 
   // Throughput figures of a run with a row change
@@ -1122,9 +1674,9 @@ module ime_tb;
       $display("the last predictor of every row held back %0d cycles", PREDICTOR_HOLD);
 
     // Watchdog from the size of the run
-    total_blocks = npreds + (second_case != "" ? 8 : 0);
+    total_blocks = npreds + (second_case != "" ? 8 * (reset_ports.size() > 1 ? reset_ports.size() : 1) : 0);
     per_block = source_mode == SOURCE_RATE ? 9000 : source_mode == SOURCE_RANDOM ? 9000 : predictor_holds || row_end_holds ? 6000 : 3500;
-    edge_limit = 20000 + longint'(total_blocks) * per_block + (ready_mode == READY_STALL ? STALL_CYCLES : 0);
+    edge_limit = 20000 + longint'(total_blocks) * per_block + (ready_mode == READY_STALL || drain_stall ? STALL_CYCLES : 0);
 
     // Both resets released, fabric first
     wait (rst_n && ahb_hresetn);
@@ -1155,13 +1707,19 @@ module ime_tb;
         error($sformatf("STATUS %08h while the first block's results wait", value));
       register_hold = 1'b0;
     end
-    if (reset_port != PORT_NONE) begin
-      core_reset_in_traffic();
-      wait (case_final);
-      second_case_writes();
-      fork
-        launch_writes(case_generation);
-      join_none
+    if (reset_ports.size() > 0 || realign_run) begin
+      resets_left = realign_run ? 1 : reset_ports.size();
+      for (int i = 0; resets_left > 0; i++) begin
+        if (realign_run)
+          realign_reset();
+        else
+          core_reset_in_traffic(reset_ports[i], reset_offsets[i]);
+        wait (!switch_pending && rst_n);
+        second_case_writes();
+        fork
+          launch_writes(case_generation);
+        join_none
+      end
     end
     if (fabric_reset_run)
       fabric_reset_in_traffic();
@@ -1187,6 +1745,8 @@ module ime_tb;
     end
     if (row_report)
       report_rows();
+    if (ready_mode == READY_DRAIN)
+      report_drain();
     if (source_mode == SOURCE_RATE && npreds > 1)
       $display("rate limited source: blocks %0d cycles apart on average, %0d cycles at most from predictor to last result",
                int'((pred_edge[npreds - 1] - pred_edge[0] + npreds - 2) / (npreds - 1)), worst_block_cycles);
