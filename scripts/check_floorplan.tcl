@@ -1,8 +1,20 @@
-# Floorplan and scan check of a placed ime database
+# Floorplan and scan check of an ime database
 
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/platform.tcl
 set database $::env(IME_CHECK_DB)
+
+# Select the stage
+# A placed database is held to the floorplan. The final one must also have
+# its chains stitched and its wires within the layers.
+set stage placed
+if {[info exists ::env(IME_CHECK_STAGE)]} {
+  set stage $::env(IME_CHECK_STAGE)
+}
+if {$stage ni {placed final}} {
+  puts "FLOORPLAN CHECK FAIL: unknown stage $stage"
+  exit 1
+}
 set failures 0
 proc check {ok text} {
   global failures
@@ -14,7 +26,7 @@ proc check {ok text} {
   }
 }
 
-puts "Reading $database"
+puts "Reading $database ($stage)"
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,10 +92,21 @@ foreach inst [$block getInsts] {
     lappend srams $inst
     continue
   }
-  set cells_area [expr {$cells_area + $area}]
   if {[string match TAPCELL* [$master getName]]} {
+    set cells_area [expr {$cells_area + $area}]
     lappend taps $inst
-  } else {
+    continue
+  }
+
+  # Leave out fill and decap, which have no signal pin
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+    }
+  }
+  if {$signal} {
+    set cells_area [expr {$cells_area + $area}]
     lappend cells $inst
   }
 }
@@ -191,10 +214,13 @@ foreach mterm [[[lindex $srams 0] getMaster] getMTerms] {
 }
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set needed [expr {4 * $inputs * 5 * [um [$buffer getWidth]] * [um [$buffer getHeight]] / 0.7}]
-foreach {column edge direction} $pin_edges {
-  set free [expr {$channel * $column_span - [dict get $channel_area $column]}]
-  check [expr {$free >= $needed}] [format "channel at the pins of %s has %.0f um2 free, %.0f needed" \
-    $column $free $needed]
+# The room is kept for the hold buffers, which take it after the tree.
+if {$stage eq "placed"} {
+  foreach {column edge direction} $pin_edges {
+    set free [expr {$channel * $column_span - [dict get $channel_area $column]}]
+    check [expr {$free >= $needed}] [format "channel at the pins of %s has %.0f um2 free, %.0f needed" \
+      $column $free $needed]
+  }
 }
 
 # Taps
@@ -261,9 +287,11 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match res_* $name]} {
     set wanted {notch_west notch_south}
     dict incr result_faces $side
-  } else {
+  } elseif {[string match ahb_* $name] || [string match scan_* $name] || $name in {clk hclk rst_n}} {
     set wanted {south}
     dict set south_x $name [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  } else {
+    set wanted {}
   }
   set wanted_layer [expr {$side in {west notch_west} ? "M6" : "M5"}]
   if {$side ni $wanted || $layer ne $wanted_layer} {
@@ -312,6 +340,71 @@ check [expr {[dict keys $supply_layers] eq "M9"}] "supply pins on M9 ([dict keys
 check [expr {$m7_straps == 0}] "M7 carries no straps ($m7_straps)"
 set m6_share [expr {100.0 * $m6_height / $column_span}]
 check [expr {$m6_share <= 12.0}] [format "M6 straps take %.1f%% of the tracks over column WB (about 10)" $m6_share]
+
+# Find the highest layer of each routed net
+# Signal and clock wires must stay on M7 or below, and only the supply nets
+# may use M8 and M9. A via counts on its top layer.
+if {$stage eq "final"} {
+  set tech [$db getTech]
+  set top_signal [[$tech findLayer M7] getRoutingLevel]
+  set supply_top [[$tech findLayer M9] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
+  set routed 0
+  set high_signal {}
+  set high_supply {}
+  foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set highest 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr routed
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+          set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+          set layer [[$decoder getVia] getTopLayer]
+        } else {
+          set layer [$decoder getLayer]
+        }
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$box getTechLayer]
+        }
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+    if {!$supply && $highest > $top_signal} {
+      lappend high_signal [$net getName]
+    } elseif {$supply && $highest > $supply_top} {
+      lappend high_supply [$net getName]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+          lappend high_signal [$bterm getName]
+        }
+      }
+    }
+  }
+  check [expr {$routed > 0}] "the database is routed ($routed nets with wires)"
+  check [expr {[llength $high_signal] == 0}] \
+    "no signal or clock wire or pin above M7 ([llength $high_signal]: [lrange $high_signal 0 3])"
+  check [expr {[llength $high_supply] == 0}] "supply wires end on M9 ([lrange $high_supply 0 3])"
+}
 
 # Scan flops
 # SE may reach scan_en through the buffers of repair.
@@ -364,7 +457,131 @@ check [expr {[llength $plain_flops] == 0}] \
   "every flop without an asynchronous clear has its scan twin ([llength $plain_flops] not: [lrange $plain_flops 0 3])"
 puts "        $async_flops synchronizer flops with an asynchronous clear have no scan twin"
 check [expr {$open_enable == 0}] "every scan flop shifts on scan_en ($open_enable off it)"
-puts "        scan chains are stitched after global placement and are not checked here"
+
+# Trace the chains
+# A chain runs from scan_in[i] to scan_out[i], from QN to SI at every hop,
+# through any buffers, inverters and hold cells that repair added.
+if {$stage eq "placed"} {
+  puts "        scan chains are stitched after placement and are checked on the final database"
+} else {
+  proc clock_port {net} {
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} break
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    return ""
+  }
+  proc chain_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    return $found
+  }
+  set scan_flops {}
+  foreach inst $cells {
+    if {[$inst findITerm SI] ne "NULL"} {
+      dict set scan_flops [$inst getName] 0
+    }
+  }
+  set chain_count 0
+  set chain_faults {}
+  set lengths {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set wanted_clock [expr {$chain == 15 ? "hclk" : "clk"}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend chain_faults "chain $chain has no scan_in"
+      continue
+    }
+    set loads [chain_loads [$bterm getNet]]
+    set length 0
+    set end ""
+    set last ""
+    set clocks {}
+    while {1} {
+      if {[llength $loads] != 1} {
+        set end "[llength $loads] loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+        break
+      }
+      lassign [lindex $loads 0] kind item
+      if {$kind eq "port"} {
+        set end $item
+        break
+      }
+      if {[dict get $scan_flops [$item getName]]} {
+        set end "a loop at [$item getName]"
+        break
+      }
+      dict set scan_flops [$item getName] 1
+      incr length
+      dict incr clocks [clock_port [[$item findITerm CLK] getNet]]
+      set last $item
+      set output [$item findITerm QN]
+      if {$output eq "NULL"} {
+        set output [$item findITerm Q]
+      }
+      set loads [expr {[$output getNet] eq "NULL" ? {} : [chain_loads [$output getNet]]}]
+    }
+    lappend lengths $length
+    if {$end ne "scan_out\[$chain\]"} {
+      lappend chain_faults "chain $chain ends at $end"
+      continue
+    }
+    if {[dict keys $clocks] ne $wanted_clock} {
+      lappend chain_faults "chain $chain runs on [dict keys $clocks]"
+      continue
+    }
+    set last_name [$last getName]
+    if {[string match *u_*sync*.* $last_name] && ![string match *.q_reg $last_name]} {
+      lappend chain_faults "chain $chain ends on synchronizer flop $last_name"
+      continue
+    }
+    incr chain_count
+  }
+  set missing [llength [lsearch -all [dict values $scan_flops] 0]]
+  puts "        chain lengths: $lengths"
+  check [expr {$chain_count == 16}] "16 chains from scan_in to scan_out on one clock each ($chain_count): [lrange $chain_faults 0 3]"
+  check [expr {$missing == 0}] "every scan flop is in a chain ($missing not, of [dict size $scan_flops])"
+}
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL: $failures"
