@@ -94,7 +94,7 @@ marked planned does not exist yet.
        and ``res_valid``. ``rst_n`` has a maximum-delay bound. The gate was
        first cleared asynchronously, and R16 changed it to a synchronized
        assertion.
-     - bench runs reset_pix, reset_pred and reset_res
+     - bench run reset_sync (core resets at six phases, two on each port)
    * - R7
      - AHB-Lite releases its reset on an ``hclk`` edge, and a master may start
        a write at once. A two-flop synchronizer keeps the slave in reset for
@@ -103,7 +103,7 @@ marked planned does not exist yet.
      - high
      - ``ahb_hresetn`` is taken as synchronous to ``hclk``, timed as an AHB
        input and used directly.
-     - bench run fabric_reset (a write in the first cycle after release)
+     - bench run fabric_reset_cross (writes in the first cycle after release)
    * - R8
      - About 2,460 nets crossed column WB, and only M6 crosses an SRAM from
        west to east. 2,925 tracks less about 18% of power straps leave about
@@ -134,7 +134,7 @@ marked planned does not exist yet.
        ``block_interval_cycles`` of 2,372. The mean interval is 2,376.5 cycles
        within a long full-height row and about 2,377.5 over an 8K picture.
      - bench run workload (``block_cycles`` and ``block_interval_cycles``,
-       locked goals), and bench run result_stall
+       locked goals), and bench run drain_overlap
    * - R11
      - The stepping's configuration includes the locked limits, whose ``clk``
        entry binds 892.8 ps, so a stepping database timed at 892.8 ps would
@@ -210,7 +210,7 @@ marked planned does not exist yet.
      - high
      - A core reset sets a refresh request. The fabric answers with a crossing
        of both registers, and the first block of a row waits for it.
-     - bench runs reset_pix, reset_pred and reset_res (registers written
+     - bench run reset_sync (registers written
        before the core reset, results checked after it)
    * - D5
      - Software writes ``LAMBDA`` and reads it in the next transfer. The read's
@@ -245,7 +245,7 @@ marked planned does not exist yet.
        loaded when a crossing starts (after R17, only from an idle
        handshake). The core then takes either its old pair or the complete
        new pair.
-     - bench run fabric_reset, which cuts a ``LAMBDA`` crossing with
+     - bench run fabric_reset_cross, which cuts a ``LAMBDA`` crossing with
        ``ahb_hresetn`` and checks the next row against the written pair
 
 
@@ -299,7 +299,7 @@ named below are runs of the same testbench.
        asynchronous clear), and two registers of the synchronizer output
        drive the core reset and the port gates at the same edge. The scan
        mode bypass stays.
-     - bench runs reset_sync, reset_pix, reset_pred and reset_res
+     - bench run reset_sync
    * - R17
      - Software writes ``LAMBDA`` during a core reset held for 1 ms. The
        refresh crossing that the reset requested cannot be acknowledged

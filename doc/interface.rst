@@ -138,8 +138,9 @@ Bits    Field
         (the first block is 0)
 ======  ==============================================================
 
-``res_valid`` rises 2,336 cycles after the block's predictor transfer at the
-earliest, with partition 0 on ``res_data``. Each beat is transferred at an edge
+``res_valid`` rises 2,326 cycles after the block's predictor transfer for a
+search without fill slots, and 2,336 cycles after it with all ten, with
+partition 0 on ``res_data``. Each beat is transferred at an edge
 where ``res_valid`` and ``res_ready`` are both 1, and the next beat follows in the
 next cycle, so with ``res_ready`` high the 51 beats take 51 consecutive cycles.
 ``res_valid`` stays high with unchanged data until the transfer, except on a

@@ -18,6 +18,11 @@ module ime_tb;
   // Mean interval in a full-height row that the fill schedule gives: 2,381 cycles and at most two a burst
   localparam int ROW_INTERVAL_CYCLES = 2383;
 
+  // Edges after a predictor transfer: the latest last tracker update, and the
+  // buffer load of a search that gives no fill slot
+  localparam int LAST_UPDATE_EDGES = 2335;
+  localparam int PLAIN_LOAD_EDGES = 2326;
+
   // Register offsets and reset values
   localparam logic [11:0] LAMBDA = 12'h000;
   localparam logic [11:0] WINDOW_BASE = 12'h004;
@@ -240,6 +245,9 @@ module ime_tb;
   longint release_edge = 0;
   bit first_beat_pending = 1'b0;
   bit register_hold = 1'b0;
+  longint gap_low_edge = -1;
+  longint gap_next_edge = -1;
+  longint first_result_edge [MAX_PREDS];
   logic [31:0] rng = 32'h1234_5678;
 
   // AHB master state
@@ -836,6 +844,24 @@ module ime_tb;
     res_held = rst_n && res_valid && !res_ready;
     res_held_data = res_data;
 
+    // Check the gap between blocks on res_valid
+    // After a block's last beat res_valid is low for at least one cycle, and for
+    // exactly one when the next block already waits in the trackers.
+    if (!rst_n) begin
+      gap_low_edge = -1;
+      gap_next_edge = -1;
+    end else begin
+      if (edge_count == gap_low_edge && res_valid)
+        error("res_valid high in the cycle after the last beat of a block");
+      if (edge_count == gap_next_edge) begin
+        if (!res_valid)
+          error($sformatf("block %0d waited in the trackers, but res_valid stayed low for more than one cycle after the block before",
+                          blocks_done));
+        else
+          $display("block %0d waited in the trackers and followed the block before after one idle cycle", blocks_done);
+      end
+    end
+
     // Pixel transfer
     // A transfer counts by the port signals alone, also in the edges before the
     // synchronized reset reaches the core.
@@ -907,6 +933,14 @@ module ime_tb;
         if (predictor_holds && pred_index % 2 == 0)
           pred_delay = PREDICTOR_HOLD;
 
+        // Time the second predictor to the first block's buffer load
+        // The first block searches with the fill stopped at the ring, so it takes
+        // no slot, and its load edge is known. pred_ready rises two edges after
+        // pred_valid, so the transfer then falls on the load, and the block
+        // count toward the buffer must stay at one.
+        if (predictor_holds && pred_index == 1)
+          pred_delay = PLAIN_LOAD_EDGES - 3;
+
         // Hold the last block of a row back until the next row's first window column is in
         if (row_end_holds && pred_index + 1 < npreds && pred_at(pred_index + 1)[27])
           pred_delay = PREDICTOR_HOLD;
@@ -919,6 +953,15 @@ module ime_tb;
         error($sformatf("unexpected result beat %s", result_text(res_data)));
       else begin
         check_result(result_index, res_data);
+        if (res_data[5:0] == 6'd0 && blocks_done < npreds)
+          first_result_edge[blocks_done] = edge_count;
+
+        // Expect the gap after a last beat, one cycle if the next block has had its last tracker update
+        if (res_data[6]) begin
+          gap_low_edge = edge_count + 1;
+          if (blocks_done + 1 < pred_index && edge_count > pred_edge[blocks_done + 1] + LAST_UPDATE_EDGES)
+            gap_next_edge = edge_count + 2;
+        end
         if (result_at(result_index)[6] && blocks_done < npreds) begin
           cycles = int'(edge_count - pred_edge[blocks_done]);
           if (cycles > worst_block_cycles)
@@ -1669,7 +1712,8 @@ module ime_tb;
     if (tail_gaps)
       $display("source pauses %0d cycles before row 28 of every current block", CURRENT_TAIL_GAP);
     if (predictor_holds)
-      $display("every second predictor held back %0d cycles", PREDICTOR_HOLD);
+      $display("the first and every second predictor held back %0d cycles, predictor 1 timed to the buffer load of block 0",
+               PREDICTOR_HOLD);
     if (row_end_holds)
       $display("the last predictor of every row held back %0d cycles", PREDICTOR_HOLD);
 
@@ -1690,6 +1734,8 @@ module ime_tb;
         launch_writes(case_generation);
       join_none
     @(posedge clk);
+    if (predictor_holds)
+      pred_delay = PREDICTOR_HOLD;
     pred_enable = 1'b1;
 
     if (status_poll)
@@ -1747,6 +1793,13 @@ module ime_tb;
       report_rows();
     if (ready_mode == READY_DRAIN)
       report_drain();
+    if (predictor_holds) begin
+      if (pred_edge[1] + 1 != first_result_edge[0])
+        error($sformatf("predictor 1 was taken at cycle %0d, not in the cycle before block 0's first result at %0d",
+                        pred_edge[1], first_result_edge[0]));
+      else
+        $display("predictor 1 taken at cycle %0d, in the cycle in which block 0 entered the result buffer", pred_edge[1]);
+    end
     if (source_mode == SOURCE_RATE && npreds > 1)
       $display("rate limited source: blocks %0d cycles apart on average, %0d cycles at most from predictor to last result",
                int'((pred_edge[npreds - 1] - pred_edge[0] + npreds - 2) / (npreds - 1)), worst_block_cycles);
