@@ -123,7 +123,7 @@ $(OUT)/7_stitch.odb: $(OUT)/7_stitch.hash
 	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/7_stitch.log flow/stitch.tcl
 
 $(OUT)/8_cts.hash: $(OUT)/7_stitch.odb FORCE
-	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl,$(CLK_PERIOD))
+	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
 
 $(OUT)/8_cts.odb: $(OUT)/8_cts.hash
 	$(OPENROAD) -threads $(CTS_THREADS) -log $(LOGS)/8_cts.log flow/cts.tcl
@@ -132,3 +132,56 @@ $(OUT)/8_cts.odb: $(OUT)/8_cts.hash
 report_cts: $(OUT)/8_cts.odb
 	IME_MODE=func $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_func.log flow/report_cts.tcl
 	IME_MODE=shift $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_shift.log flow/report_cts.tcl
+
+# Routing, filler and GDS
+.PHONY: grt drt final gds signoff own_checks
+ROUTE_THREADS ?= 8
+DRT_THREADS ?= 14
+grt: $(OUT)/9_grt.odb
+drt: $(OUT)/10_drt.odb
+final: $(OUT)/11_final.odb
+gds: $(OUT)/11_final.gds
+
+$(OUT)/9_grt.hash: $(OUT)/8_cts.odb FORCE
+	$(call hash,$< $(SDC) flow/platform.tcl flow/global_route.tcl,$(CLK_PERIOD))
+
+$(OUT)/9_grt.odb: $(OUT)/9_grt.hash
+	$(OPENROAD) -threads $(ROUTE_THREADS) -log $(LOGS)/9_grt.log flow/global_route.tcl
+
+$(OUT)/10_drt.hash: $(OUT)/9_grt.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/detail_route.tcl,$(DRT_THREADS))
+
+$(OUT)/10_drt.odb: $(OUT)/10_drt.hash
+	IME_THREADS=$(DRT_THREADS) $(OPENROAD) -threads $(DRT_THREADS) -log $(LOGS)/10_drt.log flow/detail_route.tcl
+
+$(OUT)/11_final.hash: $(OUT)/10_drt.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/finish.tcl)
+
+$(OUT)/11_final.odb: $(OUT)/11_final.hash
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/11_final.log flow/finish.tcl
+
+# Stream the GDS
+# The technology file's LEF paths count from the DEF's folder. The fakeram
+# views ship no layout, so those cells stay empty, as in any ASAP7 block.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(OUT)/11_final.gds: $(OUT)/11_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(LEFS) --reference-dir $(OUT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ime -rd in_def=$(OUT)/11_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/11_gds.log 2>&1 || { tail -20 $(LOGS)/11_gds.log; rm -f $@; exit 1; }
+	@grep -c ERROR $(LOGS)/11_gds.log | grep -qx 0 || { grep ERROR $(LOGS)/11_gds.log | head; rm -f $@; exit 1; }
+
+# Sign-off of the whole block
+# Every result is rebuilt from the checkout first, then the sign-off command
+# and the project's own checks run on the final database.
+signoff: $(OUT)/11_final.gds
+	status=0; signoff run signoff/ime.toml -j 8 > $(LOGS)/signoff.log 2>&1 || status=1; \
+	  tail -60 $(LOGS)/signoff.log; $(MAKE) -k own_checks || status=1; exit $$status
+
+-include scripts/checks.mk

@@ -23,6 +23,10 @@ typical-only timing view of the SRAM, and are replaced by measured figures as
 the runs come in. Cycle counts said to be measured come from the runs of the
 self-checking testbench.
 
+The RTL is frozen at commit 7349a0c. From that commit on, an RTL change needs
+a reason from a report, a review or a failing test, and the coverage check
+runs in CI at every landing. The outline below was derived at freeze.
+
 
 Function
 ========
@@ -532,23 +536,27 @@ with height H its area is 1.6 x 0.82 x H\ :sup:`2` = 1.312 H\ :sup:`2`.
 Utilization, taken as cells and macros over the L-shaped core, is 50% at the
 start of placement. The SRAM area is 12 x 33.25 x 46.8 = 18,673 um\ :sup:`2`.
 
-========================  ===========================  =============================
+========================  ===========================  ===============================
 Figure                    First estimate               At RTL freeze
-========================  ===========================  =============================
-cell area                 8,300 um\ :sup:`2`           **to be fixed at RTL freeze**
-core area at 50%          53,946 um\ :sup:`2`          **to be fixed at RTL freeze**
-bounding box of the core  325 x 203 um (H = 202.8 um)  **to be fixed at RTL freeze**
-notch                     130 x 91 um                  **to be fixed at RTL freeze**
-========================  ===========================  =============================
+========================  ===========================  ===============================
+cell area                 8,300 um\ :sup:`2`           9,245 um\ :sup:`2` (62,185 cells)
+core area at 50%          53,946 um\ :sup:`2`          55,884 um\ :sup:`2` (49.96%)
+bounding box of the core  325 x 203 um (H = 202.8 um)  331.3 x 206.3 um
+bounding box of the die                                333.5 x 208.4 um
+die area (the L)                                       57,050 um\ :sup:`2`
+notch                     130 x 91 um                  133.1 x 93.7 um
+========================  ===========================  ===============================
 
-The final outline is fixed at RTL freeze from the synthesized cell area and
-then joins the locked targets. The west arm is 60% of the width (195 um) and
+The outline was fixed at RTL freeze from the synthesized cell area of the
+frozen RTL (``make floorplan``, which sizes the L so that the cells and SRAMs
+fill 50% of its core) and then joins the locked targets. The die keeps a
+1.08 um margin around the core. The west arm is 60% of the width (195 um) and
 spans the full height. The south arm is the 130 x 112 um rectangle east of it.
 
 An SRAM column holds four SRAMs of 46.8 um with three gaps of about 3.2 um,
-197 um in all, so the core must be at least 197 um high. The first synthesis
-area fixed the die at 333.1 x 208.2 um with a notch of 133.1 x 93.4 um, and
-the core (206.0 um) is taller than the columns need, so the L floorplan below
+197 um in all, so the core must be at least 197 um high. The synthesized
+area at RTL freeze fixed the die at 333.5 x 208.4 um with a notch of 133.1 x
+93.7 um, and the core (206.3 um) is taller than the columns need, so the L floorplan below
 is used and the fallback at the end of this section is not. Rows in the gaps
 carry placement blockages.
 

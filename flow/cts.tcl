@@ -8,29 +8,7 @@ read_db $out/7_stitch.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read both corners
-# Setup is repaired at SS and hold at FF in one session, so that neither
-# repair undoes the other. The sequential views are copies without the
-# clock gates' falling-arc condition, as in read_libraries.
-define_corners SS FF
-file mkdir $out/liberty
-foreach corner {SS FF} {
-  foreach lib [liberty_files $corner $flavours] {
-    if {[string match *_SEQ_* $lib]} {
-      set file [open $lib]
-      set text [read $file]
-      close $file
-      regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-      set lib $out/liberty/[file tail $lib]
-      set file [open $lib.[pid] w]
-      puts -nonewline $file $text
-      close $file
-      file rename -force $lib.[pid] $lib
-    }
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $sram_lib
-}
+read_corners
 
 # Read the constraints with scan free
 set ::env(IME_MODE) flow
@@ -106,28 +84,14 @@ dict for {name net_name} $sram_clocks {
 }
 
 # Time the built tree
-# Port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# Leave the scan controls untimed in this session
-# scan_en and scan_mode are constant in both sign-off modes. The flow mode
-# leaves them free so that shift paths are repaired, but it would also time
-# their own fanout trees (13,600 pins) at the core period.
-set_false_path -from [get_ports {scan_en scan_mode}]
+time_built_tree
 estimate_parasitics -placement
-
-proc say_slack {stage} {
-  set slow [sta::find_scene SS]
-  set fast [sta::find_scene FF]
-  puts [format "%-10s setup SS %.1f ps (TNS %.1f), hold FF %.1f ps (TNS %.1f)" $stage \
-    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
-}
 say_slack "tree"
+
+# Balance the port registers
+source $flow_dir/balance_ports.tcl
+estimate_parasitics -placement
+say_slack "balanced"
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
 

@@ -107,9 +107,9 @@ set_input_delay {*}$core_clock -max [expr {0.50 * $clk_period}] [get_ports {scan
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_mode}]
 
 # Core reset
-# rst_n is asserted asynchronously. It must clear the synchronizer and drop
-# pix_tready, pred_ready and res_valid within one core period, so its paths
-# are bounded by that period and have no hold check.
+# rst_n is asynchronous and only a two-flop synchronizer on clk samples it,
+# so the ports and the core change at clk edges. One core period bounds the
+# wire to the first flop, and no hold check applies to it.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

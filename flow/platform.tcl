@@ -1,6 +1,7 @@
 # ASAP7 views and flow settings
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [info script]]
 set lib_dir $platform_dir/lib/NLDM
 
 # Select flavours and corner
@@ -40,30 +41,77 @@ set tap_master TAPCELL_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Read timing views of one corner
-# The clock gates' falling arc carries a condition that, with the gate held
-# open in shift mode, leaves OpenSTA no rising edge behind the gate. A copy of
-# each sequential view without that condition is read instead, as sign-off
-# does, so that those registers stay timed.
-proc read_libraries {corner} {
-  global flavours sram_lib
+# Copy a sequential view without the clock gates' falling-arc condition
+# With the gate held open in shift mode, that condition leaves OpenSTA no
+# rising edge behind the gate. Sign-off reads the views the same way, so
+# those registers stay timed.
+proc timing_view {lib} {
+  if {![string match *_SEQ_* $lib]} {
+    return $lib
+  }
   set copies $::env(IME_OUT)/liberty
   file mkdir $copies
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+  set copy $copies/[file tail $lib]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+# Read timing views of one corner
+proc read_libraries {corner} {
+  global flavours sram_lib
   foreach lib [liberty_files $corner $flavours] {
-    if {[string match *_SEQ_* $lib]} {
-      set file [open $lib]
-      set text [read $file]
-      close $file
-      regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-      set lib $copies/[file tail $lib]
-      set file [open $lib.[pid] w]
-      puts -nonewline $file $text
-      close $file
-      file rename -force $lib.[pid] $lib
-    }
-    read_liberty $lib
+    read_liberty [timing_view $lib]
   }
   read_liberty $sram_lib
+}
+
+# Read timing views of setup and hold corners
+# Setup is repaired at SS and hold at FF in one session, so that neither
+# repair undoes the other.
+proc read_corners {} {
+  global flavours sram_lib
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [liberty_files $corner $flavours] {
+      read_liberty -corner $corner [timing_view $lib]
+    }
+    read_liberty -corner $corner $sram_lib
+  }
+}
+
+# Time the built tree in the flow mode
+# Port budgets then count from the registers' mean clock arrival. The flow
+# mode leaves scan_en and scan_mode free so that shift paths are repaired,
+# but it would also time their own fanout trees (13,600 pins) at the core
+# period. Both are constant in every sign-off mode, so paths from them are
+# left untimed here.
+proc time_built_tree {} {
+  global platform_dir flow_dir
+  set ::env(IME_MODE) flow
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/ime.sdc
+  set_propagated_clock [all_clocks]
+  set_false_path -from [get_ports {scan_en scan_mode}]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Report setup slack at SS and hold slack at FF
+proc say_slack {stage} {
+  set slow [sta::find_scene SS]
+  set fast [sta::find_scene FF]
+  puts [format "%-10s setup SS %.1f ps (TNS %.1f), hold FF %.1f ps (TNS %.1f)" $stage \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 }
 
 # Read the physical views

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ime/1_synth.v"
-odb = "build/ime/6_dpl.odb"
+odb = "build/ime/11_final.odb"
+gds = "build/ime/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,17 +25,52 @@ model = ["tb/fakeram7_64x256.v"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset pin is asynchronous and is released through two-flop synchronizers on clk"
+reason = "the core reset pin is asynchronous and is sampled for assertion and release by a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.xreq", "u_regs.xack", "u_regs.refresh", "u_regs.sreq", "u_regs.sack"]
+from = ["u_regs.refresh_reg", "u_regs.sack_reg", "u_regs.sreq_reg", "u_regs.u_xack_sync.d_reg", "u_regs.u_xreq_sync.d_reg"]
 reason = "four-phase handshakes of the parameter and STATUS crossings between clk and hclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.lambda_cross", "u_regs.wbase_cross", "u_regs.status_hold"]
+from = ["u_regs.lambda_cross[*]_reg", "u_regs.wbase_cross[*]_reg", "u_regs.status_hold[*]_reg"]
 reason = "values held stable by their handshake while the other side captures them"
+
+# Scan inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports and ties scan_out low; the flow swaps in scan flops and stitches the chains after placement"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave completes every transfer in one cycle with an OKAY response, as AHB-Lite allows"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[9]", "res_data[10]", "res_data[21]", "res_data[22]"]
+reason = "the search is integer, so the two fractional bits of each motion vector component in quarter samples are always 0"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 16 bits, transfers wider than a word are not supported, and htrans bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_tlast", "pred_data[26]", "pred_data[28]", "pred_data[29]", "pred_data[30]", "pred_data[31]"]
+reason = "the interface gives pix_tlast, the last-block-of-CTU flag and predictor bits 31 to 28 no function in this engine, since the block position and first-of-row flag carry the schedule"
+
+# Power from the sustained workload
+# The supply is fed at the M9 straps, which are the block's supply pins.
+[power]
+workload = "test=workload"
+mode = "func"
 
 # Port budgets in shift mode
 # The locked budgets bind the functional mode. Shift mode keeps the same shares

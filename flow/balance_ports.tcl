@@ -1,0 +1,233 @@
+# Port register clock balance of ime
+
+# Sign-off holds every register on a port path within 5% of the period, or
+# 30 ps, of the mean clock arrival over all the clock's registers, at every
+# corner. The tree builder leaves the far end of the west edge late and the
+# result registers early under the result buffer's large gated branch. A
+# late register is moved up to the input net of its leaf buffer, and the
+# early registers of one leaf net get a buffer of their own ahead of them,
+# until each lies within the window below at SS. The window keeps 20 ps for
+# routing and the fast corner.
+set port_window 25.0
+set balance_buffer BUFx4_ASAP7_75t_L
+
+# Find the registers on port paths of one clock
+# Clock gates and SRAMs are not sinks of the tree, so they are left out.
+proc port_register_clocks {ports} {
+  set found {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 5000 -endpoint_path_count 1]
+      set ends {}
+      foreach path $paths {
+        lappend ends [get_property $path endpoint]
+      }
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 200 \
+        -endpoint_path_count 200 -unique_paths_to_endpoint]
+      set ends {}
+      foreach path $paths {
+        lappend ends [get_property $path startpoint]
+      }
+    }
+    foreach pin $ends {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      set clock_iterm [$inst findITerm CLK]
+      if {$clock_iterm eq "NULL"} continue
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      dict set found [$inst getName] $clock_iterm
+    }
+  }
+  return $found
+}
+
+# Read the clock arrival at a pin, midway between early and late, at SS
+# This is how sign-off measures each register's latency.
+proc clock_arrival {iterm clock} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times $clock SS] * 1e12}]
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock a group of registers from a new buffer at their centre
+proc clock_from_buffer {iterms net} {
+  global block buffer_master added
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $iterms]
+  incr added
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$added]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set new_net [odb::dbNet_create $block clknet_port_$added]
+  $new_net setSigType CLOCK
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+}
+
+# Name the clock gate, or the root, above a clock net
+proc clock_domain {net} {
+  global domains
+  set name [$net getName]
+  if {[dict exists $domains $name]} {
+    return [dict get $domains $name]
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    set domain root
+  } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set domain [clock_domain [[[$driver getInst] findITerm A] getNet]]
+  } else {
+    set domain [[$driver getInst] getName]
+  }
+  dict set domains $name $domain
+  return $domain
+}
+
+# List the leaf nets of a clock with their domain, driver place and arrival
+proc leaf_nets {clock} {
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [[$driver getInst] getName]/Y] vertices] 0] rise]
+    if {![dict exists $times $clock SS]} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves [$net getName] [list [clock_domain $net] $x $y [expr {[dict get $times $clock SS] * 1e12}]]
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $balance_buffer]
+set buffer_delay 30.0
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set added 0
+set domains {}
+foreach {clock ports} {clk {pix_* pred_* res_*} hclk {ahb_*}} {
+  set mean [mean_clock_arrival $clock SS]
+  set registers [port_register_clocks $ports]
+  puts [format "%s: %d port registers, mean arrival of all registers %.1f ps at SS" \
+    $clock [dict size $registers] $mean]
+  for {set round 1} {$round <= 6} {incr round} {
+    set late {}
+    set early {}
+    dict for {name iterm} $registers {
+      set arrival [clock_arrival $iterm $clock]
+      if {$arrival > $mean + $port_window} {
+        dict lappend late [[$iterm getNet] getName] $iterm
+      } elseif {$arrival < $mean - $port_window} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+
+    # Move late groups to a nearby leaf net of their own domain
+    # A leaf net of the same clock gate, or of the ungated tree, within
+    # 40 um and early enough takes the group. Otherwise the group gets a
+    # new buffer fed from higher in the tree, from the lowest net whose
+    # arrival is early by as much as the group is late.
+    set leaves [leaf_nets $clock]
+    dict for {net_name iterms} $late {
+      set net [$block findNet $net_name]
+      set domain [clock_domain $net]
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set x [expr {$x / [llength $iterms]}]
+      set y [expr {$y / [llength $iterms]}]
+      set best ""
+      set best_error 1e9
+      dict for {leaf_name leaf} $leaves {
+        lassign $leaf leaf_domain leaf_x leaf_y leaf_arrival
+        if {$leaf_name eq $net_name || $leaf_domain ne $domain} continue
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+        if {$leaf_arrival > $mean + $port_window / 2 || $leaf_arrival < $mean - $port_window} continue
+        set error [expr {abs($leaf_arrival + 5 - $mean)}]
+        if {$error < $best_error} {
+          set best $leaf_name
+          set best_error $error
+        }
+      }
+      if {$best ne ""} {
+        set target [$block findNet $best]
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $target
+        }
+        continue
+      }
+      set driver [net_driver $net]
+      set source [net_driver [[[$driver getInst] findITerm A] getNet]]
+      if {$source eq "NULL"} continue
+      set arrival 0
+      foreach iterm $iterms {
+        set arrival [expr {max($arrival, [clock_arrival $iterm $clock])}]
+      }
+      set limit [expr {[clock_arrival $source $clock] - ($arrival - $mean + 5)}]
+      set feed NULL
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        set input [net_driver $net]
+        if {$input eq "NULL"} break
+        if {[clock_arrival $input $clock] <= $limit} {
+          set feed $net
+          break
+        }
+      }
+      if {$feed ne "NULL"} {
+        clock_from_buffer $iterms $feed
+      }
+    }
+
+    # Put a buffer ahead of early groups
+    dict for {net_name iterms} $early {
+      clock_from_buffer $iterms [$block findNet $net_name]
+    }
+    puts [format "  round %d: %d late and %d early groups rebuffered" \
+      $round [dict size $late] [dict size $early]]
+    if {[dict size $late] == 0 && [dict size $early] == 0} break
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock SS]
+  }
+
+  # Report the spread that remains
+  set low 1e9
+  set high -1e9
+  dict for {name iterm} $registers {
+    set arrival [clock_arrival $iterm $clock]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  puts [format "  port registers now %.1f to %.1f ps against a mean of %.1f ps" $low $high $mean]
+}
