@@ -177,6 +177,14 @@ $(OUT)/11_final.gds: $(OUT)/11_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/11_gds.log 2>&1 || { tail -20 $(LOGS)/11_gds.log; rm -f $@; exit 1; }
 	@grep -c ERROR $(LOGS)/11_gds.log | grep -qx 0 || { grep ERROR $(LOGS)/11_gds.log | head; rm -f $@; exit 1; }
 
+# Layout picture of the final GDS
+# KLayout's Python module draws the signal metals with the platform's
+# layer properties.
+PYTHON_EXE ?= python3
+.PHONY: picture_final
+picture_final: $(OUT)/11_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/images/ime_final.png 900
+
 # Sign-off of the whole block
 # Every result is rebuilt from the checkout first, then the sign-off command
 # and the project's own checks run on the final database.

@@ -113,9 +113,11 @@ marked planned does not exist yet.
        current fill, current rows, current bank controls and SADs cross WB
        (about 1,400). The west pins are on M6, and M6 straps over the columns
        are held to about a tenth of the tracks.
-     - global route of the placed database (``make congestion``), and the
-       floorplan check (``make check``) of pin sides and layers and of the M6
-       straps over column WB
+     - global route of the placed database (``make congestion``), the
+       global route stage of the flow, which counts the nets that cross each
+       SRAM column on M6 (1,107 of 3,195 M6 tracks over WB, 696 over C and
+       230 over WA, with no overflow), and the floorplan check (``make
+       check``) of pin sides and layers and of the M6 straps over column WB
    * - R9
      - S2 held about 4,350 flip-flops (about 1,950 um\ :sup:`2`) in about
        3,125 um\ :sup:`2`, 62% at the start of placement, while S1 was at 35%

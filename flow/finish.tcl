@@ -23,4 +23,14 @@ check_placement -verbose
 
 write_db $out/11_final.odb
 write_def $out/11_final.def
-write_verilog -remove_cells [find_physical_only_masters] $out/11_final.v
+
+# Leave taps, decaps and fillers out of the netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/11_final.v
