@@ -134,7 +134,7 @@ report_cts: $(OUT)/8_cts.odb
 	IME_MODE=shift $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_shift.log flow/report_cts.tcl
 
 # Routing, filler and GDS
-.PHONY: grt drt final gds signoff own_checks
+.PHONY: grt drt eco final gds signoff own_checks
 ROUTE_THREADS ?= 8
 DRT_THREADS ?= 14
 grt: $(OUT)/9_grt.odb
@@ -154,7 +154,17 @@ $(OUT)/10_drt.hash: $(OUT)/9_grt.odb FORCE
 $(OUT)/10_drt.odb: $(OUT)/10_drt.hash
 	IME_THREADS=$(DRT_THREADS) $(OPENROAD) -threads $(DRT_THREADS) -log $(LOGS)/10_drt.log flow/detail_route.tcl
 
-$(OUT)/11_final.hash: $(OUT)/10_drt.odb FORCE
+# Repair the last slew and hold misses on the routed database
+ECO_THREADS ?= 6
+eco: $(OUT)/10_eco.odb
+
+$(OUT)/10_eco.hash: $(OUT)/10_drt.odb FORCE
+	$(call hash,$< $(SDC) flow/platform.tcl flow/route_eco.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+
+$(OUT)/10_eco.odb: $(OUT)/10_eco.hash
+	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco.log flow/route_eco.tcl
+
+$(OUT)/11_final.hash: $(OUT)/10_eco.odb FORCE
 	$(call hash,$< flow/platform.tcl flow/finish.tcl)
 
 $(OUT)/11_final.odb: $(OUT)/11_final.hash

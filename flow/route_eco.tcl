@@ -16,8 +16,21 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 # Extract the routed wires
 # The platform's rules come from the same extraction that sign-off uses, so
 # the repair sees nearly the slack that sign-off will.
+# Give the cut layers the platform's via resistance
+# The technology LEF leaves them without one, and extraction would then see
+# ideal vias, which read setup about 100 ps better than sign-off. The values
+# are those of the platform's RC settings, in ohms.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/10_drt.spef
+
+# Read the extraction into each corner
+# Extraction alone annotates only the session's first corner.
+read_spef -corner SS $out/10_drt.spef
+read_spef -corner FF $out/10_drt.spef
 say_slack "routed"
 
 # Note each cell and its master before the repair
@@ -26,10 +39,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold and setup with rerouted estimates for the changed nets
+# Repair slew, hold and setup with rerouted estimates for the changed nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-repair_timing -hold -hold_margin 3
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 0
 say_slack "repaired"
 

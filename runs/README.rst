@@ -65,7 +65,23 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,581
      - 52.5%
      - r003
+   * - route-1
+     - 37e12e5
+     - GDS, sign-off
+     - +0.5
+     - 0
+     - -9.6
+     - 0
+     - 0
+     - 11,460
+     - 54.3%
+     - r009
+
 
 Overflow is from the global-route estimate of ``make congestion``. Run
 place-3 is ``make place`` and ``make report`` in a clean clone, as CI runs them,
-at the flow's pinned thread counts (4, and 8 for placement). No run has reached routing, so no DRC count exists yet.
+at the flow's pinned thread counts (4, and 8 for placement). Run route-1 is the frozen RTL (commit 7349a0c) through every stage of the flow at
+commit 37e12e5 (fill and netlist at 84d53a2), in the working build. Its
+figures are sign-off's: slack from extracted parasitics, the router checker's
+DRC count, and cell area and utilization of the final database (cells and taps
+over the L with the SRAMs); its WNS is setup at SS and its hold WNS at FF.

@@ -8,62 +8,96 @@ binary and ternary partitions down to 8x8. Costs are SAD plus lambda times the
 VVC binarization length of the MVD. Pixels arrive on a 256-bit AXI4-Stream,
 predictors on a 32-bit valid/ready port, results leave on a 64-bit valid/ready
 port, and an AHB-Lite slave on its own clock holds `LAMBDA`, `WINDOW_BASE` and
-`STATUS`. The design is signed off at 1.120 GHz and raised to 1.166 GHz by
-timing ECO rounds.
+`**Status: not signed off.** Run route-1 took the frozen RTL through every
+stage to GDS, and `signoff run signoff/ime.toml` on it passed every check but
+four: hold (worst -9.6 ps at FF on 28 endpoints), the slew limit on 57 pins,
+the clock checks (port-register skew and clock-pin slew) and static IR drop.
+Each stands in [signoff/pending](signoff/pending) with its figure and cause.
+The repair stage on the routed database (`make eco`, `flow/route_eco.tcl`)
+was added after that run. On sign-off's extraction it buffers the slew and
+hold misses (+0.5 ps setup and +5.0 ps hold before rerouting its 402 nets),
+but its detailed routing had not finished at this landing, so no database
+after it has been signed off.`. The design is to be signed off at 1.120 GHz and raised to 1.166 GHz
+by timing ECO rounds.
 
-![Placed ime: SRAM columns WA, WB and C in the west arm, the merge, trackers and result buffer in the south arm, the notch in the north-east](doc/images/ime_placed.png)
+![Final layout of ime: signal metals M2 to M7 of the GDS, with the M6 buses (teal) crossing the SRAM columns of the west arm, M7 (red) over the current alignment strip S2, and the notch in the north-east](doc/images/ime_final.png)
 
-The picture is the placed database of run place-3 (`make picture` after `make place` in a clean clone of commit 6520e9c): SRAMs in
-dark grey, registers coloured by unit (rotator and PE array in S1, current
-alignment in S2, merge in orange and the result buffer in purple in the south
-arm), other cells in light grey, the notch in beige.
+The picture is the final GDS of run route-1 (`make picture_final`, which draws
+the signal metals with KLayout's Python module): the three SRAM columns WA, WB
+and C are the bands of the west arm that only M6 (teal, horizontal) and M7
+(red, vertical) cross; the south arm holds the merge, trackers and result
+buffer.
 
-**Status: not signed off.** The design is placed, not routed. No `signoff run`
-has been made on a routed database, so no item of the full sign-off passes yet.
+**Status: not signed off.** Run route-1 took the frozen RTL through every
+stage to GDS, and `signoff run signoff/ime.toml` on it passed every check but
+four: hold (worst -9.6 ps at FF on 28 endpoints), the slew limit on 57 pins,
+the clock checks (port-register skew and clock-pin slew) and static IR drop.
+Each stands in [signoff/pending](signoff/pending) with its figure and cause.
+The repair stage on the routed database (`make eco`, `flow/route_eco.tcl`)
+was added after that run. On sign-off's extraction it buffers the slew and
+hold misses (+0.5 ps setup and +5.0 ps hold before rerouting its 402 nets),
+but its detailed routing had not finished at this landing, so no database
+after it has been signed off.
 
 ## Targets and measured results
 
-Figures come from the commit that holds this README unless a row names another
-commit. Runs are listed in [runs/README.rst](runs/README.rst).
+Figures come from run route-1: the frozen RTL (commit 7349a0c) through the
+flow of commit 84d53a2, whose final database is the detailed route without
+the later repair stage, and `signoff run signoff/ime.toml` on it, unless a row
+names another run. Runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 1.120 GHz (892.8 ps), func, SS, setup | WNS -33.2 ps, TNS -181.5 ps at placement | place-3 | open: placement estimate, no clock tree |
-| Core clock 1.166 GHz (857.6 ps) after ECO | not run | | open |
-| Fabric clock 400 MHz (2.5 ns) | WNS +711 ps at placement | place-3 | open: not signed off |
-| Shift mode, 10 ns | WNS +4,236 ps at placement | place-3 | open: chains not stitched |
-| Hold at FF, 8 ps uncertainty | -18.4 ps on SRAM write-data pins | place-3 | open: no hold repair yet |
-| Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | signoff bench | met on RTL |
-| Block interval at most 2,390 cycles | 2,372 (`bench_block_interval_cycles`) | signoff bench | met on RTL |
-| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | signoff bench | reported |
-| Starting utilization 50% over the L | 49.9% from the netlist, 52.5% placed | place-3 | met |
-| SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | synth, place-3 | met |
-| Cells, planned about 50,000 | 60,584 after synthesis (limit 150,000) | place-3 | 21% over the estimate, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45% | 333.1 x 208.2 um, notch 133.1 x 93.4 um | place-3 | met |
-| Pins: west, notch faces, south | as planned, west pins on M6 | `make check_floorplan` | met |
-| Signal layers M1 to M7, power M8 and M9 | as planned | `make check_floorplan` | met |
-| Static IR drop at most 3% per rail | 2.73% VDD, 3.91% VSS (estimate at SS, 53 mW, SRAM power not added) | `make ir` on place-3 | open: VSS over the limit in the estimate; default activity, every M9 strap a source |
-| Global-route overflow | 0 (M6 22.8% used) | `make congestion` on place-3 | met at placement |
-| Bench, coverage, mutants | pass | `signoff run --only lock,design,bench,coverage,mutants` | met |
+| Core clock 1.120 GHz (892.8 ps), setup at SS, `func` | WNS +0.5 ps, no failing endpoint | route-1 | met |
+| Fabric clock 400 MHz (2.5 ns), setup at SS | met (every setup item of sign-off passes) | route-1 | met |
+| Scan shift 10 ns, setup | WNS +5,094.8 ps | route-1 | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | -9.6 ps at FF (28 endpoints), -3.2 ps at SS (4), -0.8 ps at TT (3), in both modes | route-1 | open: pending, see the repair stage below |
+| Core clock 1.166 GHz (857.6 ps) by ECO rounds | not run | | open |
+| Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-1 | met |
+| Port-register skew, 5% of the period or 30 ps | 56.4 ps at SS on 7 of 421 registers (scan-chain ends), limit 44.6 ps | route-1 | open: pending |
+| Clock-pin slew at TT, at most 60 ps | 89.9 ps, 54 of 13,497 pins over | route-1 | open: pending |
+| Slew, capacitance and fanout of Liberty and the SDC | slew 393 ps against 320 ps on 57 pins at SS; capacitance met | route-1 | open: pending |
+| Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 4.22%, VSS 4.39% (117.4 mW, fed at the M9 pins) | route-1 | open: pending, grid over strip S2 |
+| Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | sign-off bench | met |
+| Block interval at most 2,390 cycles | 2,372 (`bench_block_interval_cycles`), 2,372 with 12- and 100-cycle drain pauses | sign-off bench | met |
+| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | sign-off bench | reported |
+| Starting utilization 50% over the L | 49.96% (62,173 cells, 9,245 um2, with 18,673 um2 of SRAM) | route-1, `make utilization` | met |
+| SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | `make slvt` on route-1 | met |
+| Cells, planned about 50,000 | 62,173 after synthesis (limit 150,000) | route-1 | 24% over the estimate, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45% | die 333.5 x 208.4 um, notch 133.1 x 93.7 um | route-1 | met, fixed at RTL freeze |
+| Pins: west, notch faces, south; macros R0 or MY | as planned | `make check_floorplan` | met |
+| Signal layers M1 to M7, power on M8 and M9 | as planned, no signal above M7 | sign-off routing | met |
+| Routing, DRC and LVS | no router marker, DRC with no rule beyond a stock block's, LVS by trace | route-1 | met |
+| Global-route overflow, nets over column WB | 0; 1,107 nets on 3,195 M6 tracks | route-1 | met |
+| Equivalence, RTL against layout, crossings, structure | pass | route-1 | met |
+| Gate simulation of all runs on both netlists | pass | route-1 | met |
+| Bench, coverage, mutants | 12 runs pass; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | route-1 | met |
+| Scan chains | 16 chains (15 on `clk`, 1 on `hclk`) shift through | `make scan_shift` | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the reference
-model and its generated cases; the full RTL; the self-checking testbench with
-its twelve runs, coverage and mutants; the constraints for `func` and `shift`;
-the flow through detailed placement with the L outline, SRAM columns, pins,
-power grid and scan flop swap; placed setup within 34 ps of the base period.
+Closed: the specification, interface and review documents (with the second
+review's cases R14 to R19); the reference model and its generated cases; the
+RTL, frozen at commit 7349a0c as declared in the specification; the
+self-checking testbench with its twelve runs; the constraints for `func` and
+`shift`; the flow from synthesis to GDS, one script a stage with content-hash
+checkpoints (synthesis, floorplan, power grid, scan flops, placement, scan
+stitching, clock tree with port-register balance, global route with repair,
+detailed route, repair on the routed database, fill, GDS); the sign-off
+configuration with crossings, inserted scan ports, allowed constant and unread
+ports and the power workload; the project's own checks (scan shift, four-state
+simulation, utilization, SLVT share, clock skew and insertion delay, floorplan
+and scan targets on the final database), each seen failing once on a bad
+input (runs/r007). Coverage and mutants run in CI at every landing.
 
-Open: routing,
-GDS, the full `signoff run` in both modes, the project's own scan-shift and
-four-state simulations, the SLVT and skew scripts, RTL freeze, and the
-stepping's ECO rounds. Scan stitching and a first clock tree with timing and
-hold repair run (`make stitch cts report_cts`, record r006), but the tree's
-367 ps of skew is far from the limit and the stage is not yet part of any
-reference run. The block is flat, so flat timing across a hierarchy
-does not apply. Weaknesses found and not closed are listed in
-[runs/r004_mutants.rst](runs/r004_mutants.rst) (unreachable mutants) and in
-the review table of [doc/design_review.rst](doc/design_review.rst).
+Open, each with its figure in [signoff/pending](signoff/pending): hold, pin
+slew, port-register skew, clock-pin slew and IR drop of run route-1, and the
+missing record of sign-off figures. The 1.166 GHz stepping and its ECO
+rounds have not started. The four mutants that survive are argued in
+[runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst), and the
+weaknesses found and not closed are in the review table of
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Using the repository
 
@@ -72,20 +106,27 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
 detailed placement, the placed constraint, macro and supply checks, an early
 sign-off run on the placed database, and the floorplan and scan targets. It
-took 25 minutes on 15 cores in a clean clone and prints `N passed, N failed`.
+took about 25 minutes on 15 cores in a clean clone and prints
+`N passed, N failed`.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/ime/` |
-| `make report` | placed timing by mode and corner, utilization by region |
-| `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks |
-| `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture |
+| `make cts`, `make grt`, `make drt`, `make final`, `make gds` | scan chains and clock tree, global route with repair, detailed route, fill and netlist, GDS |
+| `make signoff` | everything from the checkout to GDS, then `signoff run signoff/ime.toml` and the project's own checks (`make own_checks`) |
+| `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
+| `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
+| `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks of the placed database |
+| `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture of the placed database |
 | `python3 model/gen_cases.py tests/cases` | regenerates the bench's cases |
 
-Each stage reruns only when the content of its inputs changes.
+Each stage reruns only when the content of its inputs changes. The block is
+flat, so timing across a hierarchy does not apply.
 
 Tools the project needs, as installed on the build machine: `signoff` 1.6d
-(the sign-off command), Yosys 0.69, OpenROAD 26Q2 with OpenSTA, Verilator
-5.046, Python 3.11, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME` (`/opt/orfs/flow`). The documents are in `doc/`: the
-specification, the interface, integration notes and the design review.
+(the sign-off command), Yosys 0.69, OpenROAD 26Q2 with OpenSTA, KLayout with
+its Python module, Verilator 5.046, Icarus Verilog, Python 3.11, GNU make, and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`),
+whose GDS stream merge (`util/def2stream.py`) the GDS stage calls. The
+documents are in `doc/`: the specification, the interface, integration notes
+and the design review.
