@@ -57,23 +57,25 @@ names another run. Runs are listed in
 | Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-1 | met |
 | Port-register skew, 5% of the period or 30 ps | 56.4 ps at SS on 7 of 421 registers (scan-chain ends), limit 44.6 ps | route-1 | open: pending |
 | Clock-pin slew at TT, at most 60 ps | 89.9 ps, 54 of 13,497 pins over | route-1 | open: pending |
+| Clock insertion delay at SS, budget 450 ps (own check) | `clk` 373.0 to 580.3 ps (mean 435.9, global skew 207.3 ps); `hclk` 67.7 to 72.7 ps | `make clock_skew` on route-1 | open: pending |
 | Slew, capacitance and fanout of Liberty and the SDC | slew 393 ps against 320 ps on 57 pins at SS; capacitance met | route-1 | open: pending |
 | Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 4.22%, VSS 4.39% (117.4 mW, fed at the M9 pins) | route-1 | open: pending, grid over strip S2 |
 | Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | sign-off bench | met |
 | Block interval at most 2,390 cycles | 2,372 (`bench_block_interval_cycles`), 2,372 with 12- and 100-cycle drain pauses | sign-off bench | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | sign-off bench | reported |
-| Starting utilization 50% over the L | 49.96% (62,173 cells, 9,245 um2, with 18,673 um2 of SRAM) | route-1, `make utilization` | met |
+| Starting utilization 50% over the L | 49.96% (62,173 cells, 9,245 um2, with 18,673 um2 of SRAM); 54.3% in the final database | `make utilization` on route-1 | met |
 | SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | `make slvt` on route-1 | met |
 | Cells, planned about 50,000 | 62,173 after synthesis (limit 150,000) | route-1 | 24% over the estimate, record r001 |
 | Outline: 1.6:1 L, notch 40% x 45% | die 333.5 x 208.4 um, notch 133.1 x 93.7 um | route-1 | met, fixed at RTL freeze |
-| Pins: west, notch faces, south; macros R0 or MY | as planned | `make check_floorplan` | met |
+| Pins, macro orientation, strips, chains and layers | as planned, on the placed and the final database | `make check_floorplan`, `make check_floorplan_final` on route-1 | met |
 | Signal layers M1 to M7, power on M8 and M9 | as planned, no signal above M7 | sign-off routing | met |
 | Routing, DRC and LVS | no router marker, DRC with no rule beyond a stock block's, LVS by trace | route-1 | met |
 | Global-route overflow, nets over column WB | 0; 1,107 nets on 3,195 M6 tracks | route-1 | met |
 | Equivalence, RTL against layout, crossings, structure | pass | route-1 | met |
 | Gate simulation of all runs on both netlists | pass | route-1 | met |
 | Bench, coverage, mutants | 12 runs pass; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | route-1 | met |
-| Scan chains | 16 chains (15 on `clk`, 1 on `hclk`) shift through | `make scan_shift` | met |
+| Scan chains | 16 chains (15 on `clk` of 891 to 893 flops, 1 on `hclk` of 112) shift through the final netlist | `make scan_shift` on route-1 | met |
+| No control output unknown after reset (Icarus, four states) | none in 2,000 cycles | `make four_state` | met |
 
 ## What is closed and what is open
 
@@ -92,8 +94,8 @@ and scan targets on the final database), each seen failing once on a bad
 input (runs/r007). Coverage and mutants run in CI at every landing.
 
 Open, each with its figure in [signoff/pending](signoff/pending): hold, pin
-slew, port-register skew, clock-pin slew and IR drop of run route-1, and the
-missing record of sign-off figures. The 1.166 GHz stepping and its ECO
+slew, port-register skew, clock-pin slew, clock insertion delay and IR drop of
+run route-1, and the missing record of sign-off figures. The 1.166 GHz stepping and its ECO
 rounds have not started. The four mutants that survive are argued in
 [runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst), and the
 weaknesses found and not closed are in the review table of
