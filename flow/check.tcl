@@ -27,14 +27,27 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# Check endpoints, clocks and loops
+# Check clocks and loops
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
-  -no_output_delay
+check_setup -multiple_clock -no_clock -loops -generated_clocks -no_output_delay
 set messages [sta::redirect_string_end]
 if {[string trim $messages] ne ""} {
   puts -nonewline $messages
-  fail "check_setup found unconstrained or unclocked logic"
+  fail "check_setup found unclocked logic or loops"
+}
+
+# Check endpoints, allowing only the reset synchronizer's first stage
+# rst_n has no input delay, since it is asynchronous, and only a maximum
+# delay bounds its wire to the first flop of u_rst_sync. OpenSTA counts that
+# flop's inputs as unconstrained without an input delay.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set messages [sta::redirect_string_end]
+foreach line [lrange [split [string trim $messages] "\n"] 1 end] {
+  set endpoint [string trim $line]
+  if {$endpoint eq "" || [string match {u_rst_sync.meta_reg/*} $endpoint]} continue
+  puts $line
+  fail "unconstrained endpoint $endpoint"
 }
 
 # Allow only the asynchronous reset without an input delay

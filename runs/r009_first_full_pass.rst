@@ -140,3 +140,15 @@ signed off. The figures of run route-1 are those before this stage.
 
 Not checked in this run: the port-register skew and clock-pin slew after the
 repair stage, which leaves the clock tree alone.
+
+Constraint check
+----------------
+
+The synchronous reset synchronizer put ``rst_n`` on the D input of
+``u_rst_sync.meta_reg`` (and on its SI before stitching). ``rst_n`` has no
+input delay, since it is asynchronous, and OpenSTA then counts those two
+pins as unconstrained although a maximum delay bounds the path, so ``make
+check`` failed in CI. The check now allows exactly those two pins and still
+fails on any other unconstrained endpoint: with the output delays of
+``res_data`` and ``res_valid`` taken out of a copy of the SDC it stops with
+``FAIL: unconstrained endpoint res_data[0]`` and the rest.
