@@ -123,7 +123,7 @@ $(OUT)/7_stitch.odb: $(OUT)/7_stitch.hash
 	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/7_stitch.log flow/stitch.tcl
 
 $(OUT)/8_cts.hash: $(OUT)/7_stitch.odb FORCE
-	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
+	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/clock_util.tcl flow/clock_leaves.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
 
 $(OUT)/8_cts.odb: $(OUT)/8_cts.hash
 	$(OPENROAD) -threads $(CTS_THREADS) -log $(LOGS)/8_cts.log flow/cts.tcl
@@ -155,7 +155,7 @@ $(OUT)/10_drt.odb: $(OUT)/10_drt.hash
 	IME_THREADS=$(DRT_THREADS) $(OPENROAD) -threads $(DRT_THREADS) -log $(LOGS)/10_drt.log flow/detail_route.tcl
 
 # Repair the last slew and hold misses on the routed database
-ECO_THREADS ?= 6
+ECO_THREADS ?= 14
 eco: $(OUT)/10_eco.odb
 
 $(OUT)/10_eco.hash: $(OUT)/10_drt.odb FORCE

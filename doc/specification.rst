@@ -687,8 +687,10 @@ Power grid
 ==========
 
 The grid has the cell rails, straps on M5 and M6, and a mesh on M8 and M9
-whose M9 straps are the block's supply pins. The M5 straps over the SRAMs
-reach their M4 supply pins. M6 straps over the SRAM columns are held to about
+whose M9 straps are the block's supply pins. The M8 pairs repeat every
+17.28 um, two M6 pitches, since the M5 straps carry the current of their
+column to the nearest M8 pair and their drop grows with the square of that
+distance. The M5 straps over the SRAMs reach their M4 supply pins. M6 straps over the SRAM columns are held to about
 a tenth of the tracks, because M6 carries the buses across them, and M7 carries
 only via stacks. Static IR drop is held to 3% of the supply on each rail, with
 3 mW for each SRAM (36 mW for the twelve).

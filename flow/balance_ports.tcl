@@ -13,7 +13,7 @@ set balance_buffer BUFx4_ASAP7_75t_L
 
 # Find the registers on port paths of one clock
 # Clock gates and SRAMs are not sinks of the tree, so they are left out.
-proc port_register_clocks {ports} {
+proc port_register_clocks {ports clock} {
   set found {}
   foreach port [get_ports $ports] {
     if {[get_property $port direction] eq "input"} {
@@ -37,28 +37,11 @@ proc port_register_clocks {ports} {
       set clock_iterm [$inst findITerm CLK]
       if {$clock_iterm eq "NULL"} continue
       if {[string match ICG* [[$inst getMaster] getName]]} continue
+      if {[clock_arrival $clock_iterm $clock] eq ""} continue
       dict set found [$inst getName] $clock_iterm
     }
   }
   return $found
-}
-
-# Read the clock arrival at a pin, midway between early and late, at SS
-# This is how sign-off measures each register's latency.
-proc clock_arrival {iterm clock} {
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times $clock SS] * 1e12}]
-}
-
-# Find the cell that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Clock a group of registers from a new buffer at their centre
@@ -115,10 +98,10 @@ proc leaf_nets {clock} {
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [[$driver getInst] getName]/Y] vertices] 0] rise]
-    if {![dict exists $times $clock SS]} continue
+    set arrival [clock_arrival $driver $clock]
+    if {$arrival eq ""} continue
     lassign [[$driver getInst] getLocation] x y
-    dict set leaves [$net getName] [list [clock_domain $net] $x $y [expr {[dict get $times $clock SS] * 1e12}]]
+    dict set leaves [$net getName] [list [clock_domain $net] $x $y $arrival]
   }
   return $leaves
 }
@@ -129,9 +112,17 @@ set buffer_delay 30.0
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set added 0
 set domains {}
-foreach {clock ports} {clk {pix_* pred_* res_*} hclk {ahb_*}} {
+# Ports of each clock
+# The first and last flop of each scan chain sit on port paths too, since
+# scan_in and scan_out are timed in every mode. Chains 0 to 14 run on clk
+# and chain 15 on hclk.
+set core_ports {pix_* pred_* res_*}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach {clock ports} [list clk $core_ports hclk {ahb_* scan_in[15] scan_out[15]}] {
   set mean [mean_clock_arrival $clock SS]
-  set registers [port_register_clocks $ports]
+  set registers [port_register_clocks $ports $clock]
   puts [format "%s: %d port registers, mean arrival of all registers %.1f ps at SS" \
     $clock [dict size $registers] $mean]
   for {set round 1} {$round <= 6} {incr round} {
@@ -192,7 +183,9 @@ foreach {clock ports} {clk {pix_* pred_* res_*} hclk {ahb_*}} {
       foreach iterm $iterms {
         set arrival [expr {max($arrival, [clock_arrival $iterm $clock])}]
       }
-      set limit [expr {[clock_arrival $source $clock] - ($arrival - $mean + 5)}]
+      set source_arrival [clock_arrival $source $clock]
+      if {$source_arrival eq ""} continue
+      set limit [expr {$source_arrival - ($arrival - $mean + 5)}]
       set feed NULL
       while {1} {
         set driver [net_driver $net]
@@ -200,7 +193,8 @@ foreach {clock ports} {clk {pix_* pred_* res_*} hclk {ahb_*}} {
         set net [[[$driver getInst] findITerm A] getNet]
         set input [net_driver $net]
         if {$input eq "NULL"} break
-        if {[clock_arrival $input $clock] <= $limit} {
+        set input_arrival [clock_arrival $input $clock]
+        if {$input_arrival ne "" && $input_arrival <= $limit} {
           set feed $net
           break
         }

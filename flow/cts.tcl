@@ -83,12 +83,19 @@ dict for {name net_name} $sram_clocks {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Keep the bare tree for study of the steps below
+write_db $out/8_tree.odb
+
 # Time the built tree
 time_built_tree
 estimate_parasitics -placement
 say_slack "tree"
 
-# Balance the port registers
+# Split the slow leaf nets, then balance the port registers
+source $flow_dir/clock_util.tcl
+source $flow_dir/clock_leaves.tcl
+estimate_parasitics -placement
+say_slack "leaves"
 source $flow_dir/balance_ports.tcl
 estimate_parasitics -placement
 say_slack "balanced"

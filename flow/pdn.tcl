@@ -27,8 +27,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset $m6_offset
+# The M8 pairs stand every other M6 gap. The M5 straps carry the current
+# of their 5.4 um column from row to M8, so their drop grows with the square
+# of the M8 pitch; at four M6 pitches (34.56 um) the clocked-every-cycle
+# alignment registers of strip S2 saw 4.2% of drop in run route-1. M8 is a
+# supply layer only, and the stacks down to M5 take a few M6 and M7 tracks.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 \
-  -pitch [expr {4 * $m6_pitch}] -offset $m8_offset
+  -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

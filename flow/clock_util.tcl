@@ -1,0 +1,43 @@
+# Clock tree helpers of ime
+
+# Shared by the leaf slew repair and the port balance of the clock tree stage.
+
+# Find the timing pin of a cell pin
+# Names that hold brackets need them escaped for the search.
+proc timing_pin {inst_name pin_name} {
+  if {[catch {sta::find_pin $inst_name/$pin_name} pin] || $pin eq "NULL" || $pin eq ""} {
+    set escaped [string map {[ \\[ ] \\]} $inst_name]
+    if {[catch {sta::find_pin $escaped/$pin_name} pin]} {
+      return ""
+    }
+  }
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  return $pin
+}
+
+# Read the clock arrival at a pin, midway between early and late, at SS
+# This is how sign-off measures each register's latency. A pin that the
+# clock does not reach gives an empty answer.
+proc clock_arrival {iterm clock} {
+  set pin [timing_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    return ""
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock SS]} {
+    return ""
+  }
+  return [expr {[dict get $times $clock SS] * 1e12}]
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}

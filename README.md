@@ -8,16 +8,7 @@ binary and ternary partitions down to 8x8. Costs are SAD plus lambda times the
 VVC binarization length of the MVD. Pixels arrive on a 256-bit AXI4-Stream,
 predictors on a 32-bit valid/ready port, results leave on a 64-bit valid/ready
 port, and an AHB-Lite slave on its own clock holds `LAMBDA`, `WINDOW_BASE` and
-`**Status: not signed off.** Run route-1 took the frozen RTL through every
-stage to GDS, and `signoff run signoff/ime.toml` on it passed every check but
-four: hold (worst -9.6 ps at FF on 28 endpoints), the slew limit on 57 pins,
-the clock checks (port-register skew and clock-pin slew) and static IR drop.
-Each stands in [signoff/pending](signoff/pending) with its figure and cause.
-The repair stage on the routed database (`make eco`, `flow/route_eco.tcl`)
-was added after that run. On sign-off's extraction it buffers the slew and
-hold misses (+0.5 ps setup and +5.0 ps hold before rerouting its 402 nets),
-but its detailed routing had not finished at this landing, so no database
-after it has been signed off.`. The design is to be signed off at 1.120 GHz and raised to 1.166 GHz
+`STATUS`. The design is to be signed off at 1.120 GHz and raised to 1.166 GHz
 by timing ECO rounds.
 
 ![Final layout of ime: signal metals M2 to M7 of the GDS, with the M6 buses (teal) crossing the SRAM columns of the west arm, M7 (red) over the current alignment strip S2, and the notch in the north-east](doc/images/ime_final.png)
