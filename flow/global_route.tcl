@@ -38,6 +38,19 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 estimate_parasitics -global_routing
 say_slack "repaired"
 
+# Repair again what legalization reopened
+# Legalization moves the new buffers, and the reroute of their nets changes
+# the estimate: in run route-2 the first pass ended at -5.2 ps of setup and
+# +5.0 ps of hold, and read -19.2 and -14.5 ps once legalized and rerouted.
+# A second pass repairs those paths with fewer buffers, which move less.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {80 40}
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair2.rpt
+estimate_parasitics -global_routing
+say_slack "repaired 2"
+
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing today.
 # It stays in place for the macro pins once their LEF carries gate areas.
