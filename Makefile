@@ -158,8 +158,14 @@ $(OUT)/10_drt.odb: $(OUT)/10_drt.hash
 ECO_THREADS ?= 14
 eco: $(OUT)/10_eco.odb
 
-$(OUT)/10_eco.hash: $(OUT)/10_drt.odb FORCE
-	$(call hash,$< $(SDC) flow/platform.tcl flow/route_eco.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+$(OUT)/10_extract.hash: $(OUT)/10_drt.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/extract.tcl)
+
+$(OUT)/10_drt.spef: $(OUT)/10_extract.hash
+	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_extract.log flow/extract.tcl
+
+$(OUT)/10_eco.hash: $(OUT)/10_drt.odb $(OUT)/10_drt.spef FORCE
+	$(call hash,$< $(OUT)/10_drt.spef $(SDC) flow/platform.tcl flow/route_eco.tcl,$(CLK_PERIOD) $(ECO_THREADS))
 
 $(OUT)/10_eco.odb: $(OUT)/10_eco.hash
 	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco.log flow/route_eco.tcl
@@ -198,8 +204,10 @@ picture_final: $(OUT)/11_final.gds
 # Sign-off of the whole block
 # Every result is rebuilt from the checkout first, then the sign-off command
 # and the project's own checks run on the final database.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(OUT)/11_final.gds
-	status=0; signoff run signoff/ime.toml -j 8 > $(LOGS)/signoff.log 2>&1 || status=1; \
+	status=0; signoff run signoff/ime.toml -j 8 $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	  tail -60 $(LOGS)/signoff.log; $(MAKE) -k own_checks || status=1; exit $$status
 
 -include scripts/checks.mk

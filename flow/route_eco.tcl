@@ -13,22 +13,11 @@ set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
-# Extract the routed wires
-# The platform's rules come from the same extraction that sign-off uses, so
-# the repair sees nearly the slack that sign-off will.
-# Give the cut layers the platform's via resistance
-# The technology LEF leaves them without one, and extraction would then see
-# ideal vias, which read setup about 100 ps better than sign-off. The values
-# are those of the platform's RC settings, in ohms.
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/10_drt.spef
-
-# Read the extraction into each corner
-# Extraction alone annotates only the session's first corner.
+# Read the extraction of the routed wires into each corner
+# The extraction comes from its own session (flow/extract.tcl), with the
+# platform's rules and via resistances, as sign-off extracts; extraction
+# alone would annotate only the session's first corner, and would drop the
+# router's patch wires from this database.
 read_spef -corner SS $out/10_drt.spef
 read_spef -corner FF $out/10_drt.spef
 say_slack "routed"
