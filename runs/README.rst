@@ -76,6 +76,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 11,460
      - 54.3%
      - r009
+   * - route-2
+     - 5476233
+     - GDS of the detailed route, sign-off
+     - +6.1
+     - 0
+     - -15.9
+     - 0
+     - 0
+     - 11,510
+     - 54.4%
+     - r010
 
 
 Overflow is from the global-route estimate of ``make congestion``. Run
@@ -84,4 +95,7 @@ at the flow's pinned thread counts (4, and 8 for placement). Run route-1 is the 
 commit 37e12e5 (fill and netlist at 84d53a2), in the working build. Its
 figures are sign-off's: slack from extracted parasitics, the router checker's
 DRC count, and cell area and utilization of the final database (cells and taps
-over the L with the SRAMs); its WNS is setup at SS and its hold WNS at FF.
+over the L with the SRAMs); its WNS is setup at SS and its hold WNS at FF. Run route-2 is the frozen RTL through the flow of commit 5476233 in an empty
+build up to detailed routing, with fill and GDS run on the detailed route
+while the repair stage had not finished; its figures are sign-off's in the
+same way.
