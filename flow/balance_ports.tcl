@@ -47,17 +47,10 @@ proc port_register_clocks {ports clock} {
 # Clock a group of registers from a new buffer at their centre
 proc clock_from_buffer {iterms net} {
   global block buffer_master added
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set count [llength $iterms]
+  lassign [pins_centre $iterms] x y
   incr added
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$added]
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set new_net [odb::dbNet_create $block clknet_port_$added]
@@ -146,15 +139,7 @@ foreach {clock ports} [list clk $core_ports hclk {ahb_* scan_in[15] scan_out[15]
     dict for {net_name iterms} $late {
       set net [$block findNet $net_name]
       set domain [clock_domain $net]
-      set x 0
-      set y 0
-      foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-      }
-      set x [expr {$x / [llength $iterms]}]
-      set y [expr {$y / [llength $iterms]}]
+      lassign [pins_centre $iterms] x y
       set best ""
       set best_error 1e9
       dict for {leaf_name leaf} $leaves {

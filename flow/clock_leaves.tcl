@@ -76,19 +76,6 @@ proc slow_leaves {target} {
   return $slow
 }
 
-# Centre of a list of cell pins, in database units
-proc pins_centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set count [llength $iterms]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
 # Move each leaf buffer that stands away from its registers to their centre
 proc centre_leaf_buffers {distance} {
   global block
@@ -134,8 +121,6 @@ proc split_leaf {net driver sinks} {
   }
   set keyed [lsort -integer -index 0 $keyed]
   set half [expr {[llength $keyed] / 2}]
-  set near {}
-  set far {}
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set driver_key [expr {$axis == 0 ? $driver_x : $driver_y}]
   set low [lrange $keyed 0 [expr {$half - 1}]]
@@ -147,18 +132,15 @@ proc split_leaf {net driver sinks} {
   } else {
     set moved $low
   }
-  set x 0
-  set y 0
+  set moved_iterms {}
   foreach pair $moved {
-    lassign [[[lindex $pair 1] getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
+    lappend moved_iterms [lindex $pair 1]
   }
-  set count [llength $moved]
+  lassign [pins_centre $moved_iterms] x y
   incr split_count
   set master [[$driver getInst] getMaster]
   set buffer [odb::dbInst_create $block $master clkbuf_leaf_split_$split_count]
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
   set new_net [odb::dbNet_create $block clknet_leaf_split_$split_count]

@@ -41,3 +41,16 @@ proc net_driver {net} {
   }
   return NULL
 }
+
+# Centre of a list of cell pins, in database units
+proc pins_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}

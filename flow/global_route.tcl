@@ -27,29 +27,30 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 say_slack "routed"
 
-# Repair electrical rules, setup and hold on the routed estimate
+# Repair setup and hold on the routed estimate, legalize and reroute
 # Each repair is incremental, so only the nets that it touches are rerouted.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement -max_displacement {80 40}
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
-say_slack "repaired"
+proc repair_routed {stage electrical report} {
+  global_route -start_incremental
+  if {$electrical} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement -max_displacement {80 40}
+  global_route -end_incremental -congestion_report_file $report
+  estimate_parasitics -global_routing
+  say_slack $stage
+}
+
+# Repair electrical rules, setup and hold
+repair_routed "repaired" 1 $reports/grt_congestion_repair.rpt
 
 # Repair again what legalization reopened
 # Legalization moves the new buffers, and the reroute of their nets changes
 # the estimate: in run route-2 the first pass ended at -5.2 ps of setup and
 # +5.0 ps of hold, and read -19.2 and -14.5 ps once legalized and rerouted.
 # A second pass repairs those paths with fewer buffers, which move less.
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement -max_displacement {80 40}
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair2.rpt
-estimate_parasitics -global_routing
-say_slack "repaired 2"
+repair_routed "repaired 2" 0 $reports/grt_congestion_repair2.rpt
 
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing today.
