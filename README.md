@@ -81,13 +81,18 @@ RTL, frozen at commit 7349a0c as declared in the specification; the
 self-checking testbench with its twelve runs; the constraints for `func` and
 `shift`; the flow from synthesis to GDS, one script a stage with content-hash
 checkpoints (synthesis, floorplan, power grid, scan flops, placement, scan
-stitching, clock tree with port-register balance, global route with repair,
-detailed route, repair on the routed database, fill, GDS); the sign-off
+stitching, clock tree with leaf-buffer placement and port-register balance,
+global route with two repair passes, detailed route, extraction and repair
+on the routed database, fill, GDS); static IR drop (run route-2); the sign-off
 configuration with crossings, inserted scan ports, allowed constant and unread
 ports and the power workload; the project's own checks (scan shift, four-state
 simulation, utilization, SLVT share, clock skew and insertion delay, floorplan
 and scan targets on the final database), each seen failing once on a bad
-input (runs/r007). Coverage and mutants run in CI at every landing.
+input (runs/r007). Coverage and mutants run in CI at every landing. The
+repair stage on the routed database has not yet completed a run: in
+route-2 its detailed routing was converging (1,559 violations at the start,
+1,292 at 30% of the second pass) when it was stopped to free the cores for
+sign-off.
 
 Open, each with its figure in [signoff/pending](signoff/pending): hold at
 FF, pin slew, port-register skew and clock-pin slew of run route-2, the clock
