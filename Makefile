@@ -165,7 +165,7 @@ $(OUT)/10_drt.spef: $(OUT)/10_extract.hash
 	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_extract.log flow/extract.tcl
 
 $(OUT)/10_eco.hash: $(OUT)/10_drt.odb $(OUT)/10_drt.spef FORCE
-	$(call hash,$< $(OUT)/10_drt.spef $(SDC) flow/platform.tcl flow/route_eco.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+	$(call hash,$< $(OUT)/10_drt.spef $(SDC) flow/platform.tcl flow/route_eco.tcl flow/eco_clock.tcl flow/clock_util.tcl flow/port_paths.tcl,$(CLK_PERIOD) $(ECO_THREADS))
 
 $(OUT)/10_eco.odb: $(OUT)/10_eco.hash
 	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco.log flow/route_eco.tcl
@@ -200,6 +200,19 @@ PYTHON_EXE ?= python3
 .PHONY: picture_final
 picture_final: $(OUT)/11_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/images/ime_final.png 900
+
+# Hand-off views of the final database
+# The abstract, parasitics, constraints of both modes and a timing model for
+# each corner, beside the GDS and the netlist.
+.PHONY: handoff
+handoff: $(OUT)/11_final.gds
+	IME_VIEW=physical $(OPENROAD) -threads $(THREADS) -log $(LOGS)/handoff_physical.log flow/handoff.tcl
+	for corner in SS TT FF; do \
+	  IME_VIEW=$$corner $(OPENROAD) -threads $(THREADS) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(OUT)/11_final.gds $(OUT)/handoff/ime.gds
+	cp $(OUT)/11_final.v $(OUT)/handoff/ime.v
+	@ls -l $(OUT)/handoff
 
 # Sign-off of the whole block
 # Every result is rebuilt from the checkout first, then the sign-off command

@@ -138,3 +138,28 @@ The block has 16 scan chains, 15 on ``clk`` and one on ``hclk``, which shift at
 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Connect ``scan_in`` and
 ``scan_out`` to the chip's scan network. Hold ``scan_mode`` and ``scan_en`` at 0
 in functional mode.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the final database to
+``build/ime/handoff/``.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+``ime.gds``         layout, with empty SRAM cells (the SRAM views have no layout)
+``ime.v``           netlist without taps, decaps and fillers
+``ime.lef``         abstract: pins, M9 supply straps, obstructions over the L only
+``ime.spef``        extracted wires, with the via resistances of sign-off
+``ime_func.sdc``    constraints of the functional mode on the built tree
+``ime_shift.sdc``   constraints of the scan shift mode
+``ime_SS.lib``      timing model at SS (0.63 V, 100 C), likewise TT and FF
+==================  ==========================================================
+
+Each timing model is written in a session of its own, because with several
+corners loaded a model can take another corner's clock-to-output delays and
+hide hold misses at the top. The models leave out the driving cell that the
+block's constraints put on every input, so the top's own drivers are added
+once. They carry the functional mode only.

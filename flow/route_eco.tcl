@@ -28,9 +28,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, hold and setup with rerouted estimates for the changed nets
+# Route the changed nets of the repairs below incrementally
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+
+# Repair port register skew and clock pin slew on the extracted tree
+source $flow_dir/eco_clock.tcl
+say_slack "clock"
+
+# Repair slew, hold and setup
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 0
@@ -55,8 +61,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the nets of the changed cells
+# Reroute the nets of the changed cells and of the clock repair
 set nets {}
+foreach name [dict keys $eco_nets] {
+  dict set nets $name [$block findNet $name]
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

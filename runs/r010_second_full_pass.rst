@@ -34,7 +34,7 @@ Clock tree and global route
 
 The clock tree stage ends at +1.0 ps setup and +2.9 ps hold (placement
 estimate). Global routing ends with no overflow; the M6 nets that cross the
-SRAM columns are 244 (WA), 1,107 (WB) and 709 (C) of 3,195 tracks each.
+SRAM columns are 257 (WA), 1,110 (WB) and 708 (C) of 3,195 tracks each.
 Repair on the routed estimate::
 
   routed     setup SS -70.1 ps (TNS -1680.6), hold FF -8.5 ps (TNS -380.9)

@@ -66,7 +66,7 @@ GDS, unless a row names another run. Runs are listed in
 | Pins, macro orientation, strips, chains and layers | as planned, on the placed and the final database | `make check_floorplan`, `make check_floorplan_final` on route-2 | met |
 | Signal layers M1 to M7, power on M8 and M9 | as planned, no signal above M7 | sign-off routing | met |
 | Routing, DRC and LVS | no router marker, DRC with no rule beyond a stock block's, LVS by trace | route-2 | met |
-| Global-route overflow, nets over column WB | 0; 1,107 nets on 3,195 M6 tracks | route-2 | met |
+| Global-route overflow, nets over column WB | 0; 1,110 nets on 3,195 M6 tracks | route-2 | met |
 | Equivalence, RTL against layout, crossings, structure | pass | route-2 | met |
 | Gate simulation of all runs on both netlists | pass | route-2 | met |
 | Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | route-2 | met |
@@ -121,6 +121,7 @@ took about 25 minutes on 15 cores in a clean clone and prints
 | `make signoff` | everything from the checkout to GDS, then `signoff run signoff/ime.toml` and the project's own checks (`make own_checks`) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
+| `make handoff` | hand-off views in `build/ime/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
 | `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks of the placed database |
 | `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture of the placed database |
