@@ -87,6 +87,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 11,510
      - 54.4%
      - r010
+   * - route-3
+     - 6dcfb18
+     - repair stage, GDS, sign-off (recorded)
+     - +6.1
+     - 0
+     - -6.4 (SS)
+     - 0
+     - 0
+     - 11,540
+     - 54.4%
+     - r011
 
 
 Overflow is from the global-route estimate of ``make congestion``. Run
@@ -99,3 +110,8 @@ over the L with the SRAMs); its WNS is setup at SS and its hold WNS at FF. Run r
 build up to detailed routing, with fill and GDS run on the detailed route
 while the repair stage had not finished; its figures are sign-off's in the
 same way.
+Run route-3 keeps route-2's databases up to the detailed route (the clock
+tree and global route stages, rerun at commit 1c6a787, wrote identical
+databases) and adds the repair stage of commit 6dcfb18, fill and GDS; its
+figures are those of ``make signoff SIGNOFF_ARGS=--record``, whose hold WNS
+is the worst corner's (SS).
