@@ -70,8 +70,13 @@ characters::
   SIGNOFF FAIL ime (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
 
 The two clock failures and the record failure are pending rows under which
-nothing failed any more. They were removed, and ``make signoff`` ran again
-on the same database (below).
+nothing failed any more. They were removed, and ``make signoff`` (without
+``--record``) ran again on the same database, with the same items::
+
+  PASS  clocks       16 of 16 items passed, 1232 s
+  PASS  drc          3 of 3 items passed, 2491 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN ime (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ========================================  ==========================  ==========================
 Item                                      route-2                     route-3
@@ -112,7 +117,11 @@ What is left, and why
   slew repair buffered two long nets with HB1xp67 (``wire14234``,
   ``wire14247``), whose outputs read 395 and 344 ps. One TIELO drives five
   output buffers up to 234 um apart (``_100612_/A``, 340 ps at TT). The scan
-  enable of ``cur_row[33]`` to ``cur_row[43]`` reads 325 ps.
+  enable of ``cur_row[33]`` to ``cur_row[43]`` reads 325 ps: the stage
+  split that 106 um net (a BUFx24 driving 26 pins, 325.7 ps before), but
+  its new BUFx6f still drives 16 pins over 103 um. The stage judges a new
+  net by its global-route estimate, so a second round on the extraction of
+  the repaired database is needed to see it.
 - Hold: the slew repair split the long net of
   ``u_cur_align.align_q[563]_reg/QN`` (221 ps of slew before), which left the
   scan input of ``u_cur_align.hold_q[375]_reg`` on a short stub, 6.4 ps short

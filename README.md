@@ -21,7 +21,10 @@ buffer.
 
 **Status: not signed off.** Run route-3 (frozen RTL 7349a0c, flow of commit
 6dcfb18) takes route-2's routed database through the repair stage, fill and
-GDS, and `make signoff SIGNOFF_ARGS=--record` judged it (record r011). Setup
+GDS, and `make signoff SIGNOFF_ARGS=--record` judged it (record r011); a
+second `make signoff` on the same database, after the pending rows that no
+longer covered a failure were removed, reads SIGNOFF OPEN with 27 checks
+passed and slack and electrical open. Setup
 meets at 892.8 ps, and the clock checks now pass: port-register skew 29.2 ps
 against 44.6 ps, clock-pin slew 48.9 ps against 60 ps. Still open, each in
 [signoff/pending](signoff/pending) with its figure and cause: hold on one
