@@ -672,8 +672,9 @@ The tree of ``clk`` is budgeted at 450 ps of insertion delay at SS, half the
 period, so that the port budgets, which count from the mean clock arrival, do
 not hide a long tree. The registers on port paths, the first and last flop of
 every scan chain included, lie within 5% of the period (44.6 ps) of the mean
-arrival of all registers at every corner, which the clock tree stage
-balances.
+arrival of all registers at every corner. The clock tree stage balances
+them on its estimate, and the repair stage on the routed database corrects
+them on the extracted tree.
 
 Every signal between the two clocks passes a two-flop ``ime_sync``. The
 parameter and status words cross as qualified data, held stable by a
