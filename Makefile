@@ -170,7 +170,39 @@ $(OUT)/10_eco.hash: $(OUT)/10_drt.odb $(OUT)/10_drt.spef FORCE
 $(OUT)/10_eco.odb: $(OUT)/10_eco.hash
 	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco.log flow/route_eco.tcl
 
-$(OUT)/11_final.hash: $(OUT)/10_eco.odb FORCE
+# Second repair round on the extraction of the first round's database
+.PHONY: eco2
+eco2: $(OUT)/10_eco2.odb
+
+$(OUT)/10_eco_extract.hash: $(OUT)/10_eco.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/extract_db.tcl)
+
+$(OUT)/10_eco.spef: $(OUT)/10_eco_extract.hash
+	IME_STAGE=10_eco $(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_eco_extract.log flow/extract_db.tcl
+
+$(OUT)/10_eco2.hash: $(OUT)/10_eco.odb $(OUT)/10_eco.spef FORCE
+	$(call hash,$< $(OUT)/10_eco.spef $(SDC) flow/platform.tcl flow/repair_round.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+
+$(OUT)/10_eco2.odb: $(OUT)/10_eco2.hash
+	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco2.log flow/repair_round.tcl
+
+# Last hold repair on the extraction of the second round's database
+.PHONY: eco3
+eco3: $(OUT)/10_eco3.odb
+
+$(OUT)/10_eco2_extract.hash: $(OUT)/10_eco2.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/extract_db.tcl)
+
+$(OUT)/10_eco2.spef: $(OUT)/10_eco2_extract.hash
+	IME_STAGE=10_eco2 $(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_eco2_extract.log flow/extract_db.tcl
+
+$(OUT)/10_eco3.hash: $(OUT)/10_eco2.odb $(OUT)/10_eco2.spef FORCE
+	$(call hash,$< $(OUT)/10_eco2.spef $(SDC) flow/platform.tcl flow/repair_hold.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+
+$(OUT)/10_eco3.odb: $(OUT)/10_eco3.hash
+	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco3.log flow/repair_hold.tcl
+
+$(OUT)/11_final.hash: $(OUT)/10_eco3.odb FORCE
 	$(call hash,$< flow/platform.tcl flow/finish.tcl)
 
 $(OUT)/11_final.odb: $(OUT)/11_final.hash

@@ -126,9 +126,24 @@ picture in turn.
 Power
 =====
 
-Each SRAM is taken at 3 mW. The block holds its own static IR drop to 3% of
-the supply on each rail, measured from its M9 pins. The chip's drop up to
-those pins adds to it, so the chip budget must leave room for both levels.
+Each SRAM is taken at 3 mW, the specification's figure, because the SRAM
+views carry no power data. The block's power and its static IR drop are
+therefore estimates: the standard cells are computed from the sustained
+workload, the twelve SRAMs are the fixed 36 mW. The block holds its own
+static IR drop to 3% of the supply on each rail, measured from its M9 pins.
+The chip's drop up to those pins adds to it, so the chip budget must leave
+room for both levels.
+
+
+Estimates in the timing
+=======================
+
+The SRAM has a timing view at the typical corner only. At SS and FF its
+delays and checks are the typical ones with a 10% derate, as the sign-off
+constraints set for instances that have only a typical view. Every slack on
+a path into or out of an SRAM, the SRAM clock pins' latency and the timing
+models' arcs through those paths are therefore estimates until the SRAM has
+views of its own at each corner.
 
 
 Scan

@@ -11,6 +11,7 @@ read_corners
 time_built_tree
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # Read the extraction of the routed wires into each corner
 # The extraction comes from its own session (flow/extract.tcl), with the
@@ -35,50 +36,11 @@ global_route -start_incremental
 source $flow_dir/eco_clock.tcl
 say_slack "clock"
 
-# Give each load of a tie cell a tie cell of its own
-# Synthesis left one TIELO driving five output buffers up to 234 um apart,
-# and its net read 340 ps of slew at TT in run route-3. Slew repair leaves
-# tie nets alone.
-set ties 0
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    foreach load [lrange $loads 1 end] {
-      incr ties
-      set tie [odb::dbInst_create $block [$inst getMaster] tie_eco_$ties]
-      $tie setLocation {*}[[$load getInst] getLocation]
-      $tie setPlacementStatus PLACED
-      set tie_net [odb::dbNet_create $block net_tie_eco_$ties]
-      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-      $load disconnect
-      $load connect $tie_net
-      dict set eco_nets [$net getName] 1
-    }
-  }
-}
-puts "$ties tie cells added"
-
-# Repair slew
+# Repair slew, hold and setup
 repair_design -slew_margin 10 -cap_margin 10
-
-# Repair hold with the delay cells, then setup
-# HB1 to HB4 do the work of several buffers on a hold path, but they are too
-# weak for long wires: in run route-3, freed for the whole stage, HB1xp67
-# buffered two long nets in the slew repair, which then read 395 ps.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 0
 say_slack "repaired"
-puts [format "repaired   hold SS %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]]]
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that no routed cell moves.

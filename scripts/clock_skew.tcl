@@ -65,6 +65,7 @@ proc latency_ps {pin} {
 }
 set latency {}
 set register_clock {}
+set register_x {}
 set untimed 0
 foreach pin [sta::all_registers -clock_pins] {
   set inst [$pin instance]
@@ -79,6 +80,7 @@ foreach pin [sta::all_registers -clock_pins] {
   set clock [get_name [lindex $clocks 0]]
   dict set latency $clock [get_full_name $inst] $time
   dict set register_clock [get_full_name $inst] $clock
+  dict set register_x [get_full_name $inst] [lindex [[sta::sta_to_db_inst $inst] getLocation] 0]
 }
 if {$untimed > 0} {
   fail "$untimed register clock pins with no single propagated clock"
@@ -147,9 +149,36 @@ foreach clock {clk hclk} {
   puts [format "  port registers span %.1f to %.1f ps" [tcl::mathfunc::min {*}$port_times] \
     [tcl::mathfunc::max {*}$port_times]]
 }
-if {[llength $srams] > 0} {
-  puts [format "SRAM clock pins at %s: %d, %.1f to %.1f ps (not judged)" $corner [llength $srams] \
-    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+# SRAM clock pins against the insertion budget
+if {[llength $srams] != 12} {
+  fail "[llength $srams] of 12 SRAM clock pins timed"
+}
+set sram_most [tcl::mathfunc::max {*}$srams]
+puts [format "SRAM clock pins at %s: %d, %.1f to %.1f ps" $corner [llength $srams] \
+  [tcl::mathfunc::min {*}$srams] $sram_most]
+if {$corner eq "SS" && $sram_most > $insertion_limit_ps} {
+  puts [format "  FAIL  SRAM insertion delay %.1f ps over %.0f ps" $sram_most $insertion_limit_ps]
+  incr failures
+}
+
+# Insertion delay and skew of clk by strip
+# Each strip's registers hang on their own branches of the tree, so the
+# spread within a strip and between strips shows where the skew comes from.
+source [file dirname [info script]]/../flow/strips.tcl
+set edges [strip_edges]
+set strip_names {"west of WA" WA S1 WB S2 C "south arm"}
+set by_strip {}
+dict for {name time} [dict get $latency clk] {
+  dict lappend by_strip [strip_of [dict get $register_x $name] $edges] $time
+}
+puts "clk by strip at $corner:"
+foreach strip [lsort -integer [dict keys $by_strip]] {
+  set times [dict get $by_strip $strip]
+  set least [tcl::mathfunc::min {*}$times]
+  set most [tcl::mathfunc::max {*}$times]
+  puts [format "  %-10s %5d registers, %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+    [lindex $strip_names $strip] [llength $times] $least $most \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$most - $least}]]
 }
 
 if {$failures > 0} {

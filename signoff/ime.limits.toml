@@ -66,3 +66,8 @@ max = 2390
 [[goal]]
 figure = "bench_block_interval_cycles"
 max = 2390
+
+# Outline fixed at RTL freeze from 50% starting utilization over the L
+[[goal]]
+figure = "die_area_um2"
+max = 69516
