@@ -123,7 +123,7 @@ $(OUT)/7_stitch.odb: $(OUT)/7_stitch.hash
 	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/7_stitch.log flow/stitch.tcl
 
 $(OUT)/8_cts.hash: $(OUT)/7_stitch.odb FORCE
-	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/clock_util.tcl flow/clock_leaves.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
+	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/clock_util.tcl flow/strips.tcl flow/scan_enable.tcl flow/clock_leaves.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
 
 $(OUT)/8_cts.odb: $(OUT)/8_cts.hash
 	$(OPENROAD) -threads $(CTS_THREADS) -log $(LOGS)/8_cts.log flow/cts.tcl
@@ -134,7 +134,7 @@ report_cts: $(OUT)/8_cts.odb
 	IME_MODE=shift $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_shift.log flow/report_cts.tcl
 
 # Routing, filler and GDS
-.PHONY: grt drt eco final gds signoff own_checks
+.PHONY: grt drt final gds signoff own_checks
 ROUTE_THREADS ?= 8
 DRT_THREADS ?= 14
 grt: $(OUT)/9_grt.odb
@@ -154,53 +154,35 @@ $(OUT)/10_drt.hash: $(OUT)/9_grt.odb FORCE
 $(OUT)/10_drt.odb: $(OUT)/10_drt.hash
 	IME_THREADS=$(DRT_THREADS) $(OPENROAD) -threads $(DRT_THREADS) -log $(LOGS)/10_drt.log flow/detail_route.tcl
 
-# Repair the last slew and hold misses on the routed database
+# Repair rounds on the routed database
+# Each round reads the extraction of the database before it: round 1 that
+# of the detailed route, rounds 2 and 3 that of the round before
+# (flow/repair_round.tcl).
+.PHONY: eco eco2 eco3
 ECO_THREADS ?= 14
 eco: $(OUT)/10_eco.odb
-
-$(OUT)/10_extract.hash: $(OUT)/10_drt.odb FORCE
-	$(call hash,$< flow/platform.tcl flow/extract.tcl)
-
-$(OUT)/10_drt.spef: $(OUT)/10_extract.hash
-	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_extract.log flow/extract.tcl
-
-$(OUT)/10_eco.hash: $(OUT)/10_drt.odb $(OUT)/10_drt.spef FORCE
-	$(call hash,$< $(OUT)/10_drt.spef $(SDC) flow/platform.tcl flow/route_eco.tcl flow/eco_clock.tcl flow/clock_util.tcl flow/port_paths.tcl,$(CLK_PERIOD) $(ECO_THREADS))
-
-$(OUT)/10_eco.odb: $(OUT)/10_eco.hash
-	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco.log flow/route_eco.tcl
-
-# Second repair round on the extraction of the first round's database
-.PHONY: eco2
 eco2: $(OUT)/10_eco2.odb
-
-$(OUT)/10_eco_extract.hash: $(OUT)/10_eco.odb FORCE
-	$(call hash,$< flow/platform.tcl flow/extract_db.tcl)
-
-$(OUT)/10_eco.spef: $(OUT)/10_eco_extract.hash
-	IME_STAGE=10_eco $(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_eco_extract.log flow/extract_db.tcl
-
-$(OUT)/10_eco2.hash: $(OUT)/10_eco.odb $(OUT)/10_eco.spef FORCE
-	$(call hash,$< $(OUT)/10_eco.spef $(SDC) flow/platform.tcl flow/repair_round.tcl,$(CLK_PERIOD) $(ECO_THREADS))
-
-$(OUT)/10_eco2.odb: $(OUT)/10_eco2.hash
-	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco2.log flow/repair_round.tcl
-
-# Last hold repair on the extraction of the second round's database
-.PHONY: eco3
 eco3: $(OUT)/10_eco3.odb
+ROUND_SCRIPTS = $(SDC) flow/platform.tcl flow/repair_round.tcl flow/eco_clock.tcl flow/clock_util.tcl flow/port_paths.tcl
 
-$(OUT)/10_eco2_extract.hash: $(OUT)/10_eco2.odb FORCE
-	$(call hash,$< flow/platform.tcl flow/extract_db.tcl)
+# $(1) round, $(2) database read, $(3) database written
+define repair_round
+$(OUT)/$(2)_extract.hash: $(OUT)/$(2).odb FORCE
+	$$(call hash,$$< flow/platform.tcl flow/extract_db.tcl)
 
-$(OUT)/10_eco2.spef: $(OUT)/10_eco2_extract.hash
-	IME_STAGE=10_eco2 $(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_eco2_extract.log flow/extract_db.tcl
+$(OUT)/$(2).spef: $(OUT)/$(2)_extract.hash
+	IME_STAGE=$(2) $$(OPENROAD) -threads $$(THREADS) -log $$(LOGS)/$(2)_extract.log flow/extract_db.tcl
 
-$(OUT)/10_eco3.hash: $(OUT)/10_eco2.odb $(OUT)/10_eco2.spef FORCE
-	$(call hash,$< $(OUT)/10_eco2.spef $(SDC) flow/platform.tcl flow/repair_hold.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+$(OUT)/$(3).hash: $(OUT)/$(2).odb $(OUT)/$(2).spef FORCE
+	$$(call hash,$$< $(OUT)/$(2).spef $$(ROUND_SCRIPTS),$$(CLK_PERIOD) $$(ECO_THREADS) $(1))
 
-$(OUT)/10_eco3.odb: $(OUT)/10_eco3.hash
-	IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -log $(LOGS)/10_eco3.log flow/repair_hold.tcl
+$(OUT)/$(3).odb: $(OUT)/$(3).hash
+	IME_ROUND=$(1) IME_IN=$(2) IME_THREADS=$$(ECO_THREADS) $$(OPENROAD) -threads $$(ECO_THREADS) \
+	  -log $$(LOGS)/$(3).log flow/repair_round.tcl
+endef
+$(eval $(call repair_round,1,10_drt,10_eco))
+$(eval $(call repair_round,2,10_eco,10_eco2))
+$(eval $(call repair_round,3,10_eco2,10_eco3))
 
 $(OUT)/11_final.hash: $(OUT)/10_eco3.odb FORCE
 	$(call hash,$< flow/platform.tcl flow/finish.tcl)

@@ -46,23 +46,18 @@ proc port_register_clocks {ports clock} {
 
 # Clock a group of registers from a new buffer at their centre
 proc clock_from_buffer {iterms net} {
-  global block buffer_master added
-  lassign [pins_centre $iterms] x y
+  global buffer_master added
   incr added
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$added]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set new_net [odb::dbNet_create $block clknet_port_$added]
-  $new_net setSigType CLOCK
-  [$buffer findITerm Y] connect $new_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
+  drive_from_centre $buffer_master clkbuf_port_$added clknet_port_$added $iterms [list A $net] Y
+}
+
+# The clock input of a buffer or a clock gate
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
 # Name the clock gate, or the root, above a clock net
+# The clones of one clock gate share its enable, so they form one domain.
 proc clock_domain {net} {
   global domains
   set name [$net getName]
@@ -74,6 +69,9 @@ proc clock_domain {net} {
     set domain root
   } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set domain [clock_domain [[[$driver getInst] findITerm A] getNet]]
+  } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    set domain "[[[$gate findITerm ENA] getNet] getName] [[[$gate findITerm SE] getNet] getName]"
   } else {
     set domain [[$driver getInst] getName]
   }
@@ -90,7 +88,7 @@ proc leaf_nets {clock} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
     set arrival [clock_arrival $driver $clock]
     if {$arrival eq ""} continue
     lassign [[$driver getInst] getLocation] x y
@@ -161,8 +159,8 @@ foreach {clock ports} [list clk $core_ports hclk {ahb_* scan_in[15] scan_out[15]
         }
         continue
       }
-      set driver [net_driver $net]
-      set source [net_driver [[[$driver getInst] findITerm A] getNet]]
+      set leaf [[net_driver $net] getInst]
+      set source [net_driver [[clock_input $leaf] getNet]]
       if {$source eq "NULL"} continue
       set arrival 0
       foreach iterm $iterms {
@@ -174,8 +172,10 @@ foreach {clock ports} [list clk $core_ports hclk {ahb_* scan_in[15] scan_out[15]
       set feed NULL
       while {1} {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {$inst ne $leaf && ![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[clock_input $inst] getNet]
         set input [net_driver $net]
         if {$input eq "NULL"} break
         set input_arrival [clock_arrival $input $clock]
@@ -184,7 +184,12 @@ foreach {clock ports} [list clk $core_ports hclk {ahb_* scan_in[15] scan_out[15]
           break
         }
       }
-      if {$feed ne "NULL"} {
+      # A gated group gets a clone of its clock gate, fed from higher up
+      if {$feed ne "NULL" && [string match ICG* [[$leaf getMaster] getName]]} {
+        incr added
+        drive_from_centre [$leaf getMaster] clkgate_port_$added clknet_gate_port_$added $iterms \
+          [list CLK $feed ENA [[$leaf findITerm ENA] getNet] SE [[$leaf findITerm SE] getNet]] GCLK
+      } elseif {$feed ne "NULL"} {
         clock_from_buffer $iterms $feed
       }
     }

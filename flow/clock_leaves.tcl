@@ -136,21 +136,9 @@ proc split_leaf {net driver sinks} {
   foreach pair $moved {
     lappend moved_iterms [lindex $pair 1]
   }
-  lassign [pins_centre $moved_iterms] x y
   incr split_count
-  set master [[$driver getInst] getMaster]
-  set buffer [odb::dbInst_create $block $master clkbuf_leaf_split_$split_count]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  set new_net [odb::dbNet_create $block clknet_leaf_split_$split_count]
-  $new_net setSigType CLOCK
-  [$buffer findITerm Y] connect $new_net
-  foreach pair $moved {
-    set iterm [lindex $pair 1]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
+  drive_from_centre [[$driver getInst] getMaster] clkbuf_leaf_split_$split_count \
+    clknet_leaf_split_$split_count $moved_iterms [list A [[[$driver getInst] findITerm A] getNet]] Y
   lassign [pins_centre [leaf_sinks $net]] x y
   [$driver getInst] setLocation $x $y
 }

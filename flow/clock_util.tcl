@@ -1,6 +1,8 @@
 # Clock tree helpers of ime
 
-# Shared by the leaf slew repair and the port balance of the clock tree stage.
+# Shared by the planned leaf drivers, the leaf slew repair and the port
+# balance of the clock tree stage, and by the clock repair on the routed
+# database.
 
 # Find the timing pin of a cell pin
 # Names that hold brackets need them escaped for the search.
@@ -53,4 +55,27 @@ proc pins_centre {iterms} {
   }
   set count [llength $iterms]
   return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Drive clock pins from a new cell at their centre
+# The cell's inputs connect as the list of pin and net pairs gives, and its
+# output drives a new net, a clock net unless type says otherwise, which
+# takes the pins. Returns the cell.
+proc drive_from_centre {master name net_name iterms inputs output {type CLOCK}} {
+  global block
+  lassign [pins_centre $iterms] x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType $type
+  [$inst findITerm $output] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
 }

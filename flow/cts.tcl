@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [dict size $sram_clocks] SRAM clock pins"
 
+# Build the scan enable tree from the floorplan
+source $flow_dir/clock_util.tcl
+source $flow_dir/strips.tcl
+source $flow_dir/scan_enable.tcl
+
 # Build the trees of clk and hclk
 # The tree builder's dummy load (CKINVDCx5p33) has no layout in the
 # platform's LEF, so none is used.
@@ -92,7 +97,6 @@ estimate_parasitics -placement
 say_slack "tree"
 
 # Split the slow leaf nets, then balance the port registers
-source $flow_dir/clock_util.tcl
 source $flow_dir/clock_leaves.tcl
 estimate_parasitics -placement
 say_slack "leaves"

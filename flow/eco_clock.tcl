@@ -35,20 +35,7 @@ proc port_registers {} {
 
 # Clock a group of registers from a new buffer at their centre
 proc hang_on_buffer {master name iterms parent} {
-  global block
-  lassign [pins_centre $iterms] x y
-  set buffer [odb::dbInst_create $block $master clkbuf_eco_$name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clknet_eco_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return $buffer
+  return [drive_from_centre $master clkbuf_eco_$name clknet_eco_$name $iterms [list A $parent] Y]
 }
 
 # Delay the early port registers

@@ -1,11 +1,12 @@
-# Extraction of a repaired database of ime
+# Extraction of a routed database of ime
 
 # IME_STAGE names the database in the build folder, and the SPEF takes its
-# name. The second repair round reads the extraction of the first round's
-# database from here. It extracts as flow/extract.tcl does for the detailed
-# route: in a session of its own, since extract_parasitics drops the router's
-# patch wires from the database in memory, with the platform's rules and via
-# resistances, as sign-off extracts.
+# name: the detailed route for the first repair round, each round's result
+# for the next. It extracts in a session of its own, since extract_parasitics
+# drops the router's patch wires from the database in memory, and a session
+# that extracted and then routed the repaired nets saw the detailed router
+# start on 1.7 million violations (run route-2). The platform's rules and
+# via resistances are those of sign-off.
 
 source [file dirname [info script]]/platform.tcl
 set out $::env(IME_OUT)

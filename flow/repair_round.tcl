@@ -1,31 +1,40 @@
-# Second timing repair round of ime, on the extraction of the first
+# Timing repair rounds on the routed database of ime
 
-# The first round (flow/route_eco.tcl) repairs the clock, slew and hold on
-# the extraction of the detailed route, but it judges the nets that its own
-# slew repair creates on their global-route estimate. In run route-3 that
-# left one scan path 6.4 ps short of hold at SS: the slew repair had split
-# the long net of u_cur_align.align_q[563]_reg/QN, and the SI pin of
-# hold_q[375] ended on a short stub. This round reads the extraction of the
-# first round's routed database, so every net that the first round made is
-# judged on its routed shape, and only the few nets that this round changes
-# are estimated. Tie cells get one load each, slew is repaired without the
-# delay cells, hold with them, then setup.
+# Each round reads a routed database and its extraction (flow/extract_db.tcl,
+# with the platform's rules and via resistances, as sign-off extracts; in a
+# session of its own, since extraction drops the router's patch wires from
+# the database in memory). IME_ROUND names the round:
+#
+# 1. on the detailed route: the clock repair on the extracted tree
+#    (flow/eco_clock.tcl), a tie cell for each tie load, slew, hold, setup;
+# 2. on the first round's route: tie cells, slew, hold and setup again, since
+#    the first round judged the nets that it made on their global-route
+#    estimate (route-3: a scan input left on a short stub, -6.4 ps at SS);
+# 3. on the second round's route: hold alone, since the detailed route also
+#    moves wires that a round did not change (route-4: -1.0 ps at FF after
+#    +5 ps in the second round's own view).
+#
+# Slew is repaired without the delay cells HB1 to HB4, which are too weak
+# for long wires (route-3: two HB1xp67 slew buffers read 395 and 344 ps),
+# and hold with them. Only new and resized cells are legalized, and only
+# their nets are rerouted.
 
 source [file dirname [info script]]/platform.tcl
 set out $::env(IME_OUT)
+set round $::env(IME_ROUND)
+set stage $::env(IME_IN)
+set result [dict get {1 10_eco 2 10_eco2 3 10_eco3} $round]
 set reports $out/reports
 file mkdir $reports
 
-read_db $out/10_eco.odb
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 read_corners
 time_built_tree
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
-
-# Read the extraction of the first round's routed wires into each corner
-read_spef -corner SS $out/10_eco.spef
-read_spef -corner FF $out/10_eco.spef
+read_spef -corner SS $out/$stage.spef
+read_spef -corner FF $out/$stage.spef
 say_slack "extracted"
 
 # Note each cell and its master before the repair
@@ -39,44 +48,49 @@ set eco_nets {}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
+# Repair port register skew and clock pin slew on the extracted tree
+if {$round == 1} {
+  source $flow_dir/eco_clock.tcl
+  say_slack "clock"
+}
+
 # Give each load of a tie cell a tie cell of its own
 # Synthesis left one TIELO driving five output buffers up to 234 um apart,
 # and its net read 340 ps of slew at TT in run route-3. Slew repair leaves
 # tie nets alone. Each new tie cell stands at its load and is legalized
 # with the other new cells.
-set ties 0
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
+if {$round <= 2} {
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach load [lrange $loads 1 end] {
+        incr ties
+        set tie [odb::dbInst_create $block [$inst getMaster] tie_eco${round}_$ties]
+        $tie setLocation {*}[[$load getInst] getLocation]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block net_tie_eco${round}_$ties]
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        $load disconnect
+        $load connect $tie_net
+        dict set eco_nets [$net getName] 1
       }
     }
-    foreach load [lrange $loads 1 end] {
-      incr ties
-      set tie [odb::dbInst_create $block [$inst getMaster] tie_eco_$ties]
-      $tie setLocation {*}[[$load getInst] getLocation]
-      $tie setPlacementStatus PLACED
-      set tie_net [odb::dbNet_create $block net_tie_eco_$ties]
-      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-      $load disconnect
-      $load connect $tie_net
-      dict set eco_nets [$net getName] 1
-    }
   }
-}
-puts "$ties tie cells added"
+  puts "$ties tie cells added"
 
-# Repair slew without the delay cells
-# HB1 to HB4 are too weak for long wires: in run route-3, freed for the
-# whole first round, HB1xp67 buffered two long nets in its slew repair,
-# which then read 395 ps.
-repair_design -slew_margin 10 -cap_margin 10
-say_slack "slew"
+  # Repair slew without the delay cells
+  repair_design -slew_margin 10 -cap_margin 10
+  say_slack "slew"
+}
 
 # Repair hold with the delay cells, then setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
@@ -105,7 +119,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the nets of the changed cells and of the split tie nets
+# Reroute the nets of the changed cells, of the clock repair and of the
+# split tie nets
 set nets {}
 foreach name [dict keys $eco_nets] {
   dict set nets $name [$block findNet $name]
@@ -127,7 +142,7 @@ dict for {name net} $nets {
 puts "[dict size $nets] nets rerouted"
 global_route -end_incremental
 set_thread_count [expr {[info exists ::env(IME_THREADS)] ? $::env(IME_THREADS) : 8}]
-detailed_route -output_drc $reports/eco2_violations.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${result}_violations.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 
-write_db $out/10_eco2.odb
+write_db $out/$result.odb
