@@ -98,6 +98,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 11,540
      - 54.4%
      - r011
+   * - route-4
+     - 9435c15
+     - repair rounds 2 and 3, GDS, sign-off (recorded)
+     - +6.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 11,543
+     - 54.4%
+     - r012
 
 
 Overflow is from the global-route estimate of ``make congestion``. Run
@@ -115,3 +126,7 @@ tree and global route stages, rerun at commit 1c6a787, wrote identical
 databases) and adds the repair stage of commit 6dcfb18, fill and GDS; its
 figures are those of ``make signoff SIGNOFF_ARGS=--record``, whose hold WNS
 is the worst corner's (SS).
+Run route-4 keeps route-3's databases up to its first repair round and adds
+the second and third rounds of commit 9435c15, fill and GDS; its figures are
+those of ``make signoff SIGNOFF_ARGS=--record``, whose hold WNS is the worst
+corner's (FF).

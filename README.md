@@ -13,61 +13,69 @@ by timing ECO rounds.
 
 ![Final layout of ime: signal metals M2 to M7 of the GDS, with the M6 buses (teal) crossing the SRAM columns of the west arm, M7 (red) over the current alignment strip S2, and the notch in the north-east](doc/images/ime_final.png)
 
-The picture is the final GDS of run route-3 (drawn by `scripts/gds_picture.py`, as `make picture_final` does, which draws
+The picture is the final GDS of run route-4 (drawn by `scripts/gds_picture.py`, as `make picture_final` does, which draws
 the signal metals with KLayout's Python module): the three SRAM columns WA, WB
 and C are the bands of the west arm that only M6 (teal, horizontal) and M7
 (red, vertical) cross; the south arm holds the merge, trackers and result
 buffer.
 
-**Status: not signed off.** Run route-3 (frozen RTL 7349a0c, flow of commit
-6dcfb18) takes route-2's routed database through the repair stage, fill and
-GDS, and `make signoff SIGNOFF_ARGS=--record` judged it (record r011); a
-second `make signoff` on the same database, after the pending rows that no
-longer covered a failure were removed, reads SIGNOFF OPEN with 27 checks
-passed and slack and electrical open. Setup
-meets at 892.8 ps, and the clock checks now pass: port-register skew 29.2 ps
-against 44.6 ps, clock-pin slew 48.9 ps against 60 ps. Still open, each in
-[signoff/pending](signoff/pending) with its figure and cause: hold on one
-scan path (-6.4 ps at SS, -3.4 ps at FF, 2 of 30,236 endpoints), slew on 12
-pins at SS (worst 397.9 ps against 320 ps), and the clock insertion delay of
-the project's own check (578.5 ps against the 450 ps budget).
+**Status: SIGNOFF PASS at 1.120 GHz; the project's own insertion delay check is open.** Run route-4 (frozen RTL 7349a0c, flow of commit
+9435c15) takes route-3's first repair round through a second and a third
+repair round, each on the extraction of the database before it, then fill
+and GDS, and `make signoff SIGNOFF_ARGS=--record` judged it (record r012):
+SIGNOFF PASS, 28 checks passed, every figure of the run written to `runs/signoff.csv`. Hold, slew and setup now pass at every corner of both modes.
+Still open, in [signoff/pending](signoff/pending) with its figure and cause:
+the clock insertion delay of the project's own check (578.5 ps against
+the 450 ps budget), since the clock tree is route-3's. A first rework of the
+tree was judged at the clock tree stage and not routed (record r012).
+
+The flow at HEAD differs from route-4's in the clock tree stage (a scan
+enable tree planned by strip, shared clock helpers) and in the repair
+rounds, which one script (`flow/repair_round.tcl`) now runs; it has been run
+through the clock tree stage and global route in a scratch build, not
+through detailed routing, so `make signoff` in a clean checkout of HEAD
+rebuilds a database that has not been signed off.
 
 ## Targets and measured results
 
-Figures come from run route-3: the frozen RTL (commit 7349a0c) through the
-flow of commit 6dcfb18, with `make signoff` on its final database, unless a
+Figures come from run route-4: the frozen RTL (commit 7349a0c) through the
+flow of commit 9435c15, with `make signoff` on its final database, unless a
 row names another run. Runs are listed in [runs/README.rst](runs/README.rst),
-run route-3 in [runs/r011_repair_stage.rst](runs/r011_repair_stage.rst), and
-route-2 in [runs/r010_second_full_pass.rst](runs/r010_second_full_pass.rst).
+run route-4 in [runs/r012_repair_rounds.rst](runs/r012_repair_rounds.rst),
+route-3 in [runs/r011_repair_stage.rst](runs/r011_repair_stage.rst). The
+SRAM has a timing view at the typical corner only, which sign-off takes at
+SS and FF with a 10% derate, so slack on paths into and out of the SRAMs and
+their clock pins' latency are estimates; the SRAM power is the
+specification's 3 mW each, so power and IR drop are estimates too.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 1.120 GHz (892.8 ps), setup at SS, `func` | WNS +6.1 ps, no failing endpoint | route-3 | met |
-| Fabric clock 400 MHz (2.5 ns), setup at SS | met (every setup item of sign-off passes) | route-3 | met |
-| Scan shift 10 ns, setup | met | route-3 | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | -6.4 ps at SS, -4.5 at TT, -3.4 at FF on one scan path (2 of 30,236 endpoints); -15.9 ps on 40 at FF before the repair stage (route-2) | route-3 | open: pending |
+| Core clock 1.120 GHz (892.8 ps), setup at SS, `func` | WNS +6.0 ps, no failing endpoint (SRAM paths estimated) | route-4 | met |
+| Fabric clock 400 MHz (2.5 ns), setup at SS | met (every setup item of sign-off passes) | route-4 | met |
+| Scan shift 10 ns, setup | met | route-4 | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +5.2 ps at SS, +10.1 at TT, +5.0 at FF, no failing endpoint (route-3: -6.4 ps at SS on 2 endpoints) | route-4 | met |
 | Core clock 1.166 GHz (857.6 ps) by ECO rounds | not run | | open |
-| Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-3 | met |
-| Port-register skew, 5% of the period or 30 ps | 29.2 ps at SS, none of 421 registers over 44.6 ps (49.5 ps on 6 in route-2) | route-3 | met |
-| Clock-pin slew at TT, at most 60 ps | 48.9 ps, none of 13,497 pins over (72.8 ps on 14 in route-2) | route-3 | met |
-| Clock insertion delay at SS, budget 450 ps (own check) | `clk` 373.1 to 578.5 ps (mean 442.2, global skew 205.4 ps); `hclk` 67.7 to 72.5 ps | `make clock_skew` on route-3 | open: pending |
-| Slew, capacitance and fanout of Liberty and the SDC | slew 397.9 ps against 320 ps on 12 pins at SS (1 at TT, 6 at FF; 114 at SS in route-2); capacitance met | route-3 | open: pending |
-| Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 2.44%, VSS 2.37% (118 mW, fed at the M9 pins) | route-3 | met |
+| Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-4 | met |
+| Port-register skew, 5% of the period or 30 ps | 29.2 ps at SS, none of 421 registers over 44.6 ps | route-4 | met |
+| Clock-pin slew at TT, at most 60 ps | 48.9 ps, none of 13,497 pins over | route-4 | met |
+| Clock insertion delay at SS, budget 450 ps, registers and SRAM clock pins (own check) | `clk` 373.0 to 578.5 ps (mean 442.2; S1 418.1 to 571.9, S2 406.1 to 578.5, south arm 373.0 to 493.8); SRAM clock pins 280.4 to 389.8 ps; `hclk` 67.7 to 72.5 ps | `make clock_skew` on route-4 | open: pending |
+| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (route-3: 12 pins over 320 ps at SS) | route-4 | met |
+| Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 2.44%, VSS 2.37% (117.67 mW, fed at the M9 pins) (estimate: SRAMs at 3 mW each) | route-4 | met |
 | Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | sign-off bench | met |
 | Block interval at most 2,390 cycles | 2,372 (`bench_block_interval_cycles`), 2,372 with 12- and 100-cycle drain pauses | sign-off bench | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | sign-off bench | reported |
-| Starting utilization 50% over the L | 49.96% (62,173 cells, 9,245 um2, with 18,673 um2 of SRAM); 54.42% in the final database | `make utilization` on route-3 | met |
-| SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | `make slvt` on route-3 | met |
-| Cells, planned about 50,000 | 62,173 after synthesis (limit 150,000) | route-1 | 24% over the estimate, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45% | die 333.5 x 208.4 um, notch 133.1 x 93.7 um | route-1 | met, fixed at RTL freeze |
-| Pins, macro orientation, strips, chains and layers | as planned, on the placed and the final database | `make check_floorplan`, `make check_floorplan_final` on route-3 | met |
+| Starting utilization 50% over the L | 49.96% (62,173 cells, 9,245 um2, with 18,673 um2 of SRAM); 54.42% in the final database | `make utilization` on route-4 | met |
+| SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | `make slvt` on route-4 | met |
+| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | route-1 | met; 24% over the plan's estimate, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | die 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | route-4 | met, fixed at RTL freeze |
+| Pins, macro orientation, strips, chains and layers | as planned, on the placed and the final database | `make check_floorplan`, `make check_floorplan_final` on route-4 | met |
 | Signal layers M1 to M7, power on M8 and M9 | as planned, no signal above M7 | sign-off routing | met |
-| Routing, DRC and LVS | no router marker, DRC with no rule beyond a stock block's, LVS by trace | route-3 | met |
-| Global-route overflow, nets over column WB | 0; 1,110 nets on 3,195 M6 tracks | route-2 (same database in route-3) | met |
-| Equivalence, RTL against layout, crossings, structure | pass | route-3 | met |
-| Gate simulation of all runs on both netlists | pass | route-3 | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | route-3 | met |
-| Scan chains | 16 chains (15 on `clk` of 892 to 893 flops, 1 on `hclk` of 112) shift through the final netlist | `make scan_shift` on route-3 | met |
+| Routing, DRC and LVS | no router marker; DRC with no rule beyond a stock block's (the deck on 143 of 714 windows); LVS by trace | route-4 | met |
+| Global-route overflow, nets over column WB | 0; 1,110 nets on 3,195 M6 tracks | route-2 (same global route in route-3 and route-4) | met |
+| Equivalence, RTL against layout, crossings, structure | pass | route-4 | met |
+| Gate simulation of all runs on both netlists | pass | route-4 | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | route-4 | met |
+| Scan chains | 16 chains (15 on `clk` of 892 to 893 flops, 1 on `hclk` of 112) shift through the final netlist | `make scan_shift` on route-4 | met |
 | No control output unknown after reset (Icarus, four states) | none in 2,000 cycles | `make four_state` | met |
 
 ## What is closed and what is open
@@ -79,43 +87,44 @@ self-checking testbench with its twelve runs; the constraints for `func` and
 `shift`; the flow from synthesis to GDS, one script a stage with content-hash
 checkpoints (synthesis, floorplan, power grid, scan flops, placement, scan
 stitching, clock tree with leaf-buffer placement and port-register balance,
-global route with two repair passes, detailed route, extraction, and the
-repair stage on the routed database with its clock repair on the extraction,
-fill, GDS); the hand-off views (`make handoff`); static IR drop, port-register
-skew and clock-pin slew (run route-3); the sign-off configuration with
-crossings, inserted scan ports, allowed constant and unread ports and the
-power workload; the project's own checks (scan shift, four-state simulation,
-utilization, SLVT share, clock skew and insertion delay, floorplan and scan
-targets on the final database), each seen failing once on a bad input
-(runs/r007). Coverage and mutants run in CI at every landing. The sign-off
-figures of route-3 stand in `runs/signoff.csv`.
+global route with two repair passes, detailed route, three repair rounds on
+the routed database, each on the extraction of the one before, the first
+with a clock repair, fill, GDS); the hand-off views (`make handoff`); setup,
+hold, slew, port-register skew, clock-pin slew and static IR drop (run
+route-4); the sign-off configuration with crossings, inserted scan ports,
+allowed constant and unread ports and the power workload; the project's own
+checks (scan shift, four-state simulation, utilization, SLVT share, clock
+skew and insertion delay by strip, floorplan and scan targets on the final
+database), each seen failing once on a bad input (runs/r007; the clock skew
+check's SRAM and strip report on route-3's clock tree stage, record r012).
+Coverage and mutants run in CI at every landing. The sign-off figures of
+route-4 stand in `runs/signoff.csv`.
 
-Open, each with its figure in [signoff/pending](signoff/pending): hold on one
-scan path and slew on 12 pins after the repair stage, and the clock insertion
-delay (own check). The repair stage at HEAD frees the delay cells for hold
-repair only and gives each load of a tie cell its own tie cell, which a
-scratch run showed to remove the two weak buffers and the long tie net; it
-has not been routed or signed off, and route-3's figures come from the stage
-of commit 6dcfb18. The 1.166 GHz stepping and its ECO rounds have not
-started. The four mutants that survive are argued in
-[runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst), and the
-weaknesses found and not closed are in the review table of
+Open: the clock insertion delay (own check), with its figure and cause in
+[signoff/pending](signoff/pending); the tree has to be redesigned, and the
+first attempt (record r012) is not in the flow. The flow at HEAD (scan
+enable tree, one repair-round script) has not been routed. The 1.166 GHz
+stepping and its ECO rounds have not started. The four mutants that survive
+are argued in [runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst),
+and the weaknesses found and not closed are in the review table of
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Using the repository
 
 The test command is `bash .ci/run`. It runs `make ci`, which checks the model,
 that the committed cases equal freshly generated ones, the sign-off function
-checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
-detailed placement, the placed constraint, macro and supply checks, an early
-sign-off run on the placed database, and the floorplan and scan targets. It
-took about 25 minutes on 15 cores in a clean clone and prints
-`N passed, N failed`.
+checks (`lock`, `design`, `bench`, `coverage`, `mutants`) beside the flow
+through detailed placement, then the placed constraint, macro and supply
+checks beside an early sign-off run on the placed database, and the
+floorplan and scan targets. It took CI_TIME in a clean clone on 15 cores
+and prints `N passed, N failed`.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/ime/` |
-| `make cts`, `make grt`, `make drt`, `make final`, `make gds` | scan chains and clock tree, global route with repair, detailed route, fill and netlist, GDS |
+| `make cts`, `make grt`, `make drt` | scan chains and clock tree, global route with repair, detailed route |
+| `make eco`, `make eco2`, `make eco3` | the three repair rounds on the routed database, each on the extraction of the database before it |
+| `make final`, `make gds` | fill and netlist, GDS |
 | `make signoff` | everything from the checkout to GDS, then `signoff run signoff/ime.toml` and the project's own checks (`make own_checks`) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
