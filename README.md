@@ -116,7 +116,7 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`) beside the flow
 through detailed placement, then the placed constraint, macro and supply
 checks beside an early sign-off run on the placed database, and the
-floorplan and scan targets. It took CI_TIME in a clean clone on 15 cores
+floorplan and scan targets. It took about 17 minutes (placement 882 s beside the function checks' 199 s) in a clean clone of commit 1dcb4e4 on 15 cores
 and prints `N passed, N failed`.
 
 | Command | Result |
