@@ -192,9 +192,23 @@ buffers of the flow's own over the leaf drivers (a narrower spread, 101 ps,
 but 6 ps later); a BUFx24 at the pin (-15 ps on the mean); a second trunk
 buffer halfway and a BUFx24 root (both later by 8 to 20 ps, since the
 builder moved an unfixed trunk buffer to its root and its root drove the
-long first branches). The next attempt needs the leaf drivers' inputs
-balanced before the port balance, for instance a planned trunk and H-tree
-to fixed taps by strip, with the tree builder only below the taps.
+long first branches). By strip and by 52 um band of height, the
+leaf drivers' inputs of the bare tree read (placement estimate, SS):
+
+=================  ============  =====================  =========
+Strip              Leaf drivers  Input arrival (ps)     Mean (ps)
+=================  ============  =====================  =========
+S1                 306           327.4 to 410.3         377.8
+S2                 293           305.1 to 330.2         320.3
+South arm          589           309.8 to 372.1         336.9
+=================  ============  =====================  =========
+
+The builder's root stands at the centre of all leaf drivers, east of
+column WB, so S1's branches cross WB and arrive 57.5 ps later on average than
+S2's, although the clock pin lies below S1. The next attempt should plan the
+trunk from the pin: a tap for each strip (S1 straight north of the pin, S2
+and the south arm east of it), the tap nets built by the tree builder, and
+the taps' arrivals matched before the port balance.
 
 Scan enable tree
 ----------------
@@ -208,3 +222,16 @@ estimate. With it, the clock tree stage of route-3's tree ended as before
 (setup +1.1 ps, hold +3.0 ps, the same 1,692 + 202 hold buffers), in a
 scratch build. It is in the flow from commit 7f51f32, which has not been
 routed.
+
+One script for the repair rounds
+--------------------------------
+
+Commit 7f51f32 folds the three rounds into ``flow/repair_round.tcl``
+(``IME_ROUND`` 1 to 3), with the tie cells and the slew repair without the
+delay cells in the first round too. Its first round ran in a scratch build
+on route-3's detailed route and its extraction, and was stopped at the
+detailed route: the same clock repair as route-3's first round (five port
+buffers, one leaf split, one register moved), 4 tie cells, 36 slew
+violations repaired with 34 buffers and 12 resizes, 256 hold buffers, hold
++5.0 ps at FF and +5.7 ps at SS in its own view, 312 cells added or resized
+and 618 nets to reroute. It has not been routed.
