@@ -123,7 +123,7 @@ $(OUT)/7_stitch.odb: $(OUT)/7_stitch.hash
 	$(OPENROAD) -threads $(THREADS) -log $(LOGS)/7_stitch.log flow/stitch.tcl
 
 $(OUT)/8_cts.hash: $(OUT)/7_stitch.odb FORCE
-	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/clock_util.tcl flow/strips.tcl flow/scan_enable.tcl flow/clock_leaves.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
+	$(call hash,$< $(SDC) flow/platform.tcl flow/cts.tcl flow/clock_plan.tcl flow/clock_util.tcl flow/strips.tcl flow/scan_enable.tcl flow/clock_leaves.tcl flow/balance_ports.tcl,$(CLK_PERIOD))
 
 $(OUT)/8_cts.odb: $(OUT)/8_cts.hash
 	$(OPENROAD) -threads $(CTS_THREADS) -log $(LOGS)/8_cts.log flow/cts.tcl

@@ -51,11 +51,6 @@ proc clock_from_buffer {iterms net} {
   drive_from_centre $buffer_master clkbuf_port_$added clknet_port_$added $iterms [list A $net] Y
 }
 
-# The clock input of a buffer or a clock gate
-proc clock_input {inst} {
-  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-
 # Name the clock gate, or the root, above a clock net
 # The clones of one clock gate share its enable, so they form one domain.
 proc clock_domain {net} {

@@ -44,6 +44,11 @@ proc net_driver {net} {
   return NULL
 }
 
+# The clock input of a buffer or a clock gate
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 # Centre of a list of cell pins, in database units
 proc pins_centre {iterms} {
   set x 0

@@ -33,59 +33,134 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [dict size $sram_clocks] SRAM clock pins"
 
-# Build the scan enable tree from the floorplan
+# Plan the tree of clk, then the scan enable tree
+# The clock gates are cloned first, since each clone takes scan_en at its
+# test enable.
 source $flow_dir/clock_util.tcl
 source $flow_dir/strips.tcl
+source $flow_dir/clock_plan.tcl
 source $flow_dir/scan_enable.tcl
 
-# Build the trees of clk and hclk
-# The tree builder's dummy load (CKINVDCx5p33) has no layout in the
+# Repair the enables of the cloned clock gates
+estimate_parasitics -placement
+repair_design
+
+# Build the trees of the taps and of hclk
+# Only the listed nets are built, so the trunk stays as planned. With the
+# builder's default clusters, a cluster buffer drove 25 leaf drivers over
+# about 50 um (120 ps at SS); clusters of at most 12 within 30 um halve
+# that load. The builder's dummy load (CKINVDCx5p33) has no layout in the
 # platform's LEF, so none is used.
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -clk_nets "[lmap tap $taps {string cat clk_tap_ $tap}] hclk" \
+  -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# Hang each SRAM clock pin on the register tree
-# Each SRAM gets its own clock buffer at its pin, fed from the ungated net
-# that clocks the nearest ICG. The SRAM is then clocked with the root of
-# that gated branch, about one subtree ahead of the gated write-data
-# registers, which eases the 50 ps hold of its inputs. The long wire
-# carries one buffer input instead of the SRAM's 25 fF.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+# Time the tree as built
+time_built_tree
+estimate_parasitics -placement
+
+# Mean clock arrival at the leaf drivers of each tap
+proc tap_means {} {
+  global tap_pins
+  report_worst_slack -max
+  set means {}
+  dict for {tap pins} $tap_pins {
+    set sum 0.0
+    set count 0
+    foreach iterm $pins {
+      set arrival [clock_arrival $iterm clk]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    dict set means $tap [expr {$sum / $count}]
+  }
+  return $means
+}
+
+# Delay the early taps to the latest
+# A BUFx12 adds about 22 ps at SS. Each round puts one ahead of every tap
+# that is more than half of that early.
+set delay_master [[ord::get_db] findMaster $clock_buffer]
+set delays 0
+for {set round 0} {$round < 8} {incr round} {
+  set means [tap_means]
+  puts "Tap arrivals at SS: [lmap {tap mean} $means {format {%s %.1f} $tap $mean}]"
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early [dict filter $means script {tap mean} {expr {$latest - $mean > 11.0}}]
+  if {[dict size $early] == 0} break
+  foreach tap [dict keys $early] {
+    set tap_inst [$block findInst clkbuf_tap_$tap]
+    set input [$tap_inst findITerm A]
+    set feed [$input getNet]
+    incr delays
+    set delay [odb::dbInst_create $block $delay_master clkbuf_tap_delay_$delays]
+    lassign [$tap_inst getLocation] x y
+    $delay setLocation [expr {$x - ($round + 1) * [$delay_master getWidth]}] $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_tap_delay_$delays]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input connect $net
+  }
+  estimate_parasitics -placement
+}
+puts "Tap delay buffers: $delays"
+
+# Mean clock arrival at the register clock pins
+report_worst_slack -max
+set sum 0.0
+set count 0
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set arrival [clock_arrival $iterm clk]
+  if {$arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
   }
 }
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-dict for {name net_name} $sram_clocks {
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm clk]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  set best_distance 1e12
-  foreach gate $gates {
-    lassign [$gate getLocation] gate_x gate_y
-    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $gate
-      set best_distance $distance
+set register_mean [expr {$sum / $count}]
+puts [format "Register clock arrival at SS: mean %.1f ps over %d pins" $register_mean $count]
+
+# Match each SRAM column to the registers
+# Delay buffers go in after the column's head buffer, so that the trunk's
+# load stays as it was when the taps were matched.
+set sram_lead 100.0
+foreach round {1 2 3 4 5 6 7 8 9 10} {
+  report_worst_slack -max
+  set late 0
+  dict for {column pins} $column_pins {
+    set sum 0.0
+    foreach iterm $pins {
+      set sum [expr {$sum + [clock_arrival $iterm clk]}]
     }
+    set mean [expr {$sum / [llength $pins]}]
+    puts [format "  SRAM column %d: mean clock arrival %.1f ps, target %.1f" $column $mean [expr {$register_mean - $sram_lead}]]
+    if {$register_mean - $sram_lead - $mean <= 11.0} continue
+    incr late
+    set head [$block findInst clkbuf_sram_head_$column]
+    set output [$head findITerm Y]
+    set net [$output getNet]
+    incr delays
+    set delay [odb::dbInst_create $block $delay_master clkbuf_tap_delay_$delays]
+    lassign [$head getLocation] x y
+    $delay setLocation [expr {$x + $round * [$delay_master getWidth]}] $y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clk_tap_delay_$delays]
+    $delay_net setSigType CLOCK
+    $output disconnect
+    $output connect $delay_net
+    [$delay findITerm A] connect $delay_net
+    [$delay findITerm Y] connect $net
   }
-  set parent [[$best findITerm CLK] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_[string map {. _} $name]]
-  set offset [expr {[$inst getOrient] eq "MY" ? 0 : -[$buffer_master getWidth]}]
-  $buffer setLocation [expr {$x + $offset}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "  %-22s from %-30s next to %s, %.1f um away" $name [$parent getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  if {$late == 0} break
+  estimate_parasitics -placement
 }
 
 # Keep the bare tree for study of the steps below
@@ -109,6 +184,65 @@ report_clock_skew -hold -scenes FF
 # Repair setup
 repair_timing -setup -setup_margin 5 -repair_tns 100
 say_slack "setup"
+
+# Delay the capture clock of what setup repair leaves
+# Paths from S2 into the south arm launch late under the middle tap and
+# capture early under a south tap, and one of them kept -14.6 ps after
+# repair (attempt 3, an 800 ps datapath). Such an endpoint's leaf driver gets
+# a buffer ahead of its clock input when the paths from its registers have
+# 40 ps to spare. Hold repair below takes up the hold that this costs.
+set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set skewed 0
+foreach round {1 2 3} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set changed {}
+  foreach end $ends {
+    lassign $end pin slack
+    set endpoint [sta::sta_to_db_pin $pin]
+    if {$endpoint eq "" || $endpoint eq "NULL"} continue
+    set clock_pin [[$endpoint getInst] findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set leaf_net [$clock_pin getNet]
+    set driver [net_driver $leaf_net]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![regexp {^(BUF|ICG)} [[$leaf getMaster] getName]] || [$leaf getName] in $changed} continue
+    set pins {}
+    foreach sink [$leaf_net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set timing [timing_pin [[$sink getInst] getName] CLK]
+      if {$timing ne ""} {
+        lappend pins $timing
+      }
+    }
+    set onward [find_timing_paths -from $pins -path_delay max -scenes SS]
+    set spare [expr {[llength $onward] > 0 ? [get_property [lindex $onward 0] slack] : 1e6}]
+    if {$spare < 40.0} continue
+    set input [clock_input $leaf]
+    set feed [$input getNet]
+    incr skewed
+    lappend changed [$leaf getName]
+    set buffer [odb::dbInst_create $block $skew_master clkbuf_skew_$skewed]
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_skew_$skewed]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    puts [format "  %s: %.1f ps, clock of %s delayed (%.1f ps to spare after it)" [get_full_name $pin] \
+      $slack [$leaf getName] $spare]
+  }
+  if {[llength $changed] == 0} break
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+say_slack "skewed"
 
 # Open the SRAM pin channels for hold buffers
 # The soft blockages only kept global placement out of them.
