@@ -133,6 +133,12 @@ report_cts: $(OUT)/8_cts.odb
 	IME_MODE=func $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_func.log flow/report_cts.tcl
 	IME_MODE=shift $(OPENROAD) -threads $(THREADS) -log $(LOGS)/report_cts_shift.log flow/report_cts.tcl
 
+# Clock tree picture of the built tree
+.PHONY: picture_clock
+picture_clock: $(OUT)/8_cts.odb
+	IME_STAGE=8_cts $(OPENROAD) -threads $(THREADS) -log $(LOGS)/dump_clock.log flow/dump_clock.tcl
+	python3 scripts/clock_picture.py $(OUT)/clock_tree.txt doc/images/ime_clock_tree.png
+
 # Routing, filler and GDS
 .PHONY: grt drt final gds signoff own_checks
 ROUTE_THREADS ?= 8
