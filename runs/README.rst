@@ -109,6 +109,39 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 11,543
      - 54.4%
      - r012
+   * - tree-2 (scratch)
+     - 
+     - clock tree stage (placement estimate)
+     - -27.3
+     - 
+     - +3.2
+     - 
+     - 
+     - 
+     - 
+     - r013
+   * - tree-3 (scratch)
+     - 
+     - clock tree stage (placement estimate)
+     - -14.6
+     - -14.6
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - r013
+   * - route-5
+     - 3ad1160
+     - global route (detailed route and repair rounds running)
+     - +2.5
+     - 0
+     - +5.0
+     - 0
+     - 
+     - 
+     - 
+     - r013
 
 
 Overflow is from the global-route estimate of ``make congestion``. Run
@@ -130,3 +163,8 @@ Run route-4 keeps route-3's databases up to its first repair round and adds
 the second and third rounds of commit 9435c15, fill and GDS; its figures are
 those of ``make signoff SIGNOFF_ARGS=--record``, whose hold WNS is the worst
 corner's (FF).
+Runs tree-2 and tree-3 are the second and third clock tree reworks (scratch
+runs a2 and a4 of record r013) at the clock tree stage, in a scratch build
+from route-4's placed database; their slack is the stage's final placement
+estimate. Run route-5 is the flow of commit 3ad1160 from the placed database
+in the working build; its figures are those of global route's estimate.

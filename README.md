@@ -26,15 +26,23 @@ and GDS, and `make signoff SIGNOFF_ARGS=--record` judged it (record r012):
 SIGNOFF PASS, 28 checks passed, every figure of the run written to `runs/signoff.csv`. Hold, slew and setup now pass at every corner of both modes.
 Still open, in [signoff/pending](signoff/pending) with its figure and cause:
 the clock insertion delay of the project's own check (578.5 ps against
-the 450 ps budget), since the clock tree is route-3's. A first rework of the
-tree was judged at the clock tree stage and not routed (record r012).
+the 450 ps budget), since route-4's clock tree is route-3's.
 
-The flow at HEAD differs from route-4's in the clock tree stage (a scan
-enable tree planned by strip, shared clock helpers) and in the repair
-rounds, which one script (`flow/repair_round.tcl`) now runs; it has been run
-through the clock tree stage and global route in a scratch build, not
-through detailed routing, so `make signoff` in a clean checkout of HEAD
-rebuilds a database that has not been signed off.
+The flow at HEAD builds a new clock tree (record r013): a buffer at the pin
+drives a planned trunk to four taps by strip, the tree builder builds each
+tap's tree over leaf clock gates cloned by cluster, the taps are matched,
+and each SRAM column gets its own branch 100 ps ahead of the registers
+([picture](doc/images/ime_clock_tree.png) of its cells by level). Run
+route-5 (commit 3ad1160) took it through the clock tree stage, where the
+project's clock check passes on the placement estimate (`clk` 356.0 to
+413.3 ps, SRAM clock pins 278.6 to 286.9 ps, with 1,299 hold delay cells
+against route-4's 5,242), and through global route (setup +2.5 ps, hold
++5.0 ps, no overflow). Its detailed route, repair rounds and sign-off had
+not finished at the commit that this README describes, so `make signoff` in
+a clean checkout of HEAD builds a database that has not been signed off.
+
+The 1.166 GHz stepping's ECO rounds and sign-off configuration are being
+written against route-4's database and are not part of this commit.
 
 ## Targets and measured results
 
@@ -58,7 +66,7 @@ specification's 3 mW each, so power and IR drop are estimates too.
 | Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-4 | met |
 | Port-register skew, 5% of the period or 30 ps | 29.2 ps at SS, none of 421 registers over 44.6 ps | route-4 | met |
 | Clock-pin slew at TT, at most 60 ps | 48.9 ps, none of 13,497 pins over | route-4 | met |
-| Clock insertion delay at SS, budget 450 ps, registers and SRAM clock pins (own check) | `clk` 373.0 to 578.5 ps (mean 442.2; S1 418.1 to 571.9, S2 406.1 to 578.5, south arm 373.0 to 493.8); SRAM clock pins 280.4 to 389.8 ps; `hclk` 67.7 to 72.5 ps | `make clock_skew` on route-4 | open: pending |
+| Clock insertion delay at SS, budget 450 ps, registers and SRAM clock pins (own check) | `clk` 373.0 to 578.5 ps (mean 442.2; S1 418.1 to 571.9, S2 406.1 to 578.5, south arm 373.0 to 493.8); SRAM clock pins 280.4 to 389.8 ps; `hclk` 67.7 to 72.5 ps. New tree at HEAD: `clk` 356.0 to 413.3 ps, SRAM clock pins 278.6 to 286.9 ps on the placement estimate, not yet routed | `make clock_skew` on route-4; `scripts/clock_skew.tcl` on route-5's clock tree database | open: pending |
 | Slew, capacitance and fanout of Liberty and the SDC | met at every corner (route-3: 12 pins over 320 ps at SS) | route-4 | met |
 | Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 2.44%, VSS 2.37% (117.67 mW, fed at the M9 pins) (estimate: SRAMs at 3 mW each) | route-4 | met |
 | Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | sign-off bench | met |
@@ -101,10 +109,10 @@ Coverage and mutants run in CI at every landing. The sign-off figures of
 route-4 stand in `runs/signoff.csv`.
 
 Open: the clock insertion delay (own check), with its figure and cause in
-[signoff/pending](signoff/pending); the tree has to be redesigned, and the
-first attempt (record r012) is not in the flow. The flow at HEAD (scan
-enable tree, one repair-round script) has not been routed. The 1.166 GHz
-stepping and its ECO rounds have not started. The four mutants that survive
+[signoff/pending](signoff/pending). The flow at HEAD (the tree by taps of
+record r013, the scan enable tree, one repair-round script) has been run
+through global route (run route-5) and not yet through detailed routing and
+sign-off. The 1.166 GHz stepping is not signed off. The four mutants that survive
 are argued in [runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst),
 and the weaknesses found and not closed are in the review table of
 [doc/design_review.rst](doc/design_review.rst).
@@ -130,6 +138,7 @@ and prints `N passed, N failed`.
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
 | `make handoff` | hand-off views in `build/ime/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
+| `make picture_clock` | the clock tree of `clk` by level over its sinks, `doc/images/ime_clock_tree.png` |
 | `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks of the placed database |
 | `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture of the placed database |
 | `python3 model/gen_cases.py tests/cases` | regenerates the bench's cases |
