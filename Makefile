@@ -244,3 +244,4 @@ signoff: $(OUT)/11_final.gds
 	  tail -60 $(LOGS)/signoff.log; $(MAKE) -k own_checks || status=1; exit $$status
 
 -include scripts/checks.mk
+-include eco/eco.mk

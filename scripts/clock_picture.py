@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Clock tree picture of ime"""
 
-import struct
 import sys
-import zlib
+
+from png_writer import write_png
 
 LEVEL_COLOURS = [
     (200, 30, 30), (235, 120, 20), (200, 165, 0), (120, 170, 20), (20, 140, 60), (0, 160, 160),
@@ -26,18 +26,6 @@ GLYPHS = {
 
 def level_colour(level):
     return LEVEL_COLOURS[min(level, len(LEVEL_COLOURS)) - 1]
-
-
-def write_png(path, pixels):
-    width, height = len(pixels[0]), len(pixels)
-    raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-    with open(path, "wb") as png:
-        png.write(b"\x89PNG\r\n\x1a\n")
-        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        png.write(chunk(b"IEND", b""))
 
 
 def main(tree_path, png_path, width=900):

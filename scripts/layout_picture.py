@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Layout picture of ime: SRAMs, and cells coloured by the unit that their register names give."""
 
-import struct
 import sys
-import zlib
+
+from png_writer import write_png
 
 COLOURS = {
     "u_rotator": (70, 110, 200), "u_cur_align": (90, 170, 220), "u_pe_array": (60, 160, 90),
@@ -48,14 +48,7 @@ def main(boxes_path, png_path):
         cells += 1
 
     # Write the PNG
-    raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-    with open(png_path, "wb") as png:
-        png.write(b"\x89PNG\r\n\x1a\n")
-        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)))
-        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        png.write(chunk(b"IEND", b""))
+    write_png(png_path, pixels)
     print(f"painted {cells} cells and {macros} macros into {png_path} ({WIDTH}x{height})")
 
 

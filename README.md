@@ -41,8 +41,13 @@ against route-4's 5,242), and through global route (setup +2.5 ps, hold
 not finished at the commit that this README describes, so `make signoff` in
 a clean checkout of HEAD builds a database that has not been signed off.
 
-The 1.166 GHz stepping's ECO rounds and sign-off configuration are being
-written against route-4's database and are not part of this commit.
+The 1.166 GHz stepping has one ECO round (`eco/round1.tcl`, run step-1,
+record r014): on route-4's database it swaps 39 LVT cells of the worst paths
+to SLVT, which takes setup at 857.6 ps from -29.2 to +5.3 ps at SS with hold
+unchanged, and touches 0.06% of the instances. `signoff run
+signoff/ime_step.toml` passed every check but `record`, since no recording
+run was made, so the stepping is not signed off. It has to be run again on
+route-5 once that is signed off.
 
 ## Targets and measured results
 
@@ -62,7 +67,7 @@ specification's 3 mW each, so power and IR drop are estimates too.
 | Fabric clock 400 MHz (2.5 ns), setup at SS | met (every setup item of sign-off passes) | route-4 | met |
 | Scan shift 10 ns, setup | met | route-4 | met |
 | Hold at SS, TT and FF, 8 ps uncertainty | +5.2 ps at SS, +10.1 at TT, +5.0 at FF, no failing endpoint (route-3: -6.4 ps at SS on 2 endpoints) | route-4 | met |
-| Core clock 1.166 GHz (857.6 ps) by ECO rounds | not run | | open |
+| Core clock 1.166 GHz (857.6 ps) by ECO rounds, at most 4% of instances touched, SLVT at most 25% | setup +5.3 ps at SS after round 1 (route-4 at 857.6 ps: -29.2 ps, 51 endpoints); hold +5.2 / +10.1 / +5.0 ps; 39 SLVT swaps, 0.06% of 70,796 instances; SLVT 0.06%; sign-off of `ime-step` 29 passed, `record` failed (no recording run) | step-1 on route-4 | open: not recorded |
 | Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-4 | met |
 | Port-register skew, 5% of the period or 30 ps | 29.2 ps at SS, none of 421 registers over 44.6 ps | route-4 | met |
 | Clock-pin slew at TT, at most 60 ps | 48.9 ps, none of 13,497 pins over | route-4 | met |
@@ -138,6 +143,8 @@ and prints `N passed, N failed`.
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
 | `make handoff` | hand-off views in `build/ime/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
+| `make step_round1`, `make step_gds` | the stepping's ECO round on the base's final database, and its GDS, in `build/ime/step/` |
+| `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then the stepping's own checks (`make step_checks`: touched instances, SRAM places, SLVT share) |
 | `make picture_clock` | the clock tree of `clk` by level over its sinks, `doc/images/ime_clock_tree.png` |
 | `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks of the placed database |
 | `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture of the placed database |
