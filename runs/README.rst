@@ -132,7 +132,7 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 
      - r013
    * - step-1
-     - (this commit)
+     - 6eb0d16
      - stepping round 1 on route-4 at 857.6 ps, sign-off (not recorded)
      - +5.3
      - 0
@@ -144,12 +144,12 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - r014
    * - route-5
      - 3ad1160
-     - global route (detailed route and repair rounds running)
-     - +2.5
+     - detailed route (repair rounds running)
+     - -11.9
+     - -11.9
+     - -9.7 (FF)
      - 0
-     - +5.0
      - 0
-     - 
      - 
      - 
      - r013
@@ -178,7 +178,9 @@ Runs tree-2 and tree-3 are the second and third clock tree reworks (scratch
 runs a2 and a4 of record r013) at the clock tree stage, in a scratch build
 from route-4's placed database; their slack is the stage's final placement
 estimate. Run route-5 is the flow of commit 3ad1160 from the placed database
-in the working build; its figures are those of global route's estimate.
+in the working build; its slack is that of the first repair round's view of
+the detailed route's extraction, before the round's repairs, and its overflow
+and DRC those of global and detailed route.
 Run step-1 is the stepping's first ECO round (``eco/round1.tcl``) on copies of
 route-4's final database and synthesis netlist in a scratch build, with
 ``signoff run signoff/ime_step.toml``; its slack is sign-off's at 857.6 ps.

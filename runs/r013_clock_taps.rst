@@ -152,6 +152,45 @@ Overflow                    0                       0
 
 Route-4's global route is route-2's (record r010).
 
-The detailed route, the three repair rounds and sign-off of route-5 were
-started from this database and had not finished when this record was
+Detailed route and the clock on the routed wires
+------------------------------------------------
+
+The detailed route took 1 h 32 min on 14 threads (peak 34.6 GB) and ended
+with no violation. A first start was killed by the kernel's out-of-memory
+killer 16 minutes in, while a scratch sign-off run shared the machine, and
+the stage was run again. The project's clock check on its extraction
+(``scripts/clock_skew.tcl``, the platform's rules, SS)::
+
+  clk at SS: 13385 registers, insertion delay min 304.2 max 394.3 mean 354.4 ps, global skew 90.1 ps
+  FAIL  421 port registers within 55.1 ps of their own mean (366.9 ps), allowed 44.6 ps
+  ok    421 port registers within 42.6 ps of the mean of every register (354.4 ps), allowed 44.6 ps
+  SRAM clock pins at SS: 12, 261.4 to 283.7 ps
+    S1          3222 registers, 355.7 to 394.3 ps (mean 378.7), skew 38.6 ps
+    S2          3567 registers, 344.4 to 377.5 ps (mean 363.7), skew 33.2 ps
+    south arm   6596 registers, 304.2 to 361.3 ps (mean 337.4), skew 57.1 ps
+
+Every register and SRAM clock pin is now within the 450 ps budget, 184 ps
+below route-4's latest register. The routed wires are faster than the
+clock tree stage's M5 estimate, and more so on the long trunk to the east
+taps, so the south arm moved 48 ps earlier and S1 only 8: the taps that were
+matched on the estimate stand up to 41 ps apart on the extraction. The
+port registers therefore spread beyond the limit around their own mean,
+with the early ones in the south arm. This is what the first repair round's
+clock repair is for, and it buffered four early groups of port registers
+(32 to 43 ps early against the window of 30 ps).
+
+The first repair round read, on the same extraction::
+
+  extracted  setup SS -11.9 ps (TNS -11.9), hold FF -9.7 ps (TNS -294.7)
+  4 port register groups buffered, 0 clock nets over 55.0 ps of slew, 0 leaves split
+  4 tie cells added
+  [INFO RSZ-0034] Found 30 slew violations.
+  [INFO RSZ-0032] Inserted 281 hold buffers.
+  repaired   setup SS 13.6 ps (TNS 0.0), hold FF 5.0 ps (TNS 0.0)
+  328 cells added or resized
+  646 nets rerouted
+
+Route-3's first round had started from +6.1 ps of setup and -15.9 ps of hold
+and ended at +6.1 and +5.0. The round's detailed route, the second and third
+rounds and sign-off of route-5 had not finished when this record was
 written.
