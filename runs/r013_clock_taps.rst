@@ -191,6 +191,31 @@ The first repair round read, on the same extraction::
   646 nets rerouted
 
 Route-3's first round had started from +6.1 ps of setup and -15.9 ps of hold
-and ended at +6.1 and +5.0. The round's detailed route, the second and third
-rounds and sign-off of route-5 had not finished when this record was
-written.
+and ended at +6.1 and +5.0. The round's detailed route took 35 minutes
+(peak 38.3 GB) and ended with no violation. On its extraction the clock
+check passes at both corners::
+
+  clk at SS: 13385 registers, insertion delay min 304.5 max 394.5 mean 354.3 ps, global skew 90.0 ps
+  ok    421 port registers within 43.3 ps of their own mean (367.4 ps), allowed 44.6 ps
+  ok    421 port registers within 40.1 ps of the mean of every register (354.3 ps), allowed 44.6 ps
+  SRAM clock pins at SS: 12, 254.7 to 283.4 ps
+    S1          3222 registers, 355.7 to 394.5 ps (mean 378.8), skew 38.7 ps
+    S2          3567 registers, 344.5 to 377.5 ps (mean 363.7), skew 33.1 ps
+    south arm   6596 registers, 304.5 to 360.8 ps (mean 337.3), skew 56.3 ps
+  CLOCK SKEW PASS
+  clk at FF: 13385 registers, insertion delay min 196.5 max 245.4 mean 223.3 ps, global skew 48.9 ps
+  SRAM clock pins at FF: 12, 162.5 to 181.7 ps
+  CLOCK SKEW PASS
+
+The port registers pass with 1.3 ps to spare around their own mean, so the
+second and third rounds, which do not repair the clock, must not move them.
+The second round read setup +13.1 ps and hold -2.8 ps on one endpoint at FF
+on the same extraction and added 14 hold buffers (28 nets rerouted).
+
+The same database read at the stepping's 857.6 ps (``eco/common.tcl``,
+extraction at SS, TT and FF) gives setup -22.1 ps at SS with a TNS of
+-165.0 ps on 20 endpoints, against route-4's -29.2 ps, -365.4 ps and 51
+endpoints (record r014).
+
+The second round's detailed route, the third round and sign-off of route-5
+had not finished when this record was written.

@@ -37,11 +37,12 @@ route-5 (commit 3ad1160) took it through the clock tree stage, where the
 project's clock check passes on the placement estimate (`clk` 356.0 to
 413.3 ps, SRAM clock pins 278.6 to 286.9 ps, with 1,299 hold delay cells
 against route-4's 5,242), through global route (setup +2.5 ps, hold
-+5.0 ps, no overflow) and detailed route (no violation). On the extraction
-of its detailed route every clock pin is within the budget (`clk` 304.2 to
-394.3 ps, SRAM clock pins 261.4 to 283.7 ps), and its first repair round
-ended at +13.6 ps setup and +5.0 ps hold in its own view. Its later repair
-rounds and sign-off had not finished at the commit that this README
++5.0 ps, no overflow), detailed route (no violation) and its first repair
+round. On the extraction of the first round's routed database the project's
+clock check passes at SS and FF: `clk` 304.5 to 394.5 ps and SRAM clock pins
+254.7 to 283.4 ps at SS, port registers within 43.3 ps of their own mean
+(44.6 ps allowed), and setup reads +13.1 ps at SS. Its second and third
+repair rounds and sign-off had not finished at the commit that this README
 describes, so `make signoff` in a clean checkout of HEAD builds a database
 that has not been signed off.
 
@@ -75,7 +76,7 @@ specification's 3 mW each, so power and IR drop are estimates too.
 | Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-4 | met |
 | Port-register skew, 5% of the period or 30 ps | 29.2 ps at SS, none of 421 registers over 44.6 ps | route-4 | met |
 | Clock-pin slew at TT, at most 60 ps | 48.9 ps, none of 13,497 pins over | route-4 | met |
-| Clock insertion delay at SS, budget 450 ps, registers and SRAM clock pins (own check) | `clk` 373.0 to 578.5 ps (mean 442.2; S1 418.1 to 571.9, S2 406.1 to 578.5, south arm 373.0 to 493.8); SRAM clock pins 280.4 to 389.8 ps; `hclk` 67.7 to 72.5 ps. New tree at HEAD (route-5, before its repair rounds): `clk` 304.2 to 394.3 ps, SRAM clock pins 261.4 to 283.7 ps on the extraction of the detailed route | `make clock_skew` on route-4; `scripts/clock_skew.tcl` on route-5's detailed route | open: pending until route-5 signs off |
+| Clock insertion delay at SS, budget 450 ps, registers and SRAM clock pins (own check) | `clk` 373.0 to 578.5 ps (mean 442.2; S1 418.1 to 571.9, S2 406.1 to 578.5, south arm 373.0 to 493.8); SRAM clock pins 280.4 to 389.8 ps; `hclk` 67.7 to 72.5 ps. New tree at HEAD (route-5 after its first repair round): `clk` 304.5 to 394.5 ps (S1 355.7 to 394.5, S2 344.5 to 377.5, south arm 304.5 to 360.8), SRAM clock pins 254.7 to 283.4 ps, check passing at SS and FF | `make clock_skew` on route-4; `scripts/clock_skew.tcl` on route-5's first repair round | open: pending until route-5 signs off |
 | Slew, capacitance and fanout of Liberty and the SDC | met at every corner (route-3: 12 pins over 320 ps at SS) | route-4 | met |
 | Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 2.44%, VSS 2.37% (117.67 mW, fed at the M9 pins) (estimate: SRAMs at 3 mW each) | route-4 | met |
 | Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | sign-off bench | met |
