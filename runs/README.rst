@@ -144,10 +144,10 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - r014
    * - route-5
      - 3ad1160
-     - repair round 1 (rounds 2 and 3 running)
+     - repair round 2 (round 3 running)
      - +13.1
      - 0
-     - -2.8 (FF)
+     - +1.2 (FF)
      - 0
      - 0
      - 
@@ -178,9 +178,9 @@ Runs tree-2 and tree-3 are the second and third clock tree reworks (scratch
 runs a2 and a4 of record r013) at the clock tree stage, in a scratch build
 from route-4's placed database; their slack is the stage's final placement
 estimate. Run route-5 is the flow of commit 3ad1160 from the placed database
-in the working build; its slack is the second round's view of the
-extraction of the first round's routed database, before the second round's
-repairs, and its overflow and DRC those of global route and of the first
+in the working build; its slack is the third round's view of the
+extraction of the second round's routed database, before the third round's
+repairs, and its overflow and DRC those of global route and of the second
 round's detailed route.
 Run step-1 is the stepping's first ECO round (``eco/round1.tcl``) on copies of
 route-4's final database and synthesis netlist in a scratch build, with

@@ -217,5 +217,17 @@ extraction at SS, TT and FF) gives setup -22.1 ps at SS with a TNS of
 -165.0 ps on 20 endpoints, against route-4's -29.2 ps, -365.4 ps and 51
 endpoints (record r014).
 
-The second round's detailed route, the third round and sign-off of route-5
-had not finished when this record was written.
+The second round's detailed route took 42 minutes and ended with no
+violation. The third round read its extraction::
+
+  extracted  setup SS 13.1 ps (TNS 0.0), hold FF 1.2 ps (TNS 0.0)
+  [INFO RSZ-0032] Inserted 2 hold buffers.
+  repaired   setup SS 13.1 ps (TNS 0.0), hold FF 5.0 ps (TNS 0.0)
+  2 cells added or resized
+  4 nets rerouted
+
+So no endpoint misses setup or hold on the second round's routed database
+in the flow's view, and the third round restores the 5 ps hold margin.
+Route-4 had ended its rounds at +6.0 ps of setup. The third round's
+detailed route, fill, GDS and sign-off of route-5 had not finished when
+this record was written.
