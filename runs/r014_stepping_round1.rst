@@ -23,18 +23,18 @@ At SS this session agrees with sign-off (route-4's +6.0 ps at 892.8 ps, less
 round, against +140.7 ps here, which was not followed up since setup is
 judged at SS. The 51 failing endpoints at SS fall into eight classes:
 
-==========================================================================  =========  ==========
-Start and end                                                               Endpoints  Worst (ps)
-==========================================================================  =========  ==========
-``u_pe_array.win_row`` to ``u_pe_array.pair_q``                            2          -29.2
-``u_fill.beat_valid_q`` to the window staging clock gates                   1          -22.3
-``cost`` to the tracker bank clock gates                                    2          -22.1
-``cur_row`` to ``u_pe_array.pair_q``                                        4          -20.1
-``u_result_buf.load_q`` to ``u_result_buf.entry_q``                         31         -14.7
-``u_rotator.g_row[*].swap16_select`` to ``u_pe_array.win_row``              5          -11.5
-``u_merge.row_q`` to ``u_merge.addend_a``                                   3          -6.7
-``u_merge.mv_cost_cell`` to ``cost``                                        3          -2.2
-==========================================================================  =========  ==========
+==============================================================  =========  ==========
+Start and end                                                   Endpoints  Worst (ps)
+==============================================================  =========  ==========
+``u_pe_array.win_row`` to ``u_pe_array.pair_q``                 2          -29.2
+``u_fill.beat_valid_q`` to the window staging clock gates       1          -22.3
+``cost`` to the tracker bank clock gates                        2          -22.1
+``cur_row`` to ``u_pe_array.pair_q``                            4          -20.1
+``u_result_buf.load_q`` to ``u_result_buf.entry_q``             31         -14.7
+``u_rotator.g_row[*].swap16_select`` to ``u_pe_array.win_row``  5          -11.5
+``u_merge.row_q`` to ``u_merge.addend_a``                       3          -6.7
+``u_merge.mv_cost_cell`` to ``cost``                            3          -2.2
+==============================================================  =========  ==========
 
 The worst path starts at an SDFHx1 whose QN drives 20.5 fF (166 ps, 263 ps
 of slew) and runs through 14 gates of the absolute difference and its carry
@@ -64,19 +64,19 @@ BUFx5, OR4x1 and MAJx2 at the middle of their tables), and the swapped
 gates were mostly wide ones (9 OA211x2, 7 AO221x1, 4 BUFx5). After the round
 the same classes read, in the same session:
 
-==========================================================================  =========  ==========
-Start and end                                                               Endpoints  Worst (ps)
-                                                                            under 20   
-==========================================================================  =========  ==========
-``u_result_buf.load_q`` to ``u_result_buf.entry_q``                         59         +5.3
-``u_merge.mv_cost_cell`` to ``cost``                                        75         +5.3
-``cur_row`` to ``u_pe_array.pair_q``                                        8          +6.3
-``u_pe_array.win_row`` to ``u_pe_array.pair_q``                             9          +6.7
-``cost`` to the tracker bank clock gates                                    10         +7.4
-``u_rotator.g_row[*].swap16_select`` to ``u_pe_array.win_row``              3          +10.3
-``u_merge.row_q`` to ``u_merge.addend_a``                                   4          +12.2
-``u_fill.beat_valid_q`` to the window staging clock gates                   1          +16.5
-==========================================================================  =========  ==========
+==============================================================  =========  ==========
+Start and end                                                   Endpoints  Worst (ps)
+                                                                under 20
+==============================================================  =========  ==========
+``u_result_buf.load_q`` to ``u_result_buf.entry_q``             59         +5.3
+``u_merge.mv_cost_cell`` to ``cost``                            75         +5.3
+``cur_row`` to ``u_pe_array.pair_q``                            8          +6.3
+``u_pe_array.win_row`` to ``u_pe_array.pair_q``                 9          +6.7
+``cost`` to the tracker bank clock gates                        10         +7.4
+``u_rotator.g_row[*].swap16_select`` to ``u_pe_array.win_row``  3          +10.3
+``u_merge.row_q`` to ``u_merge.addend_a``                       4          +12.2
+``u_fill.beat_valid_q`` to the window staging clock gates       1          +16.5
+==============================================================  =========  ==========
 
 A swap leaves every wire in place, so no second round was needed to
 reroute, and the round's own view equals sign-off's to 0.1 ps.
@@ -110,17 +110,17 @@ period as 0.8576 ns against the locked limit of at most 0.8928 ns, and the
 setup uncertainty as the locked 26.8 ps. Setup in ``func`` read +131.1 ps at
 TT and +196.4 ps at FF, and the power workload ran at 857.6 ps.
 
-=========================================  =====================  =====================
-Item                                       route-4 at 857.6 ps    step-1
-=========================================  =====================  =====================
-Setup, SS, ``func``                        -29.2 ps, 51 ends      +5.3 ps
-Hold, SS / TT / FF                         +5.2 / +10.1 / +5.0    +5.2 / +10.1 / +5.0 ps
-Cells swapped to SLVT                      0                      39
-Touched instances (limit 4%, 2,831)        0                      39 (0.06%)
-SLVT share of cells (limit 25%)            0%                     0.06%
-Power (workload, TT)                       117.67 mW at 892.8     120.84 mW
-Static IR drop, worst rail                 2.44% at 892.8         2.53%
-=========================================  =====================  =====================
+===================================  ===================  ======================
+Item                                 route-4 at 857.6 ps  step-1
+===================================  ===================  ======================
+Setup, SS, ``func``                  -29.2 ps, 51 ends    +5.3 ps
+Hold, SS / TT / FF                   +5.2 / +10.1 / +5.0  +5.2 / +10.1 / +5.0 ps
+Cells swapped to SLVT                0                    39
+Touched instances (limit 4%, 2,831)  0                    39 (0.06%)
+SLVT share of cells (limit 25%)      0%                   0.06%
+Power (workload, TT)                 117.67 mW at 892.8   120.84 mW
+Static IR drop, worst rail           2.44% at 892.8       2.53%
+===================================  ===================  ======================
 
 Route-4's setup and hold at 857.6 ps come from the round's own session
 (extraction of the base), its power and IR drop from record r012 at 892.8 ps.
