@@ -144,7 +144,7 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - r014
    * - route-5
      - 3ad1160
-     - repair round 2 (round 3 running)
+     - repair round 3, fill and GDS (sign-off not run)
      - +13.1
      - 0
      - +1.2 (FF)

@@ -229,5 +229,6 @@ violation. The third round read its extraction::
 So no endpoint misses setup or hold on the second round's routed database
 in the flow's view, and the third round restores the 5 ps hold margin.
 Route-4 had ended its rounds at +6.0 ps of setup. The third round's
-detailed route, fill, GDS and sign-off of route-5 had not finished when
-this record was written.
+detailed route took 34 minutes (peak 36.2 GB) and ended with no violation,
+and fill and GDS followed. The sign-off run of route-5 had only just started
+when this record was written and was stopped, so route-5 is not signed off.

@@ -43,9 +43,10 @@ clock check passes at SS and FF: `clk` 304.5 to 394.5 ps and SRAM clock pins
 254.7 to 283.4 ps at SS, port registers within 43.3 ps of their own mean
 (44.6 ps allowed). After its second round no endpoint misses setup or hold
 in the flow's view of the extraction (setup +13.1 ps at SS, hold +1.2 ps at
-FF). Its third repair round, fill, GDS and sign-off had not finished at the
-commit that this README describes, so `make signoff` in a clean checkout of
-HEAD builds a database that has not been signed off.
+FF). Its third repair round, fill and GDS were built, but its sign-off run
+had not been made at the commit that this README describes, so `make
+signoff` in a clean checkout of HEAD builds a database that has not been
+signed off.
 
 The 1.166 GHz stepping has one ECO round (`eco/round1.tcl`, run step-1,
 record r014): on route-4's database it swaps 39 LVT cells of the worst paths
