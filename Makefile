@@ -34,10 +34,13 @@ place: $(OUT)/6_dpl.odb
 
 # Rewrite a stage's hash only when the content of its inputs changes
 # A new checkout gives every file a new date, so stages follow content.
+# Each make writes its own scratch file, so that two makes in one build
+# folder can check the same stage side by side.
 define hash
 	@mkdir -p $(@D) $(LOGS)
-	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; \
+	  else mv $@.new.$$$$ $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Synthesis
@@ -190,7 +193,25 @@ $(eval $(call repair_round,1,10_drt,10_eco))
 $(eval $(call repair_round,2,10_eco,10_eco2))
 $(eval $(call repair_round,3,10_eco2,10_eco3))
 
-$(OUT)/11_final.hash: $(OUT)/10_eco3.odb FORCE
+# Round 4 mends on the extraction what the repairs judge on their own
+# estimate: slew of routed nets with many loads, and the clock root's row
+# (flow/repair_extracted.tcl).
+.PHONY: eco4
+eco4: $(OUT)/10_eco4.odb
+$(OUT)/10_eco3_extract.hash: $(OUT)/10_eco3.odb FORCE
+	$(call hash,$< flow/platform.tcl flow/extract_db.tcl)
+
+$(OUT)/10_eco3.spef: $(OUT)/10_eco3_extract.hash
+	IME_STAGE=10_eco3 $(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_eco3_extract.log flow/extract_db.tcl
+
+$(OUT)/10_eco4.hash: $(OUT)/10_eco3.odb $(OUT)/10_eco3.spef FORCE
+	$(call hash,$< $(OUT)/10_eco3.spef $(SDC) flow/platform.tcl flow/repair_extracted.tcl,$(CLK_PERIOD) $(ECO_THREADS))
+
+$(OUT)/10_eco4.odb: $(OUT)/10_eco4.hash
+	IME_IN=10_eco3 IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) \
+	  -log $(LOGS)/10_eco4.log flow/repair_extracted.tcl
+
+$(OUT)/11_final.hash: $(OUT)/10_eco4.odb FORCE
 	$(call hash,$< flow/platform.tcl flow/finish.tcl)
 
 $(OUT)/11_final.odb: $(OUT)/11_final.hash
@@ -221,26 +242,40 @@ PYTHON_EXE ?= python3
 picture_final: $(OUT)/11_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/images/ime_final.png 900
 
-# Hand-off views of the final database
+# Hand-off views of both steppings
 # The abstract, parasitics, constraints of both modes and a timing model for
-# each corner, beside the GDS and the netlist.
-.PHONY: handoff
-handoff: $(OUT)/11_final.gds
-	IME_VIEW=physical $(OPENROAD) -threads $(THREADS) -log $(LOGS)/handoff_physical.log flow/handoff.tcl
-	for corner in SS TT FF; do \
-	  IME_VIEW=$$corner $(OPENROAD) -threads $(THREADS) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+# each corner, beside the GDS and the netlist. The stepping's views carry its
+# 857.6 ps clock.
+define handoff_views
+	for view in physical SS TT FF; do \
+	  IME_VIEW=$$view IME_HANDOFF_DB=$(1).odb IME_HANDOFF_DIR=$(2) $(3) $(OPENROAD) -threads $(THREADS) \
+	    -log $(LOGS)/$(4)_$$view.log flow/handoff.tcl || exit 1; \
 	done
-	cp $(OUT)/11_final.gds $(OUT)/handoff/ime.gds
-	cp $(OUT)/11_final.v $(OUT)/handoff/ime.v
-	@ls -l $(OUT)/handoff
+	cp $(1).gds $(2)/ime.gds
+	cp $(1).v $(2)/ime.v
+	@ls -l $(2)
+endef
 
-# Sign-off of the whole block
+.PHONY: handoff handoff_base handoff_step
+handoff: handoff_base handoff_step
+handoff_base: $(OUT)/11_final.gds
+	$(call handoff_views,$(OUT)/11_final,$(OUT)/handoff,,handoff)
+handoff_step: $(OUT)/step/round1.gds
+	$(call handoff_views,$(OUT)/step/round1,$(OUT)/step/handoff,IME_CLK_PERIOD=$(STEP_PERIOD),step_handoff)
+
+# Sign-off of both steppings
 # Every result is rebuilt from the checkout first, then the sign-off command
-# and the project's own checks run on the final database.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# and the project's own checks run on the base's final database and on the
+# stepping's last ECO round.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(OUT)/11_final.gds
-	status=0; signoff run signoff/ime.toml -j 8 $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+SIGNOFF_JOBS ?= 8
+.PHONY: base_signoff
+signoff:
+	status=0; $(MAKE) base_signoff || status=1; $(MAKE) step_signoff || status=1; exit $$status
+
+base_signoff: $(OUT)/11_final.gds
+	status=0; signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	  tail -60 $(LOGS)/signoff.log; $(MAKE) -k own_checks || status=1; exit $$status
 
 -include scripts/checks.mk

@@ -4,10 +4,10 @@ STEP = $(OUT)/step
 STEP_BASE ?= $(OUT)/11_final
 STEP_PERIOD = 857.6
 STEP_SCRIPTS = $(SDC) flow/platform.tcl eco/common.tcl
-STEP_SIGNOFF_JOBS ?= 8
-STEP_SIGNOFF_ARGS ?=
+STEP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+STEP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-.PHONY: step_round1 step_gds step_signoff step_checks step_touch step_macros step_slvt
+.PHONY: step_round1 step_gds step_signoff step_checks step_touch step_macros step_own_checks
 step_round1: $(STEP)/round1.odb
 step_gds: $(STEP)/round1.gds
 
@@ -44,9 +44,9 @@ $(STEP)/round1.gds: $(STEP)/round1.odb
 	@grep -c ERROR $(LOGS)/step_gds.log | grep -qx 0 || { grep ERROR $(LOGS)/step_gds.log | head; rm -f $@; exit 1; }
 
 # Own checks of the stepping
-# Touched cells and SRAM places are compared with the base, and the SLVT
-# share is that of the last round.
-step_checks: step_touch step_macros step_slvt
+# Touched cells and SRAM places are compared with the base. The base's own
+# checks then run on the last round, the SLVT share among them.
+step_checks: step_touch step_macros step_own_checks
 
 step_touch: $(STEP)/round1.odb
 	IME_BASE_DB=$(STEP_BASE).odb IME_CHECK_DB=$< $(OPENROAD) -log $(LOGS)/step_touch.log scripts/eco_touch.tcl
@@ -54,8 +54,9 @@ step_touch: $(STEP)/round1.odb
 step_macros: $(STEP)/round1.odb
 	IME_BASE_DB=$(STEP_BASE).odb IME_CHECK_DB=$< $(OPENROAD) -log $(LOGS)/step_macros.log scripts/eco_macros.tcl
 
-step_slvt: $(STEP)/round1.odb
-	IME_CHECK_DB=$< $(OPENROAD) -log $(LOGS)/step_slvt.log scripts/slvt.tcl
+step_own_checks: $(STEP)/round1.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own_checks FINAL_ODB=$< CHECK_OUT=$(STEP)/checks \
+	  CHECK_LOGS=$(STEP)/checks/logs CHECK_PERIOD=$(STEP_PERIOD)
 
 # Sign-off of the stepping
 step_signoff: $(STEP)/round1.gds

@@ -3,10 +3,10 @@
 source [file dirname [info script]]/platform.tcl
 set out $::env(IME_OUT)
 set view $::env(IME_VIEW)
-set views $out/handoff
+set views $::env(IME_HANDOFF_DIR)
 file mkdir $views
 
-read_db $out/11_final.odb
+read_db $::env(IME_HANDOFF_DB)
 
 # Extract the routed wires once, with the via resistances of sign-off
 # The cut layers have no resistance in the technology LEF. The values are

@@ -2,6 +2,9 @@
 
 FINAL_ODB ?= $(OUT)/11_final.odb
 PLACED_ODB ?= $(OUT)/6_dpl.odb
+CHECK_OUT ?= $(OUT)
+CHECK_LOGS ?= $(LOGS)
+CHECK_PERIOD ?= $(CLK_PERIOD)
 
 .PHONY: own_checks scan_shift four_state utilization slvt clock_skew check_floorplan_final
 
@@ -9,35 +12,36 @@ own_checks: four_state scan_shift utilization slvt clock_skew check_floorplan_fi
 
 # Shift through every chain of the final netlist
 scan_shift: $(FINAL_ODB)
-	THREADS=$(THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) $(OUT)/scan_shift
+	THREADS=$(THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) $(CHECK_OUT)/scan_shift
 
 # Unknown outputs of the RTL after reset
 four_state:
-	RTL="$(RTL)" bash scripts/four_state.sh $(OUT)/four_state
+	RTL="$(RTL)" bash scripts/four_state.sh $(CHECK_OUT)/four_state
 
 # Utilization over the L, placed and final
 utilization: $(PLACED_ODB) $(FINAL_ODB)
-	@mkdir -p $(LOGS)
-	IME_CHECK_DB=$(PLACED_ODB) $(OPENROAD) -log $(LOGS)/utilization_placed.log scripts/utilization.tcl
-	IME_CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(LOGS)/utilization_final.log scripts/utilization.tcl
+	@mkdir -p $(CHECK_LOGS)
+	IME_CHECK_DB=$(PLACED_ODB) $(OPENROAD) -log $(CHECK_LOGS)/utilization_placed.log scripts/utilization.tcl
+	IME_CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(CHECK_LOGS)/utilization_final.log scripts/utilization.tcl
 
 # SLVT share of the final cells
 slvt: $(FINAL_ODB)
-	@mkdir -p $(LOGS)
-	IME_CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(LOGS)/slvt.log scripts/slvt.tcl
+	@mkdir -p $(CHECK_LOGS)
+	IME_CHECK_DB=$(FINAL_ODB) $(OPENROAD) -log $(CHECK_LOGS)/slvt.log scripts/slvt.tcl
 
 # Insertion delay and port register skew at both corners
+# The port register budget follows the clock period that is checked.
 clock_skew: $(FINAL_ODB)
-	@mkdir -p $(LOGS)
+	@mkdir -p $(CHECK_LOGS)
 	status=0; \
 	for corner in SS FF; do \
-	  IME_CHECK_DB=$(FINAL_ODB) IME_CORNER=$$corner $(OPENROAD) -threads $(THREADS) \
-	    -log $(LOGS)/clock_skew_$$corner.log scripts/clock_skew.tcl || status=1; \
+	  IME_CHECK_DB=$(FINAL_ODB) IME_CORNER=$$corner IME_OUT=$(CHECK_OUT) IME_CLK_PERIOD=$(CHECK_PERIOD) $(OPENROAD) -threads $(THREADS) \
+	    -log $(CHECK_LOGS)/clock_skew_$$corner.log scripts/clock_skew.tcl || status=1; \
 	done; \
 	exit $$status
 
 # Floorplan, chains and layers on the final database
 check_floorplan_final: $(FINAL_ODB)
-	@mkdir -p $(LOGS)
+	@mkdir -p $(CHECK_LOGS)
 	IME_CHECK_DB=$(FINAL_ODB) IME_CHECK_STAGE=final $(OPENROAD) -threads $(THREADS) \
-	  -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
+	  -log $(CHECK_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
