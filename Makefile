@@ -193,25 +193,34 @@ $(eval $(call repair_round,1,10_drt,10_eco))
 $(eval $(call repair_round,2,10_eco,10_eco2))
 $(eval $(call repair_round,3,10_eco2,10_eco3))
 
-# Round 4 mends on the extraction what the repairs judge on their own
-# estimate: slew of routed nets with many loads, and the clock root's row
-# (flow/repair_extracted.tcl).
-.PHONY: eco4
+# Rounds 4 and 5 on the extraction of the round before
+# Round 4 mends what the repairs judge on their own estimate: slew of
+# routed nets with many loads, and the clock root's row
+# (flow/repair_extracted.tcl). Round 5 repairs hold on the input port paths
+# at FF alone, with the port budgets counted from the register that sign-off
+# chooses (flow/repair_ports.tcl).
+# $(1) database read, $(2) database written, $(3) script
+define extracted_round
+$(OUT)/$(1)_extract.hash: $(OUT)/$(1).odb FORCE
+	$$(call hash,$$< flow/platform.tcl flow/extract_db.tcl)
+
+$(OUT)/$(1).spef: $(OUT)/$(1)_extract.hash
+	IME_STAGE=$(1) $$(OPENROAD) -threads $$(THREADS) -log $$(LOGS)/$(1)_extract.log flow/extract_db.tcl
+
+$(OUT)/$(2).hash: $(OUT)/$(1).odb $(OUT)/$(1).spef FORCE
+	$$(call hash,$$< $(OUT)/$(1).spef $$(SDC) flow/platform.tcl $(3),$$(CLK_PERIOD) $$(ECO_THREADS))
+
+$(OUT)/$(2).odb: $(OUT)/$(2).hash
+	IME_IN=$(1) IME_THREADS=$$(ECO_THREADS) $$(OPENROAD) -threads $$(ECO_THREADS) \
+	  -log $$(LOGS)/$(2).log $(3)
+endef
+.PHONY: eco4 eco5
 eco4: $(OUT)/10_eco4.odb
-$(OUT)/10_eco3_extract.hash: $(OUT)/10_eco3.odb FORCE
-	$(call hash,$< flow/platform.tcl flow/extract_db.tcl)
+eco5: $(OUT)/10_eco5.odb
+$(eval $(call extracted_round,10_eco3,10_eco4,flow/repair_extracted.tcl))
+$(eval $(call extracted_round,10_eco4,10_eco5,flow/repair_ports.tcl))
 
-$(OUT)/10_eco3.spef: $(OUT)/10_eco3_extract.hash
-	IME_STAGE=10_eco3 $(OPENROAD) -threads $(THREADS) -log $(LOGS)/10_eco3_extract.log flow/extract_db.tcl
-
-$(OUT)/10_eco4.hash: $(OUT)/10_eco3.odb $(OUT)/10_eco3.spef FORCE
-	$(call hash,$< $(OUT)/10_eco3.spef $(SDC) flow/platform.tcl flow/repair_extracted.tcl,$(CLK_PERIOD) $(ECO_THREADS))
-
-$(OUT)/10_eco4.odb: $(OUT)/10_eco4.hash
-	IME_IN=10_eco3 IME_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) \
-	  -log $(LOGS)/10_eco4.log flow/repair_extracted.tcl
-
-$(OUT)/11_final.hash: $(OUT)/10_eco4.odb FORCE
+$(OUT)/11_final.hash: $(OUT)/10_eco5.odb FORCE
 	$(call hash,$< flow/platform.tcl flow/finish.tcl)
 
 $(OUT)/11_final.odb: $(OUT)/11_final.hash

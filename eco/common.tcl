@@ -26,10 +26,14 @@ proc read_step {database spef} {
     }
     read_liberty -corner $corner $sram_lib
   }
-  time_built_tree
+
+  # Read the extraction ahead of the constraints
+  # The port budgets count from the register nearest the mean clock arrival,
+  # which the constraints choose when they are read.
   foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
   }
+  time_built_tree
 }
 
 # Report setup at SS and hold at every corner

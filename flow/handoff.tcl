@@ -74,13 +74,15 @@ if {$view eq "physical"} {
 # loaded, a view can take another corner's clock-to-output delays. The
 # input driving cell of the constraints is left out, since the model would
 # count it into every arc, and the top adds its own driver.
+# The extraction is read first, since the constraints choose the register
+# that the port budgets count from on the timing that they find.
 set corner $view
 read_libraries $corner
+read_spef $views/ime.spef
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 set ::env(IME_MODE) func
 set ::clock_tree_built 1
 read_sdc $flow_dir/ime.sdc
 set_propagated_clock [all_clocks]
-read_spef $views/ime.spef
 write_timing_model -library_name ime_$corner -cell_name ime $views/ime_$corner.lib
