@@ -8,6 +8,11 @@ file mkdir $views
 
 read_db $::env(IME_HANDOFF_DB)
 
+# Read the SLVT views too for the stepping's database
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
+  lappend flavours SL
+}
+
 # Extract the routed wires once, with the via resistances of sign-off
 # The cut layers have no resistance in the technology LEF. The values are
 # the platform's, in ohms.

@@ -19,6 +19,11 @@ proc fail {text} {
 
 puts "Reading $database at $corner"
 read_db $database
+
+# Read the SLVT views too for the stepping's database
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
+  lappend flavours SL
+}
 read_libraries $corner
 set block [ord::get_db_block]
 
