@@ -251,6 +251,21 @@ PYTHON_EXE ?= python3
 picture_final: $(OUT)/11_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/images/ime_final.png 900
 
+# Worst setup and hold paths of a routed database
+# One corner a session, on the database's extraction (scripts/path_excerpts.tcl).
+# The excerpts are written to runs/excerpts/ and committed with the run's
+# record; EXCERPT_DB and RUN name another database and run.
+EXCERPT_DB ?= $(OUT)/11_final
+RUN ?= route-7
+.PHONY: excerpts
+excerpts: $(EXCERPT_DB).spef
+	@mkdir -p runs/excerpts
+	for corner in SS TT FF; do \
+	  IME_CHECK_DB=$(EXCERPT_DB).odb IME_CHECK_SPEF=$(EXCERPT_DB).spef IME_CORNER=$$corner IME_RUN=$(RUN) \
+	    IME_EXCERPT=runs/excerpts/$(RUN)_$$corner.txt $(OPENROAD) -threads $(THREADS) \
+	    -log $(LOGS)/excerpt_$(RUN)_$$corner.log scripts/path_excerpts.tcl || exit 1; \
+	done
+
 # Hand-off views of both steppings
 # The abstract, parasitics, constraints of both modes and a timing model for
 # each corner, beside the GDS and the netlist. The stepping's views carry its
