@@ -6,17 +6,71 @@ The encoder chip carries four instances of ime. Each instance needs its own
 pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
-integer motion estimation engine".
+integer motion estimation engine". Release 1.0 has not been made: the base
+(run route-7) is signed off at 1.120 GHz, and the stepping has been built
+and signed off, without a recording run, only on an earlier base (run
+step-1 on route-4).
+Each figure below names the run that measured it; the runs are listed in the
+repository's runs list.
+
+
+Steppings
+=========
+
+Two steppings of the block are delivered. Both have the same RTL, netlist
+function, floorplan, pins, SRAM places and clock tree, so one abstract and
+one pin map serve both, and a chip can take either without a change to its
+floorplan or its scan network.
+
+==========================  ===============================  ===============================
+                            Base                             Stepping
+==========================  ===============================  ===============================
+Core clock ``clk``          892.8 ps (1.120 GHz)             857.6 ps (1.166 GHz)
+Sells                       8K50                             8K60
+Database                    flow to GDS (run route-7)        ECO round 1 on the base (run
+                                                             step-1, on route-4; not yet
+                                                             run on route-7)
+Cells changed               none                             39 LVT cells swapped to their
+                                                             SLVT twins, no cell moved
+                                                             (step-1)
+Setup uncertainty of clk    26.8 ps                          26.8 ps (the base's, 1.1 ps more
+                                                             than 3% of 857.6 ps)
+Hand-off views              ``build/ime/handoff/``           ``build/ime/step/handoff/``
+==========================  ===============================  ===============================
+
+The stepping's timing models and constraints carry its own period, and its
+port budgets are the same shares of the shorter period. Every other figure
+below is the base's unless the stepping's is given beside it.
 
 
 Placement and pins
 ==================
 
-The block is an L whose missing north-east corner belongs to the fractional
-motion estimation block. The results leave on both faces of that corner, so
-the result sink adjoins the block. The pixel stream and the predictor enter
-on the west edge on M6, and the AHB-Lite port, clocks, resets and scan on the
-south edge. The supply pins are the M9 straps of the block's grid.
+The block is an L of 333.5 x 208.4 um whose missing north-east corner
+(133.1 x 93.7 um) belongs to the fractional motion estimation block. The
+results leave on both faces of that corner, so the result sink adjoins the
+block. Signal pins are on M5 (horizontal edges) and M6 (vertical edges), and
+the supply pins are the M9 straps of the block's grid.
+
+==========================  =====  ===============================================
+Edge                        Layer  Pins, in order along the edge (um)
+==========================  =====  ===============================================
+West, x = 0                 M6     ``pred_data[31:0]`` (4.6 to 24.7), ``pred_ready``,
+                                   ``pred_valid``, ``pix_tdata[255:0]`` (26.8 to
+                                   201.6), ``pix_tdest``, ``pix_tlast``,
+                                   ``pix_tready``, ``pix_tuser``, ``pix_tvalid``
+                                   (up to 205.0)
+South, y = 0                M5     ``scan_in`` and ``scan_out`` of chains 0 to 14
+                                   in pairs (55.6 to 241.1), ``scan_en`` (65.2),
+                                   ``rst_n`` (66.4), ``clk`` (67.6), ``scan_mode``
+                                   (68.8), then from 245.8 to 330.0 the AHB-Lite
+                                   port with ``ahb_hresetn`` (286.5), ``hclk``
+                                   (287.4) and chain 15 (288.3, 289.3)
+Notch, south face, y=114.8  M5     ``res_data[63:32]`` (207.3 to 319.5),
+                                   ``res_ready`` (323.1), ``res_valid`` (326.7)
+Notch, west face, x=200.4   M6     ``res_data[31:0]`` (121.0 to 202.1)
+Top                         M9     ``VDD`` and ``VSS`` straps
+==========================  =====  ===============================================
 
 
 Clocks
@@ -25,10 +79,63 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous, and no port of the block runs on a
 divided clock. The pixel, predictor and result ports are timed to ``clk`` at
 the block's pins, so the DMA, the predictor source and the result sink must
-launch and capture on the same ``clk`` tree. Outside the block, the DMA and the
-predictor source have 45% of the ``clk`` period in each direction (the DMA
-sits across the die), the result sink 40%, and the AHB fabric 50% of the
-``hclk`` period.
+launch and capture on the same ``clk`` tree.
+
+Inside the block, ``clk`` enters a BUFx24 at the pin and reaches the
+registers through a trunk to four taps, and the SRAMs through their own
+branches about 100 ps ahead of the registers. The port budgets count from
+the mean clock arrival at the registers on port paths, which the top's
+tree must allow for (run route-7, sign-off's figures on its extraction):
+
+========  ==================  ==================  ==================
+Clock     Mean arrival at SS  Mean arrival at TT  Mean arrival at FF
+========  ==================  ==================  ==================
+``clk``   372.7 ps            287.4 ps            238.8 ps
+``hclk``  70.0 ps             51.2 ps             40.8 ps
+========  ==================  ==================  ==================
+
+The port registers of ``clk`` lie within 34.0 ps of that mean at SS (route-7)
+(5% of the period is allowed, 44.6 ps for the base and 42.9 ps for the
+stepping). A top that balances its own launch and capture registers to the
+block's pin plus this mean meets the budgets below.
+
+
+Port timing
+===========
+
+Outside the block, each interface has a share of its clock period in each
+direction, counted from the mean clock arrival above. The block's
+constraints put a BUFx4 (RVT) driver on each input and 4 fF on each output.
+
+===========================  =====  ==========  ================  ================
+Ports                        Clock  Share       Base (ps)         Stepping (ps)
+===========================  =====  ==========  ================  ================
+``pix_*``, ``pred_*``         clk    45%         401.8             385.9
+``res_*``                    clk    40%         357.1             343.0
+``ahb_*``                    hclk   50%         1,250             1,250
+scan ports in shift mode     both   50%         5,000             5,000
+===========================  =====  ==========  ================  ================
+
+``rst_n`` is asynchronous and bounded by one core period to the first
+synchronizer stage. Between ``clk`` and ``hclk`` every path is bounded by
+one core period, and hold is not checked.
+
+The block's hold checks take the outside logic at no delay (minimum input
+and output delay 0). The margins that remain at the ports, on sign-off's
+extraction at FF, are small on the inputs, so the top must not arrive at an
+input earlier than the block's own clock edge:
+
+==================  ==========================  ==========================
+Hold at FF          Base                        Stepping
+==================  ==========================  ==========================
+Inputs              +0.8 ps (route-7)           not measured on route-7
+Outputs             +26.0 ps (route-5)          not measured
+==================  ==========================  ==========================
+
+The worst input is ``pix_tdata[248]``. The fifth repair round left every
+input path at least 5 ps over its hold check in its own session, before its
+detailed route; sign-off reads +0.8 ps on this one after it. Why it moved
+has not been looked into.
 
 
 Resets
@@ -114,25 +221,44 @@ Four instances
 ==============
 
 At 8K60 each instance searches 486,000 blocks a second. The mean interval of
-about 2,377.5 cycles over an 8K picture needs 1.156 GHz, which the late
-stepping covers. Within a full-height row the intervals alternate between
-2,325 and 2,428 cycles, 2,376.5 on average. Each CTU row (or horizontal run of
-CTUs) given to an instance costs 256 cycles more at its start. A run of n CTUs
-then averages 2,376.5 + 64 / n cycles a block, which stays within 2,390 for
-runs of at least 5 CTUs. The four instances can take whole CTU rows of the
-picture in turn.
+about 2,377.5 cycles over an 8K picture needs 1.156 GHz, which the stepping
+covers. Within a full-height row the intervals alternate between 2,325 and
+2,428 cycles, 2,376.5 on average. Each CTU row (or horizontal run of CTUs)
+given to an instance costs 256 cycles more at its start. A run of n CTUs then
+averages 2,376.5 + 64 / n cycles a block, which stays within 2,390 for runs
+of at least 5 CTUs. The four instances can take whole CTU rows of the picture
+in turn. The base stepping at 1.120 GHz leaves 2,765 cycles a block at 8K50.
+
+Four instances take four times the power and the supply current below.
 
 
 Power
 =====
 
-Each SRAM is taken at 3 mW, the specification's figure, because the SRAM
-views carry no power data. The block's power and its static IR drop are
-therefore estimates: the standard cells are computed from the sustained
-workload, the twelve SRAMs are the fixed 36 mW. The block holds its own
-static IR drop to 3% of the supply on each rail, measured from its M9 pins.
-The chip's drop up to those pins adds to it, so the chip budget must leave
-room for both levels.
+Sign-off computes the power of the sustained workload at TT from the gate
+netlist's activity:
+
+=========================  ==============  ================
+Power at TT (mW)           Base, route-7   Stepping, step-1
+=========================  ==============  ================
+Total                      113.9           120.8
+SRAMs (estimate)           77.3            not kept
+Clock network              8.7             not kept
+Leakage                    1.6             not kept
+=========================  ==============  ================
+
+Step-1 rests on route-4, the base with the earlier clock tree, whose total
+at 892.8 ps was 117.7 mW. The SRAM views carry no power data of their own beyond their Liberty
+tables, and each SRAM is taken at the specification's 3 mW on top, so the
+SRAM line and the totals are estimates. Leakage at SS is several times the
+TT figure.
+
+The block holds its static IR drop to 3% of the supply on each rail,
+measured from its M9 pins (run route-7: 1.77%, 12.4 mV, on the worst rail
+at the workload; step-1 on route-4: 2.53%; estimates, since they rest on
+the SRAM power). The chip's drop up to those pins adds to the
+block's, so the chip budget must share the 3% between the two levels, or
+give the block's pins a supply that is that much better.
 
 
 Estimates in the timing
@@ -152,14 +278,14 @@ Scan
 The block has 16 scan chains, 15 on ``clk`` and one on ``hclk``, which shift at
 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Connect ``scan_in`` and
 ``scan_out`` to the chip's scan network. Hold ``scan_mode`` and ``scan_en`` at 0
-in functional mode.
+in functional mode. Both steppings have the same chains.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final database to
-``build/ime/handoff/``.
+``make handoff`` writes the views of the base to ``build/ime/handoff/`` and
+those of the stepping to ``build/ime/step/handoff/``.
 
 ==================  ==========================================================
 File                Contents
@@ -178,3 +304,7 @@ corners loaded a model can take another corner's clock-to-output delays and
 hide hold misses at the top. The models leave out the driving cell that the
 block's constraints put on every input, so the top's own drivers are added
 once. They carry the functional mode only.
+
+The ECO script of the stepping (``eco/round1.tcl``) and its record are part
+of the hand-off. Its figures for each round are in the runs list of the
+repository.

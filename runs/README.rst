@@ -144,15 +144,38 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - r014
    * - route-5
      - 3ad1160
-     - repair round 3, fill and GDS (sign-off not run)
+     - repair round 3, fill, GDS and sign-off (failed placement, grid, electrical, LVS and IR)
      - +13.1
      - 0
-     - +1.2 (FF)
+     - +1.0 (FF)
      - 0
+     - 0
+     - 10,942
+     - 
+     - r013, r015
+   * - route-6
+     - 76ca65d
+     - repair round 4 and sign-off, stopped after slack and LVS (failed hold at FF)
+     - +13.1
+     - 0
+     - -2.1 (FF)
+     - 
      - 0
      - 
      - 
-     - r013
+     - r015
+   * - route-7
+     - 08f456b
+     - from an empty build to GDS, sign-off PASS and own checks (recorded)
+     - +12.9
+     - 0
+     - +0.8 (FF)
+     - 
+     - 0
+     - 10,944
+     - 
+     - r015
+
 
 
 Overflow is from the global-route estimate of ``make congestion``. Run
@@ -178,10 +201,16 @@ Runs tree-2 and tree-3 are the second and third clock tree reworks (scratch
 runs a2 and a4 of record r013) at the clock tree stage, in a scratch build
 from route-4's placed database; their slack is the stage's final placement
 estimate. Run route-5 is the flow of commit 3ad1160 from the placed database
-in the working build; its slack is the third round's view of the
-extraction of the second round's routed database, before the third round's
-repairs, and its overflow and DRC those of global route and of the second
-round's detailed route.
+in the working build, through its third repair round, fill and GDS; its
+slack, DRC and cell area are those of its sign-off run, which failed
+(record r015), and its overflow that of global route.
+Run route-6 adds the fourth repair round to route-5's third in the working
+build; its figures are sign-off's, from a run stopped after slack and LVS.
+Run route-7 is the flow of commit 08f456b, which adds the fifth round, run
+at commit e65e4f1 from an empty build folder in a new checkout through every
+stage; its stages up to the fourth round repeat route-5's and route-6's
+figures (record r015), and its figures are those of ``signoff run signoff/ime.toml -j 12 --record``
+on its final database, whose hold WNS is the worst corner's (FF).
 Run step-1 is the stepping's first ECO round (``eco/round1.tcl``) on copies of
 route-4's final database and synthesis netlist in a scratch build, with
 ``signoff run signoff/ime_step.toml``; its slack is sign-off's at 857.6 ps.

@@ -13,121 +13,139 @@ by timing ECO rounds.
 
 ![Final layout of ime: signal metals M2 to M7 of the GDS, with the M6 buses (teal) crossing the SRAM columns of the west arm, M7 (red) over the current alignment strip S2, and the notch in the north-east](doc/images/ime_final.png)
 
-The picture is the final GDS of run route-4 (drawn by `scripts/gds_picture.py`, as `make picture_final` does, which draws
-the signal metals with KLayout's Python module): the three SRAM columns WA, WB
-and C are the bands of the west arm that only M6 (teal, horizontal) and M7
-(red, vertical) cross; the south arm holds the merge, trackers and result
-buffer.
+The picture is the final GDS of run route-6 (flow of commit 76ca65d,
+drawn by `make picture_final` with KLayout's Python module): the three SRAM
+columns WA, WB and C are the bands of the west arm that only M6 (teal,
+horizontal) and M7 (red, vertical) cross; the south arm holds the merge,
+trackers and result buffer. Route-7 differs from it by 13 hold delay cells.
+The clock tree is drawn by level in
+[doc/images/ime_clock_tree.png](doc/images/ime_clock_tree.png).
 
-**Status: SIGNOFF PASS at 1.120 GHz; the project's own insertion delay check is open.** Run route-4 (frozen RTL 7349a0c, flow of commit
-9435c15) takes route-3's first repair round through a second and a third
-repair round, each on the extraction of the database before it, then fill
-and GDS, and `make signoff SIGNOFF_ARGS=--record` judged it (record r012):
-SIGNOFF PASS, 28 checks passed, every figure of the run written to `runs/signoff.csv`. Hold, slew and setup now pass at every corner of both modes.
-Still open, in [signoff/pending](signoff/pending) with its figure and cause:
-the clock insertion delay of the project's own check (578.5 ps against
-the 450 ps budget), since route-4's clock tree is route-3's.
+**Status: the base at 1.120 GHz is signed off (run route-7, SIGNOFF
+PASS, and every own check passes, the 450 ps insertion delay check
+included). The 1.166 GHz stepping has not been run on this base, so it is
+not signed off, and release 1.0 has not been made.**
 
-The flow at HEAD builds a new clock tree (record r013): a buffer at the pin
-drives a planned trunk to four taps by strip, the tree builder builds each
-tap's tree over leaf clock gates cloned by cluster, the taps are matched,
-and each SRAM column gets its own branch 100 ps ahead of the registers
-([picture](doc/images/ime_clock_tree.png) of its cells by level). Run
-route-5 (commit 3ad1160) took it through the clock tree stage, where the
-project's clock check passes on the placement estimate (`clk` 356.0 to
-413.3 ps, SRAM clock pins 278.6 to 286.9 ps, with 1,299 hold delay cells
-against route-4's 5,242), through global route (setup +2.5 ps, hold
-+5.0 ps, no overflow), detailed route (no violation) and its first repair
-round. On the extraction of the first round's routed database the project's
-clock check passes at SS and FF: `clk` 304.5 to 394.5 ps and SRAM clock pins
-254.7 to 283.4 ps at SS, port registers within 43.3 ps of their own mean
-(44.6 ps allowed). After its second round no endpoint misses setup or hold
-in the flow's view of the extraction (setup +13.1 ps at SS, hold +1.2 ps at
-FF). Its third repair round, fill and GDS were built, but its sign-off run
-had not been made at the commit that this README describes, so `make
-signoff` in a clean checkout of HEAD builds a database that has not been
-signed off.
+Run route-7 is the frozen RTL (commit 7349a0c) through the flow of commit
+08f456b: the clock tree by taps (record r013), five repair rounds on the
+routed database (records r013 and r015), fill and GDS. It was built with
+`make gds` at commit e65e4f1 from an empty build folder in a new checkout
+(5 h 17 min), and judged by `signoff run signoff/ime.toml -j 12 --record`
+beside `make -k own_checks` (the two steps that `make base_signoff` runs
+one after the other) and `make excerpts`, all on the same database:
+`SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record` (27 minutes), and every own check passed.
+`runs/signoff.csv` holds its figures, and [runs/excerpts/](runs/excerpts/)
+its worst setup and hold paths in the flow's view.
 
-The 1.166 GHz stepping has one ECO round (`eco/round1.tcl`, run step-1,
-record r014): on route-4's database it swaps 39 LVT cells of the worst paths
-to SLVT, which takes setup at 857.6 ps from -29.2 to +5.3 ps at SS with hold
-unchanged, and touches 0.06% of the instances. `signoff run
-signoff/ime_step.toml` passed every check but `record`, since no recording
-run was made, so the stepping is not signed off. It has to be run again on
-route-5 once that is signed off.
+The stepping's ECO round (`eco/round1.tcl`) has only run on route-4, the
+earlier signed-off base with the stock clock tree (run step-1, record
+r014: 39 SLVT swaps, setup +5.3 ps at 857.6 ps, every check of its sign-off
+but `record` passing). Its run on route-7, the stepping's recording
+sign-off and own checks, both sets of hand-off views and `make signoff`
+as one command (release 1.0) are the next steps.
 
 ## Targets and measured results
 
-Figures come from run route-4: the frozen RTL (commit 7349a0c) through the
-flow of commit 9435c15, with `make signoff` on its final database, unless a
-row names another run. Runs are listed in [runs/README.rst](runs/README.rst),
-run route-4 in [runs/r012_repair_rounds.rst](runs/r012_repair_rounds.rst),
-route-3 in [runs/r011_repair_stage.rst](runs/r011_repair_stage.rst). The
-SRAM has a timing view at the typical corner only, which sign-off takes at
-SS and FF with a 10% derate, so slack on paths into and out of the SRAMs and
-their clock pins' latency are estimates; the SRAM power is the
+The base column is run route-7, from its sign-off run and own checks
+described above, unless a cell names another run. The stepping column is
+run step-1 on route-4 (record r014), since the stepping has not been run on
+route-7. Runs and commits are listed in [runs/README.rst](runs/README.rst):
+route-7 is the frozen RTL (commit 7349a0c) through the flow of commit
+08f456b, built at commit e65e4f1; route-4 is the earlier base with the stock
+clock tree (flow of commit 9435c15, record r012), and step-1 its ECO round
+(commit 6eb0d16).
+
+The SRAM has a timing view at the typical corner only, which sign-off takes
+at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
+and their clock pins' latency are estimates; the SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Measured | Run | State |
+| Target (specification) | Base, 1.120 GHz (route-7) | Stepping, 1.166 GHz (step-1 on route-4) | State |
 |---|---|---|---|
-| Core clock 1.120 GHz (892.8 ps), setup at SS, `func` | WNS +6.0 ps, no failing endpoint (SRAM paths estimated) | route-4 | met |
-| Fabric clock 400 MHz (2.5 ns), setup at SS | met (every setup item of sign-off passes) | route-4 | met |
-| Scan shift 10 ns, setup | met | route-4 | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +5.2 ps at SS, +10.1 at TT, +5.0 at FF, no failing endpoint (route-3: -6.4 ps at SS on 2 endpoints) | route-4 | met |
-| Core clock 1.166 GHz (857.6 ps) by ECO rounds, at most 4% of instances touched, SLVT at most 25% | setup +5.3 ps at SS after round 1 (route-4 at 857.6 ps: -29.2 ps, 51 endpoints); hold +5.2 / +10.1 / +5.0 ps; 39 SLVT swaps, 0.06% of 70,796 instances; SLVT 0.06%; sign-off of `ime-step` 29 passed, `record` failed (no recording run) | step-1 on route-4 | open: not recorded |
-| Port budgets 45%, 40% and 50% from the mean clock arrival | all ports constrained and met | route-4 | met |
-| Port-register skew, 5% of the period or 30 ps | 29.2 ps at SS, none of 421 registers over 44.6 ps | route-4 | met |
-| Clock-pin slew at TT, at most 60 ps | 48.9 ps, none of 13,497 pins over | route-4 | met |
-| Clock insertion delay at SS, budget 450 ps, registers and SRAM clock pins (own check) | `clk` 373.0 to 578.5 ps (mean 442.2; S1 418.1 to 571.9, S2 406.1 to 578.5, south arm 373.0 to 493.8); SRAM clock pins 280.4 to 389.8 ps; `hclk` 67.7 to 72.5 ps. New tree at HEAD (route-5 after its first repair round): `clk` 304.5 to 394.5 ps (S1 355.7 to 394.5, S2 344.5 to 377.5, south arm 304.5 to 360.8), SRAM clock pins 254.7 to 283.4 ps, check passing at SS and FF | `make clock_skew` on route-4; `scripts/clock_skew.tcl` on route-5's first repair round | open: pending until route-5 signs off |
-| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (route-3: 12 pins over 320 ps at SS) | route-4 | met |
-| Static IR drop at most 3% per rail, 3 mW per SRAM | VDD 2.44%, VSS 2.37% (117.67 mW, fed at the M9 pins) (estimate: SRAMs at 3 mW each) | route-4 | met |
-| Block time at most 2,390 cycles | 2,387 (`bench_block_cycles`) | sign-off bench | met |
-| Block interval at most 2,390 cycles | 2,372 (`bench_block_interval_cycles`), 2,372 with 12- and 100-cycle drain pauses | sign-off bench | met |
-| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | sign-off bench | reported |
-| Starting utilization 50% over the L | 49.96% (62,173 cells, 9,245 um2, with 18,673 um2 of SRAM); 54.42% in the final database | `make utilization` on route-4 | met |
-| SLVT at most 25% of cells | 0% (LVT logic, RVT clock gates) | `make slvt` on route-4 | met |
-| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | route-1 | met; 24% over the plan's estimate, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | die 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | route-4 | met, fixed at RTL freeze |
-| Pins, macro orientation, strips, chains and layers | as planned, on the placed and the final database | `make check_floorplan`, `make check_floorplan_final` on route-4 | met |
-| Signal layers M1 to M7, power on M8 and M9 | as planned, no signal above M7 | sign-off routing | met |
-| Routing, DRC and LVS | no router marker; DRC with no rule beyond a stock block's (the deck on 143 of 714 windows); LVS by trace | route-4 | met |
-| Global-route overflow, nets over column WB | 0; 1,110 nets on 3,195 M6 tracks | route-2 (same global route in route-3 and route-4) | met |
-| Equivalence, RTL against layout, crossings, structure | pass | route-4 | met |
-| Gate simulation of all runs on both netlists | pass | route-4 | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | route-4 | met |
-| Scan chains | 16 chains (15 on `clk` of 892 to 893 flops, 1 on `hclk` of 112) shift through the final netlist | `make scan_shift` on route-4 | met |
-| No control output unknown after reset (Icarus, four states) | none in 2,000 cycles | `make four_state` | met |
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.3 ps (route-4 at 857.6 ps: -29.2 ps, 51 endpoints) | base met; stepping not signed off on route-7 |
+| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +12.8 / +6.9 / +0.8 ps (worst: input `pix_tdata[248]` at FF) | +5.2 / +10.1 / +5.0 ps | met; the 5 ps repair margin is not kept at FF |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 39 of 70,796 (0.06%); SLVT 0.06% | met on step-1 |
+| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met |
+| Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | sign-off's clock checks pass at 857.6 ps (limit 42.9) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.1 ps | met | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.0 to 72.6 ps | route-4's stock tree, up to 578.5 ps | base met; the stepping must be run again on route-7 |
+| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 2.53% at 120.8 mW | met |
+| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | met |
+| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | reported |
+| Starting utilization 50% over the L | 49.96% (52.54% in the final database, `make utilization`) | as the base | met |
+| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | met; 24% over the plan's estimate, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | met |
+| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | met |
+| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | DRC and LVS pass | met |
+| Equivalence, crossings, structure, gate simulation | pass | pass | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL | met |
+| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | not run on step-1 | met on the base |
+| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 120.8 mW | reported |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents (with the second
-review's cases R14 to R19); the reference model and its generated cases; the
-RTL, frozen at commit 7349a0c as declared in the specification; the
-self-checking testbench with its twelve runs; the constraints for `func` and
-`shift`; the flow from synthesis to GDS, one script a stage with content-hash
-checkpoints (synthesis, floorplan, power grid, scan flops, placement, scan
-stitching, clock tree with leaf-buffer placement and port-register balance,
-global route with two repair passes, detailed route, three repair rounds on
-the routed database, each on the extraction of the one before, the first
-with a clock repair, fill, GDS); the hand-off views (`make handoff`); setup,
-hold, slew, port-register skew, clock-pin slew and static IR drop (run
-route-4); the sign-off configuration with crossings, inserted scan ports,
-allowed constant and unread ports and the power workload; the project's own
-checks (scan shift, four-state simulation, utilization, SLVT share, clock
-skew and insertion delay by strip, floorplan and scan targets on the final
-database), each seen failing once on a bad input (runs/r007; the clock skew
-check's SRAM and strip report on route-3's clock tree stage, record r012).
-Coverage and mutants run in CI at every landing. The sign-off figures of
-route-4 stand in `runs/signoff.csv`.
+Closed: the specification, interface and review documents; the reference
+model and its generated cases; the RTL, frozen at commit 7349a0c; the
+self-checking testbench with its twelve runs, coverage and mutants, run in
+CI at every landing; the constraints of `func` and `shift`; the flow from
+synthesis to GDS, one script a stage with content-hash checkpoints
+(synthesis, floorplan, power grid, scan flops, placement, scan stitching,
+the clock tree by taps of record r013 with the designed scan enable tree,
+global route with repair, detailed route, five repair rounds on the routed
+database, fill, GDS); the sign-off configurations of both steppings
+(`signoff/ime.toml`, `signoff/ime_step.toml`); the project's own checks,
+each seen failing once on a bad input (records r007, r012 and r014); the
+stepping's ECO round and its own checks (record r014); the hand-off rules
+for both steppings (`make handoff`) and the integration notes
+([doc/integration.rst](doc/integration.rst)). CI in a clean clone of
+commit e65e4f1 took 16.5 minutes and passed 7 steps of 7, against about 26
+before its steps ran side by side.
 
-Open: the clock insertion delay (own check), with its figure and cause in
-[signoff/pending](signoff/pending). The flow at HEAD (the tree by taps of
-record r013, the scan enable tree, one repair-round script) has been run
-through global route (run route-5) and not yet through detailed routing and
-sign-off. The 1.166 GHz stepping is not signed off. The four mutants that survive
-are argued in [runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst),
-and the weaknesses found and not closed are in the review table of
-[doc/design_review.rst](doc/design_review.rst).
+The base is closed at 1.120 GHz: run route-7 reads SIGNOFF PASS and passes
+every own check, the clock insertion delay of at most 450 ps among them,
+which the earlier signed-off base (route-4) missed; its row has left
+[signoff/pending](signoff/pending). Route-7's final database
+(`build/ime/11_final.odb`, built by `make gds` at commit e65e4f1 and
+equally by the flow of commit 08f456b) is the base that the stepping
+starts from.
+
+Open:
+
+- The 1.166 GHz stepping on route-7: `make step_signoff` (its ECO round,
+  GDS, `signoff run signoff/ime_step.toml` and its own checks) has not been
+  run. Step-1 on route-4 is the only stepping built, with no recording run.
+- Release 1.0: `make signoff SIGNOFF_ARGS=--record`, both steppings in one
+  command, and `make handoff` for both have not been run on route-7; the
+  hand-off views of route-7 and the stepping have not been built.
+- The hold margin: the repair rounds keep 5 ps, but sign-off reads +0.8 ps
+  at FF on the input `pix_tdata[248]` after the fifth round's detailed
+  route; it passes, and its cause has not been looked into.
+
+Weaknesses found and not closed:
+
+- The clock plan (`flow/clock_plan.tcl`) sets the clock root below the first
+  row; the fourth repair round moves it onto the row, so the fault is
+  mended after the fact, not at its cause (record r015).
+- The first three repair rounds and the fourth read the constraints before
+  the extraction, so their port budgets count from a register chosen on
+  timing without wires (about 6 ps off at FF on route-6); only the fifth
+  round and the stepping's round read the extraction first (record r015).
+- The fourth and fifth rounds repeat the reading, legalizing and rerouting
+  steps of `flow/repair_round.tcl`, and `flow/cts.tcl` holds three copies
+  of one buffer insertion; changing either rebuilds every later stage
+  (5 h 3 min from the clock tree stage in route-7), so they were left as
+  they are.
+- The project's clock check repeats part of sign-off's `clocks` check
+  (port-register skew) besides the insertion delay that sign-off does not
+  judge.
+- Four mutants survive the bench; they are argued, not caught, in
+  [runs/r008_mutant_survivors.rst](runs/r008_mutant_survivors.rst).
+- The SRAM timing (typical view with a 10% derate) and the SRAM power (3 mW
+  each) are estimates, and so is every figure that rests on them.
+
 
 ## Using the repository
 
@@ -136,22 +154,25 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`) beside the flow
 through detailed placement, then the placed constraint, macro and supply
 checks beside an early sign-off run on the placed database, and the
-floorplan and scan targets. It took about 17 minutes (placement 882 s beside the function checks' 199 s) in a clean clone of commit 1dcb4e4 on 15 cores
-and prints `N passed, N failed`.
+floorplan and scan targets. It took 16.5 minutes (placement 846 s beside
+the function checks' 188 s) in a clean clone of commit e65e4f1 on 15 cores,
+with 7 steps of 7 passing, and prints `N passed, N failed`.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/ime/` |
 | `make cts`, `make grt`, `make drt` | scan chains and clock tree, global route with repair, detailed route |
 | `make eco`, `make eco2`, `make eco3` | the three repair rounds on the routed database, each on the extraction of the database before it |
+| `make eco4`, `make eco5` | the electrical round (slew of long nets on the extraction, clock root on its row) and the port hold round at FF |
 | `make final`, `make gds` | fill and netlist, GDS |
-| `make signoff` | everything from the checkout to GDS, then `signoff run signoff/ime.toml` and the project's own checks (`make own_checks`) |
-| `make signoff SIGNOFF_ARGS=--record` | the same, writing the run's figures to `runs/signoff.csv` |
+| `make signoff` | both steppings from the checkout to GDS: `signoff run signoff/ime.toml` and the project's own checks on the base (`make base_signoff`), then the stepping's round, `signoff run signoff/ime_step.toml` and its checks (`make step_signoff`) |
+| `make signoff SIGNOFF_ARGS=--record` | the same, writing both runs' figures to `runs/signoff.csv` |
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
-| `make handoff` | hand-off views in `build/ime/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
+| `make handoff` | hand-off views of the base in `build/ime/handoff/` and of the stepping in `build/ime/step/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
 | `make step_round1`, `make step_gds` | the stepping's ECO round on the base's final database, and its GDS, in `build/ime/step/` |
-| `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then the stepping's own checks (`make step_checks`: touched instances, SRAM places, SLVT share) |
+| `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then the stepping's own checks (`make step_checks`: touched instances and SRAM places against the base, and the base's own checks on the stepping at 857.6 ps) |
+| `make excerpts` | worst setup (SS) and hold (SS, TT, FF) paths of the final database on its extraction, one corner a session, in `runs/excerpts/` (`RUN` and `EXCERPT_DB` name another run) |
 | `make picture_clock` | the clock tree of `clk` by level over its sinks, `doc/images/ime_clock_tree.png` |
 | `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks of the placed database |
 | `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture of the placed database |
