@@ -13,11 +13,11 @@ by timing ECO rounds.
 
 ![Final layout of ime: signal metals M2 to M7 of the GDS, with the M6 buses (teal) crossing the SRAM columns of the west arm, M7 (red) over the current alignment strip S2, and the notch in the north-east](doc/images/ime_final.png)
 
-The picture is the final GDS of run route-6 (flow of commit 76ca65d,
+The picture is the final GDS of run route-7 (flow of commit 08f456b,
 drawn by `make picture_final` with KLayout's Python module): the three SRAM
 columns WA, WB and C are the bands of the west arm that only M6 (teal,
 horizontal) and M7 (red, vertical) cross; the south arm holds the merge,
-trackers and result buffer. Route-7 differs from it by 13 hold delay cells.
+trackers and result buffer.
 The clock tree is drawn by level in
 [doc/images/ime_clock_tree.png](doc/images/ime_clock_tree.png).
 
