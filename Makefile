@@ -254,14 +254,20 @@ picture_final: $(OUT)/11_final.gds
 # Worst setup and hold paths of a routed database
 # One corner a session, on the database's extraction (scripts/path_excerpts.tcl).
 # The excerpts are written to runs/excerpts/ and committed with the run's
-# record; EXCERPT_DB and RUN name another database and run.
+# record; EXCERPT_DB and RUN name another database and run. A stepping
+# round that only swaps cells keeps every wire, so its excerpts may read
+# the base's extraction (EXCERPT_SPEF). EXCERPT_PERIOD sets the period of
+# clk without touching the stages' CLK_PERIOD.
 EXCERPT_DB ?= $(OUT)/11_final
+EXCERPT_SPEF ?= $(EXCERPT_DB).spef
+EXCERPT_PERIOD ?= $(CLK_PERIOD)
 RUN ?= route-7
 .PHONY: excerpts
-excerpts: $(EXCERPT_DB).spef
+excerpts: $(EXCERPT_SPEF)
 	@mkdir -p runs/excerpts
 	for corner in SS TT FF; do \
-	  IME_CHECK_DB=$(EXCERPT_DB).odb IME_CHECK_SPEF=$(EXCERPT_DB).spef IME_CORNER=$$corner IME_RUN=$(RUN) \
+	  IME_CHECK_DB=$(EXCERPT_DB).odb IME_CHECK_SPEF=$(EXCERPT_SPEF) IME_CORNER=$$corner IME_RUN=$(RUN) \
+	    IME_CLK_PERIOD=$(EXCERPT_PERIOD) \
 	    IME_EXCERPT=runs/excerpts/$(RUN)_$$corner.txt $(OPENROAD) -threads $(THREADS) \
 	    -log $(LOGS)/excerpt_$(RUN)_$$corner.log scripts/path_excerpts.tcl || exit 1; \
 	done

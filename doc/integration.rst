@@ -7,9 +7,8 @@ pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
 integer motion estimation engine". Release 1.0 has not been made: the base
-(run route-7) is signed off at 1.120 GHz, and the stepping has been built
-and signed off, without a recording run, only on an earlier base (run
-step-1 on route-4).
+(run route-7) is signed off at 1.120 GHz and the stepping (run step-2, one
+ECO round on route-7) at 1.166 GHz, each by a sign-off run of its own.
 Each figure below names the run that measured it; the runs are listed in the
 repository's runs list.
 
@@ -28,11 +27,12 @@ floorplan or its scan network.
 Core clock ``clk``          892.8 ps (1.120 GHz)             857.6 ps (1.166 GHz)
 Sells                       8K50                             8K60
 Database                    flow to GDS (run route-7)        ECO round 1 on the base (run
-                                                             step-1, on route-4; not yet
-                                                             run on route-7)
-Cells changed               none                             39 LVT cells swapped to their
-                                                             SLVT twins, no cell moved
-                                                             (step-1)
+                                                             step-2)
+Cells changed               none                             13 LVT cells swapped to their
+                                                             SLVT twins, no cell moved and
+                                                             no net rerouted (0.02% of
+                                                             65,967 instances)
+Setup slack at SS           +12.9 ps                         +6.6 ps
 Setup uncertainty of clk    26.8 ps                          26.8 ps (the base's, 1.1 ps more
                                                              than 3% of 857.6 ps)
 Hand-off views              ``build/ime/handoff/``           ``build/ime/step/handoff/``
@@ -128,14 +128,16 @@ input earlier than the block's own clock edge:
 ==================  ==========================  ==========================
 Hold at FF          Base                        Stepping
 ==================  ==========================  ==========================
-Inputs              +0.8 ps (route-7)           not measured on route-7
-Outputs             +26.0 ps (route-5)          not measured
+Inputs              +0.8 ps (route-7)           +0.8 ps (step-2)
+Outputs             +27.8 ps (route-7)          +27.8 ps (step-2)
 ==================  ==========================  ==========================
 
-The worst input is ``pix_tdata[248]``. The fifth repair round left every
-input path at least 5 ps over its hold check in its own session, before its
-detailed route; sign-off reads +0.8 ps on this one after it. Why it moved
-has not been looked into.
+The worst input is ``pix_tdata[248]`` and the worst output ``res_data[37]``.
+The fifth repair round left every input path at least 5 ps over its hold
+check in its own session, but judged its 13 new hold buffers before they
+were legalized and their nets rerouted, and did not time them again;
+sign-off reads +0.8 ps on this input after it. The stepping's swaps lie on
+setup paths only, so its hold margins are the base's.
 
 
 Resets
@@ -239,23 +241,22 @@ Sign-off computes the power of the sustained workload at TT from the gate
 netlist's activity:
 
 =========================  ==============  ================
-Power at TT (mW)           Base, route-7   Stepping, step-1
+Power at TT (mW)           Base, route-7   Stepping, step-2
 =========================  ==============  ================
-Total                      113.9           120.8
-SRAMs (estimate)           77.3            not kept
-Clock network              8.7             not kept
-Leakage                    1.6             not kept
+Total                      113.9           117.0
+SRAMs (estimate)           77.3            78.8
+Clock network              8.7             9.0
+Leakage                    1.6             1.6
 =========================  ==============  ================
 
-Step-1 rests on route-4, the base with the earlier clock tree, whose total
-at 892.8 ps was 117.7 mW. The SRAM views carry no power data of their own beyond their Liberty
+The stepping runs the same workload at 857.6 ps. The SRAM views carry no power data of their own beyond their Liberty
 tables, and each SRAM is taken at the specification's 3 mW on top, so the
 SRAM line and the totals are estimates. Leakage at SS is several times the
 TT figure.
 
 The block holds its static IR drop to 3% of the supply on each rail,
 measured from its M9 pins (run route-7: 1.77%, 12.4 mV, on the worst rail
-at the workload; step-1 on route-4: 2.53%; estimates, since they rest on
+at the workload; step-2: 1.83%, 12.8 mV; estimates, since they rest on
 the SRAM power). The chip's drop up to those pins adds to the
 block's, so the chip budget must share the 3% between the two levels, or
 give the block's pins a supply that is that much better.
@@ -306,5 +307,7 @@ block's constraints put on every input, so the top's own drivers are added
 once. They carry the functional mode only.
 
 The ECO script of the stepping (``eco/round1.tcl``) and its record are part
-of the hand-off. Its figures for each round are in the runs list of the
-repository.
+of the hand-off. The stepping has one round; its list of swapped cells is
+written beside the round's database (``build/ime/step/round1_swaps.txt``),
+and its figures (instances touched, setup WNS and TNS at SS, hold at each
+corner, SLVT share) are in the runs list of the repository (run step-2).

@@ -175,6 +175,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,944
      - 
      - r015
+   * - step-2
+     - d99aa7c
+     - stepping round 1 on route-7 at 857.6 ps, sign-off (recorded)
+     - +6.6
+     - 0
+     - +0.8 (FF)
+     - 
+     - 0
+     - 10,944
+     - 
+     - r016
 
 
 
@@ -214,3 +225,9 @@ on its final database, whose hold WNS is the worst corner's (FF).
 Run step-1 is the stepping's first ECO round (``eco/round1.tcl``) on copies of
 route-4's final database and synthesis netlist in a scratch build, with
 ``signoff run signoff/ime_step.toml``; its slack is sign-off's at 857.6 ps.
+Run step-2 is the same round on route-7's final database, run with ``make
+step_signoff STEP_SIGNOFF_ARGS=--record`` at commit d99aa7c in the working
+build that holds route-7's stages; its figures are those of ``signoff run
+signoff/ime_step.toml --record`` at 857.6 ps, whose hold WNS is the worst
+corner's (FF), and its cell area is sign-off's (a swap keeps each cell's
+area).

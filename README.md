@@ -23,8 +23,10 @@ The clock tree is drawn by level in
 
 **Status: the base at 1.120 GHz is signed off (run route-7, SIGNOFF
 PASS, and every own check passes, the 450 ps insertion delay check
-included). The 1.166 GHz stepping has not been run on this base, so it is
-not signed off, and release 1.0 has not been made.**
+included), and so is the 1.166 GHz stepping built on it by one ECO round
+(run step-2: SIGNOFF PASS of `signoff/ime_step.toml`, 13 instances
+touched, every own check passes). Release 1.0, the two sign-offs from one
+`make signoff`, has not been made.**
 
 Run route-7 is the frozen RTL (commit 7349a0c) through the flow of commit
 08f456b: the clock tree by taps (record r013), five repair rounds on the
@@ -38,41 +40,45 @@ levels, faults, record` (27 minutes), and every own check passed.
 `runs/signoff.csv` holds its figures, and [runs/excerpts/](runs/excerpts/)
 its worst setup and hold paths in the flow's view.
 
-The stepping's ECO round (`eco/round1.tcl`) has only run on route-4, the
-earlier signed-off base with the stock clock tree (run step-1, record
-r014: 39 SLVT swaps, setup +5.3 ps at 857.6 ps, every check of its sign-off
-but `record` passing). Its run on route-7, the stepping's recording
-sign-off and own checks, both sets of hand-off views and `make signoff`
-as one command (release 1.0) are the next steps.
+Run step-2 is the stepping's ECO round (`eco/round1.tcl`) on route-7's
+final database, run with `make step_signoff STEP_SIGNOFF_ARGS=--record` at
+commit d99aa7c in the build that holds route-7's stages (record r016). At
+857.6 ps the base read -22.3 ps on 18 endpoints at SS; 13 LVT cells on
+those paths swapped to their SLVT twins, with no cell moved and no net
+rerouted, bring it to +6.6 ps. `signoff run signoff/ime_step.toml -j 8
+--record` read `SIGNOFF PASS ime-step: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record` (about 34 minutes), and `make step_checks`
+passed: 13 of 65,967 instances touched (0.02%, limit 4%), SRAM places and
+orientations as the base's, SLVT 0.02% of cells, and the base's own checks
+at 857.6 ps. `make handoff` then built the views of both steppings.
 
 ## Targets and measured results
 
 The base column is run route-7, from its sign-off run and own checks
 described above, unless a cell names another run. The stepping column is
-run step-1 on route-4 (record r014), since the stepping has not been run on
-route-7. Runs and commits are listed in [runs/README.rst](runs/README.rst):
-route-7 is the frozen RTL (commit 7349a0c) through the flow of commit
-08f456b, built at commit e65e4f1; route-4 is the earlier base with the stock
-clock tree (flow of commit 9435c15, record r012), and step-1 its ECO round
-(commit 6eb0d16).
+run step-2 (record r016), from its recording sign-off run and
+`make step_checks`. Runs and commits are listed in
+[runs/README.rst](runs/README.rst): route-7 is the frozen RTL (commit
+7349a0c) through the flow of commit 08f456b, built at commit e65e4f1, and
+step-2 its ECO round, run at commit d99aa7c.
 
 The SRAM has a timing view at the typical corner only, which sign-off takes
 at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates; the SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-7) | Stepping, 1.166 GHz (step-1 on route-4) | State |
+| Target (specification) | Base, 1.120 GHz (route-7) | Stepping, 1.166 GHz (step-2) | State |
 |---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.3 ps (route-4 at 857.6 ps: -29.2 ps, 51 endpoints) | base met; stepping not signed off on route-7 |
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +6.6 ps (route-7 at 857.6 ps: -22.3 ps, 18 endpoints) | met |
 | Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +12.8 / +6.9 / +0.8 ps (worst: input `pix_tdata[248]` at FF) | +5.2 / +10.1 / +5.0 ps | met; the 5 ps repair margin is not kept at FF |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 39 of 70,796 (0.06%); SLVT 0.06% | met on step-1 |
+| Hold at SS, TT and FF, 8 ps uncertainty | +12.8 / +6.9 / +0.8 ps (worst: input `pix_tdata[248]` at FF) | +12.8 / +6.9 / +0.8 ps | met; the 5 ps repair margin is not kept at FF |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 13 of 65,967 (0.02%), all LVT-to-SLVT swaps; SLVT 0.02% | met |
 | Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met |
-| Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | sign-off's clock checks pass at 857.6 ps (limit 42.9) | met |
-| Clock-pin slew at TT, at most 60 ps | 34.1 ps | met | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.0 to 72.6 ps | route-4's stock tree, up to 578.5 ps | base met; the stepping must be run again on route-7 |
+| Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | 34.0 ps (limit 42.9) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.1 ps | 34.1 ps | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.0 to 72.6 ps | the base's tree, frozen: the same figures | met |
 | Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met |
-| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 2.53% at 120.8 mW | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 117.0 mW | met |
 | Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | reported |
 | Starting utilization 50% over the L | 49.96% (52.54% in the final database, `make utilization`) | as the base | met |
@@ -82,8 +88,8 @@ specification's 3 mW each, so power and IR drop are estimates too.
 | Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | DRC and LVS pass | met |
 | Equivalence, crossings, structure, gate simulation | pass | pass | met |
 | Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL | met |
-| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | not run on step-1 | met on the base |
-| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 120.8 mW | reported |
+| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | met |
+| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 117.0 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | reported |
 
 ## What is closed and what is open
 
@@ -98,8 +104,9 @@ global route with repair, detailed route, five repair rounds on the routed
 database, fill, GDS); the sign-off configurations of both steppings
 (`signoff/ime.toml`, `signoff/ime_step.toml`); the project's own checks,
 each seen failing once on a bad input (records r007, r012 and r014); the
-stepping's ECO round and its own checks (record r014); the hand-off rules
-for both steppings (`make handoff`) and the integration notes
+stepping's ECO round and its own checks (records r014 and r016); the
+hand-off views of both steppings (`make handoff`, built on route-7 and
+step-2) and the integration notes
 ([doc/integration.rst](doc/integration.rst)). CI in a clean clone of
 commit e65e4f1 took 16.5 minutes and passed 7 steps of 7, against about 26
 before its steps ran side by side.
@@ -112,17 +119,22 @@ which the earlier signed-off base (route-4) missed; its row has left
 equally by the flow of commit 08f456b) is the base that the stepping
 starts from.
 
+The stepping is closed at 1.166 GHz: run step-2, one ECO round of 13
+SLVT swaps on route-7, reads SIGNOFF PASS for `signoff/ime_step.toml`
+(recorded as the `ime-step` rows of `runs/signoff.csv`) and passes every
+own check of the stepping (record r016).
+
 Open:
 
-- The 1.166 GHz stepping on route-7: `make step_signoff` (its ECO round,
-  GDS, `signoff run signoff/ime_step.toml` and its own checks) has not been
-  run. Step-1 on route-4 is the only stepping built, with no recording run.
 - Release 1.0: `make signoff SIGNOFF_ARGS=--record`, both steppings in one
-  command, and `make handoff` for both have not been run on route-7; the
-  hand-off views of route-7 and the stepping have not been built.
+  command, has not been run; the two sign-offs above were separate runs.
 - The hold margin: the repair rounds keep 5 ps, but sign-off reads +0.8 ps
-  at FF on the input `pix_tdata[248]` after the fifth round's detailed
-  route; it passes, and its cause has not been looked into.
+  at FF on the input `pix_tdata[248]`, in both steppings. The fifth round's
+  log shows the cause: it judged its 13 hold buffers at +5.0 ps before
+  legalizing them (up to 18.1 um) and rerouting 26 nets, and it does not
+  time the result again after its route (record r016). It passes sign-off,
+  and mending it at its cause changes a stage that every later one rests
+  on, so it was left.
 
 Weaknesses found and not closed:
 
@@ -172,7 +184,7 @@ with 7 steps of 7 passing, and prints `N passed, N failed`.
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
 | `make step_round1`, `make step_gds` | the stepping's ECO round on the base's final database, and its GDS, in `build/ime/step/` |
 | `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then the stepping's own checks (`make step_checks`: touched instances and SRAM places against the base, and the base's own checks on the stepping at 857.6 ps) |
-| `make excerpts` | worst setup (SS) and hold (SS, TT, FF) paths of the final database on its extraction, one corner a session, in `runs/excerpts/` (`RUN` and `EXCERPT_DB` name another run) |
+| `make excerpts` | worst setup (SS) and hold (SS, TT, FF) paths of the final database on its extraction, one corner a session, in `runs/excerpts/` (`RUN`, `EXCERPT_DB` and `EXCERPT_SPEF` name another run, database and extraction; `EXCERPT_PERIOD` sets the period of `clk`) |
 | `make picture_clock` | the clock tree of `clk` by level over its sinks, `doc/images/ime_clock_tree.png` |
 | `make check`, `make check_floorplan` | constraint, macro, supply, floorplan and scan checks of the placed database |
 | `make congestion`, `make ir`, `make picture` | global-route estimate, IR estimate, layout picture of the placed database |
