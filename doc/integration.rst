@@ -6,9 +6,10 @@ The encoder chip carries four instances of ime. Each instance needs its own
 pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
-integer motion estimation engine". Release 1.0 has not been made: the base
-(run route-7) is signed off at 1.120 GHz and the stepping (run step-2, one
-ECO round on route-7) at 1.166 GHz, each by a sign-off run of its own.
+integer motion estimation engine". Release 1.0 is commit 2738a1c of the
+repository, whose ``make signoff`` signed off the base (run route-7) at
+1.120 GHz and the stepping (run step-2, one ECO round on route-7) at
+1.166 GHz; the figures below are those of its databases.
 Each figure below names the run that measured it; the runs are listed in the
 repository's runs list.
 
@@ -136,8 +137,8 @@ The worst input is ``pix_tdata[248]`` and the worst output ``res_data[37]``.
 The fifth repair round left every input path at least 5 ps over its hold
 check in its own session, but judged its 13 new hold buffers before they
 were legalized and their nets rerouted, and did not time them again;
-sign-off reads +0.8 ps on this input after it. The stepping's swaps lie on
-setup paths only, so its hold margins are the base's.
+sign-off reads +0.8 ps on this input after it. The stepping's swaps are
+on none of the worst hold paths, and its hold margins read as the base's.
 
 
 Resets

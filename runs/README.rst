@@ -231,3 +231,6 @@ build that holds route-7's stages; its figures are those of ``signoff run
 signoff/ime_step.toml --record`` at 857.6 ps, whose hold WNS is the worst
 corner's (FF), and its cell area is sign-off's (a swap keeps each cell's
 area).
+Release 1.0 is commit 2738a1c, whose ``make signoff SIGNOFF_ARGS=--record``
+signed off route-7 and step-2 again in the same build, with nothing rebuilt
+and figures equal to theirs (record r016); it is not a run of its own.

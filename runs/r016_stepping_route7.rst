@@ -57,11 +57,28 @@ Its log (``build/ime/logs/step_round1.log``)::
     0 endpoints under 5.0 ps, 0 cells swapped, 0 paths without enough candidates
   round 1 changes: added 0 removed 0 swapped 13 resized 0 moved 0
 
-The 13 swaps (``build/ime/step/round1_swaps.txt``): five XNOR2x2, two
-AOI211x1, two OA211x2, and one each of NOR3x1, OR2x2, AO221x2 and BUFx2,
-all LVT to their SLVT twins with the same footprint and pins, so no cell
-moved and no net was rerouted. The swaps lie on setup paths only, so hold
-is unchanged at every corner. After the round the worst path at SS is
+The 13 swaps, as the round wrote them to ``build/ime/step/round1_swaps.txt``
+(instance, master before, master after)::
+
+  _058982_ NOR3x1_ASAP7_75t_L NOR3x1_ASAP7_75t_SL
+  _062842_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+  place4709 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+  _072097_ OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL
+  _082532_ AO221x2_ASAP7_75t_L AO221x2_ASAP7_75t_SL
+  _063432_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
+  _062489_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+  _066881_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
+  _059646_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+  _065759_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+  _058906_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+  _059062_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+  _062902_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+
+They are five XNOR2x2, two AOI211x1, two OA211x2, and one each of NOR3x1,
+OR2x2, AO221x2 and BUFx2, all LVT to their SLVT twins with the same
+footprint and pins, so no cell moved and no net was rerouted. The worst
+hold path of each corner passes through none of them, and hold WNS is
+unchanged at every corner. After the round the worst path at SS is
 ``u_rotator.g_row[0].swap16_select[1]`` to ``u_pe_array.win_row[73]`` at
 +6.6 ps (``runs/excerpts/step-2_SS.txt``, on the base's extraction, which
 holds every wire of the round's database). One round was enough, so no
@@ -151,6 +168,24 @@ the SDC of ``func`` and ``shift``, and Liberty at SS, TT and FF, each
 corner in a session of its own (about 5 minutes a stepping at 4 threads).
 The stepping's SDC carries ``clk`` at 857.6 ps and its port budgets as the
 same shares of it (385.9 ps for the 45% inputs against 401.8 ps).
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` then ran at commit
+2738a1c, which holds this run's results, in the same build (19:43 to
+20:45, 62 minutes). Every stage's content hash matched, so it rebuilt
+nothing and ran ``make base_signoff`` (``signoff run signoff/ime.toml``,
+24 minutes, then ``make own_checks``) and ``make step_signoff`` (23
+minutes, then ``make step_checks``)::
+
+  SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ime-step: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  Touched 13 of 65967, 0.02%, limit 4% (2638 cells)
+
+Every own check passed on both databases, and the 30 figures that it wrote
+to ``runs/signoff.csv`` equal those of route-7's and step-2's recording
+runs, so the file did not change. That commit is release 1.0.
 
 Open
 ----

@@ -25,8 +25,23 @@ The clock tree is drawn by level in
 PASS, and every own check passes, the 450 ps insertion delay check
 included), and so is the 1.166 GHz stepping built on it by one ECO round
 (run step-2: SIGNOFF PASS of `signoff/ime_step.toml`, 13 instances
-touched, every own check passes). Release 1.0, the two sign-offs from one
-`make signoff`, has not been made.**
+touched, every own check passes). Release 1.0 is commit 2738a1c, whose
+`make signoff` read SIGNOFF PASS for both and passed every own check of
+both.**
+
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` ran at commit
+2738a1c in 62 minutes, in a checkout whose build folder held route-7's
+stages and step-2's round: every stage's content hash matched, so no stage
+was rebuilt, and the command ran the two sign-offs and both sets of own
+checks on those two databases (the base's stages as `make gds` built them
+from an empty build folder in run route-7, the round as run step-2 built
+it). It read
+`SIGNOFF PASS ime: 28 passed` and `SIGNOFF PASS ime-step: 29 passed`, every
+own check passed on both databases, and the figures it recorded are
+equal, digit for digit, to those already in `runs/signoff.csv`. A
+`make signoff` from an empty build folder, which rebuilds both steppings
+(about 5 h 20 min for the base's stages, record r015) before the same
+checks, was not run for the release.
 
 Run route-7 is the frozen RTL (commit 7349a0c) through the flow of commit
 08f456b: the clock tree by taps (record r013), five repair rounds on the
@@ -126,8 +141,6 @@ own check of the stepping (record r016).
 
 Open:
 
-- Release 1.0: `make signoff SIGNOFF_ARGS=--record`, both steppings in one
-  command, has not been run; the two sign-offs above were separate runs.
 - The hold margin: the repair rounds keep 5 ps, but sign-off reads +0.8 ps
   at FF on the input `pix_tdata[248]`, in both steppings. The fifth round's
   log shows the cause: it judged its 13 hold buffers at +5.0 ps before
