@@ -123,8 +123,8 @@ stepping's ECO round and its own checks (records r014 and r016); the
 hand-off views of both steppings (`make handoff`, built on route-7 and
 step-2) and the integration notes
 ([doc/integration.rst](doc/integration.rst)). CI in a clean clone of
-commit e65e4f1 took 16.5 minutes and passed 7 steps of 7, against about 26
-before its steps ran side by side.
+commit c9c4f98 took 22.3 minutes and passed 7 steps of 7 (16.5 minutes
+for commit e65e4f1, against about 26 before its steps ran side by side).
 
 The base is closed at 1.120 GHz: run route-7 reads SIGNOFF PASS and passes
 every own check, the clock insertion delay of at most 450 ps among them,
@@ -179,9 +179,12 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`) beside the flow
 through detailed placement, then the placed constraint, macro and supply
 checks beside an early sign-off run on the placed database, and the
-floorplan and scan targets. It took 16.5 minutes (placement 846 s beside
-the function checks' 188 s) in a clean clone of commit e65e4f1 on 15 cores,
-with 7 steps of 7 passing, and prints `N passed, N failed`.
+floorplan and scan targets. It took 22.3 minutes (placement 1,160 s beside
+the function checks' 244 s) in a clean clone of commit c9c4f98 on 15 cores,
+with 7 steps of 7 passing, and prints `N passed, N failed`. The same steps
+took 16.5 minutes for commit e65e4f1 (placement 846 s) with the same
+placement inputs; the cause of the slower placement was not looked into,
+and the aim of 20 minutes was missed in this run.
 
 | Command | Result |
 |---|---|
