@@ -8,12 +8,22 @@
 # against 222.1 ps), and input hold read +3.9 ps from pred_data[22] where
 # sign-off read -2.1 ps. This round reads the
 # extraction first and times FF alone in the functional mode, as sign-off
-# does, and repairs hold with the usual 5 ps margin on the paths from the
-# pixel and predictor data inputs and the scan inputs, the only ones under
-# 5 ps. The data paths have 188 ps (pix_tdata) and 199 ps (pred_data) of
-# setup slack at SS, and a scan input drives one SI pin with half the
-# period as its budget, so delay cells do not use that up. pred_valid has
-# only 35 ps, and it and the other control inputs are left out.
+# does, and repairs hold on the paths from the pixel and predictor data
+# inputs and the scan inputs, the only ones under the margin. The data
+# paths have 188 ps (pix_tdata) and 199 ps (pred_data) of setup slack at
+# SS, and a scan input drives one SI pin with half the period as its
+# budget, so delay cells do not use that up. pred_valid has only 35 ps,
+# and it and the other control inputs are left out.
+#
+# The margin on these paths is 10 ps, not the 5 ps of the other rounds.
+# In run route-7 this round repaired 13 paths to 5 ps, and its detailed
+# route then reshaped the nets of two inputs that it had not touched:
+# pix_tdata[248] (5.0 ps before the round, its port net 6.9 fF) and
+# pix_tdata[194] (8.1 ps) read +0.8 and +3.8 ps after it, the first with
+# 3.9 fF, so sign-off's worst hold at FF was +0.8 ps. A port net runs from
+# the edge to its first cell, and the router's reshaping of it moved these
+# paths by up to 4.3 ps; the other 52 port paths under 12 ps moved by
+# 0.4 ps at most. A margin of 10 ps keeps 5 ps after such a move.
 
 source [file dirname [info script]]/platform.tcl
 set out $::env(IME_OUT)
@@ -46,8 +56,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_false_path -hold -from $sources
-set ports [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5]
-puts "[llength $ports] input port paths under 5 ps of hold at FF"
+set port_margin 10
+set ports [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_margin]
+puts "[llength $ports] input port paths under $port_margin ps of hold at FF"
 foreach path_end $ports {
   puts [format "  %-28s %-40s %.1f ps" [get_full_name [get_property $path_end startpoint]] \
     [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
@@ -73,7 +84,7 @@ global_route -start_incremental
 
 # Repair hold with the delay cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $port_margin
 say_hold "repaired"
 
 # Legalize only the new and resized cells
