@@ -193,12 +193,13 @@ $(eval $(call repair_round,1,10_drt,10_eco))
 $(eval $(call repair_round,2,10_eco,10_eco2))
 $(eval $(call repair_round,3,10_eco2,10_eco3))
 
-# Rounds 4 and 5 on the extraction of the round before
+# Rounds 4 to 6 on the extraction of the round before
 # Round 4 mends what the repairs judge on their own estimate: slew of
 # routed nets with many loads, and the clock root's row
-# (flow/repair_extracted.tcl). Round 5 repairs hold on the input port paths
-# at FF alone, with the port budgets counted from the register that sign-off
-# chooses (flow/repair_ports.tcl).
+# (flow/repair_extracted.tcl). Rounds 5 and 6 repair hold on the input port
+# paths at FF alone, with the port budgets counted from the register that
+# sign-off chooses (flow/repair_ports.tcl); round 6 judges the port nets
+# that round 5's route reshaped.
 # $(1) database read, $(2) database written, $(3) script
 define extracted_round
 $(OUT)/$(1)_extract.hash: $(OUT)/$(1).odb FORCE
@@ -211,16 +212,18 @@ $(OUT)/$(2).hash: $(OUT)/$(1).odb $(OUT)/$(1).spef FORCE
 	$$(call hash,$$< $(OUT)/$(1).spef $$(SDC) flow/platform.tcl $(3),$$(CLK_PERIOD) $$(ECO_THREADS))
 
 $(OUT)/$(2).odb: $(OUT)/$(2).hash
-	IME_IN=$(1) IME_THREADS=$$(ECO_THREADS) $$(OPENROAD) -threads $$(ECO_THREADS) \
+	IME_IN=$(1) IME_RESULT=$(2) IME_THREADS=$$(ECO_THREADS) $$(OPENROAD) -threads $$(ECO_THREADS) \
 	  -log $$(LOGS)/$(2).log $(3)
 endef
-.PHONY: eco4 eco5
+.PHONY: eco4 eco5 eco6
 eco4: $(OUT)/10_eco4.odb
 eco5: $(OUT)/10_eco5.odb
+eco6: $(OUT)/10_eco6.odb
 $(eval $(call extracted_round,10_eco3,10_eco4,flow/repair_extracted.tcl))
 $(eval $(call extracted_round,10_eco4,10_eco5,flow/repair_ports.tcl))
+$(eval $(call extracted_round,10_eco5,10_eco6,flow/repair_ports.tcl))
 
-$(OUT)/11_final.hash: $(OUT)/10_eco5.odb FORCE
+$(OUT)/11_final.hash: $(OUT)/10_eco6.odb FORCE
 	$(call hash,$< flow/platform.tcl flow/finish.tcl)
 
 $(OUT)/11_final.odb: $(OUT)/11_final.hash

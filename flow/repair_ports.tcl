@@ -1,4 +1,4 @@
-# Port hold round of ime at FF alone
+# Port hold rounds of ime at FF alone (rounds 5 and 6)
 
 # The port budgets count from the register nearest the mean clock arrival
 # (at_mean_arrival), which the constraints choose when they are read. The
@@ -24,11 +24,19 @@
 # the edge to its first cell, and the router's reshaping of it moved these
 # paths by up to 4.3 ps; the other 52 port paths under 12 ps moved by
 # 0.4 ps at most. A margin of 10 ps keeps 5 ps after such a move.
+#
+# One round cannot promise it. In run route-8 this round added 62 hold
+# buffers at 10 ps and its route took the port net of pix_tdata[123],
+# untouched and at 10.7 ps before the round, from 9.8 to 4.4 fF, which
+# left that input at +1.6 ps at FF in sign-off; every other port path read
+# at least 6.5 ps. So the same round runs a second time (round 6) on the
+# extraction of the first one's route, where it judges the final shapes of
+# those nets and changes only the few paths that moved.
 
 source [file dirname [info script]]/platform.tcl
 set out $::env(IME_OUT)
 set stage $::env(IME_IN)
-set result 10_eco5
+set result $::env(IME_RESULT)
 set reports $out/reports
 file mkdir $reports
 
