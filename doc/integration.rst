@@ -6,10 +6,13 @@ The encoder chip carries four instances of ime. Each instance needs its own
 pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
-integer motion estimation engine". Release 1.0 is commit 2738a1c of the
-repository, whose ``make signoff`` signed off the base (run route-7) at
-1.120 GHz and the stepping (run step-2, one ECO round on route-7) at
-1.166 GHz; the figures below are those of its databases.
+integer motion estimation engine". Release 1.1 is the commit that records runs route-9 and step-3 of the
+repository; its ``make signoff`` signed off the base (run route-9) at
+1.120 GHz and the stepping (run step-3, one ECO round on route-9) at
+1.166 GHz, and the figures below are those of its databases. Release 1.1
+differs from release 1.0 (commit 2738a1c, runs route-7 and step-2) only in
+64 hold delay cells on input port paths, which raise the input hold
+margin at FF from +0.8 to +4.7 ps.
 Each figure below names the run that measured it; the runs are listed in the
 repository's runs list.
 
@@ -27,12 +30,12 @@ floorplan or its scan network.
 ==========================  ===============================  ===============================
 Core clock ``clk``          892.8 ps (1.120 GHz)             857.6 ps (1.166 GHz)
 Sells                       8K50                             8K60
-Database                    flow to GDS (run route-7)        ECO round 1 on the base (run
-                                                             step-2)
+Database                    flow to GDS (run route-9)        ECO round 1 on the base (run
+                                                             step-3)
 Cells changed               none                             13 LVT cells swapped to their
                                                              SLVT twins, no cell moved and
                                                              no net rerouted (0.02% of
-                                                             65,967 instances)
+                                                             66,018 instances)
 Setup slack at SS           +12.9 ps                         +6.6 ps
 Setup uncertainty of clk    26.8 ps                          26.8 ps (the base's, 1.1 ps more
                                                              than 3% of 857.6 ps)
@@ -86,7 +89,7 @@ Inside the block, ``clk`` enters a BUFx24 at the pin and reaches the
 registers through a trunk to four taps, and the SRAMs through their own
 branches about 100 ps ahead of the registers. The port budgets count from
 the mean clock arrival at the registers on port paths, which the top's
-tree must allow for (run route-7, sign-off's figures on its extraction):
+tree must allow for (run route-9, sign-off's figures on its extraction):
 
 ========  ==================  ==================  ==================
 Clock     Mean arrival at SS  Mean arrival at TT  Mean arrival at FF
@@ -95,7 +98,7 @@ Clock     Mean arrival at SS  Mean arrival at TT  Mean arrival at FF
 ``hclk``  70.0 ps             51.2 ps             40.8 ps
 ========  ==================  ==================  ==================
 
-The port registers of ``clk`` lie within 34.0 ps of that mean at SS (route-7)
+The port registers of ``clk`` lie within 34.0 ps of that mean at SS (route-9)
 (5% of the period is allowed, 44.6 ps for the base and 42.9 ps for the
 stepping). A top that balances its own launch and capture registers to the
 block's pin plus this mean meets the budgets below.
@@ -129,16 +132,16 @@ input earlier than the block's own clock edge:
 ==================  ==========================  ==========================
 Hold at FF          Base                        Stepping
 ==================  ==========================  ==========================
-Inputs              +0.8 ps (route-7)           +0.8 ps (step-2)
-Outputs             +27.8 ps (route-7)          +27.8 ps (step-2)
+Inputs              +4.7 ps (route-9)           +4.7 ps (step-3)
+Outputs             +28.9 ps (route-9)          +28.9 ps (step-3)
 ==================  ==========================  ==========================
 
-The worst input is ``pix_tdata[248]`` and the worst output ``res_data[37]``.
-The fifth repair round left every input path at least 5 ps over its hold
-check in its own session, but judged its 13 new hold buffers before they
-were legalized and their nets rerouted, and did not time them again;
-sign-off reads +0.8 ps on this input after it. The stepping's swaps are
-on none of the worst hold paths, and its hold margins read as the base's.
+The worst input is ``pix_tdata[186]`` and the worst output ``res_data[37]``.
+The port hold rounds repair the input paths to 10 ps at FF; the last
+round's detailed route shortened the wire from this input's pin to its
+first cell, so sign-off reads +4.7 ps on it; every other input path reads
++9.4 ps or more on sign-off's extraction (record r017). The stepping's swaps are on none of the worst hold
+paths, and its hold margins read as the base's.
 
 
 Resets
@@ -242,7 +245,7 @@ Sign-off computes the power of the sustained workload at TT from the gate
 netlist's activity:
 
 =========================  ==============  ================
-Power at TT (mW)           Base, route-7   Stepping, step-2
+Power at TT (mW)           Base, route-9   Stepping, step-3
 =========================  ==============  ================
 Total                      113.9           117.0
 SRAMs (estimate)           77.3            78.8
@@ -256,8 +259,8 @@ SRAM line and the totals are estimates. Leakage at SS is several times the
 TT figure.
 
 The block holds its static IR drop to 3% of the supply on each rail,
-measured from its M9 pins (run route-7: 1.77%, 12.4 mV, on the worst rail
-at the workload; step-2: 1.83%, 12.8 mV; estimates, since they rest on
+measured from its M9 pins (run route-9: 1.77%, 12.4 mV, on the worst rail
+at the workload; step-3: 1.83%, 12.8 mV; estimates, since they rest on
 the SRAM power). The chip's drop up to those pins adds to the
 block's, so the chip budget must share the 3% between the two levels, or
 give the block's pins a supply that is that much better.
@@ -311,4 +314,4 @@ The ECO script of the stepping (``eco/round1.tcl``) and its record are part
 of the hand-off. The stepping has one round; its list of swapped cells is
 written beside the round's database (``build/ime/step/round1_swaps.txt``),
 and its figures (instances touched, setup WNS and TNS at SS, hold at each
-corner, SLVT share) are in the runs list of the repository (run step-2).
+corner, SLVT share) are in the runs list of the repository (run step-3).

@@ -186,6 +186,39 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,944
      - 
      - r016
+   * - route-8
+     - 34c571b
+     - port hold round at 10 ps, fill, GDS, sign-off stopped after slack and LVS
+     - 
+     - 
+     - +1.6 (FF)
+     - 
+     - 
+     - 
+     - 
+     - r017
+   * - route-9
+     - dd7864f
+     - second port hold round, fill, GDS, sign-off PASS and own checks (recorded)
+     - +12.9
+     - 0
+     - +4.7 (FF)
+     - 
+     - 0
+     - 10,950
+     - 
+     - r017
+   * - step-3
+     - dd7864f
+     - stepping round 1 on route-9 at 857.6 ps, sign-off (recorded)
+     - +6.6
+     - 0
+     - +4.7 (FF)
+     - 
+     - 0
+     - 10,950
+     - 
+     - r017
 
 
 
@@ -234,3 +267,15 @@ area).
 Release 1.0 is commit 2738a1c, whose ``make signoff SIGNOFF_ARGS=--record``
 signed off route-7 and step-2 again in the same build, with nothing rebuilt
 and figures equal to theirs (record r016); it is not a run of its own.
+Run route-8 is route-7's stages up to the fourth round with the fifth
+round of commit 34c571b (a 10 ps margin on the port paths), fill and GDS,
+in the working build; its sign-off run was stopped after the ``slack`` and
+``lvs`` checks, and its hold WNS is that run's worst (FF).
+Run route-9 adds the sixth round of commit dd7864f to route-8's fifth
+(rebuilt, byte for byte equal), with fill and GDS, built and judged by
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in the working tree
+of that commit; its figures are those of ``signoff run signoff/ime.toml``
+in that run. Run step-3 is the stepping's round on route-9 in the same
+``make signoff``, whose figures are those of ``signoff run
+signoff/ime_step.toml`` at 857.6 ps. Release 1.1 is the commit that records runs route-9 and step-3,
+which holds route-9's and step-3's results on the flow of commit dd7864f.

@@ -197,4 +197,6 @@ Open
   and rerouted 26 nets, and the 5 ps margin was judged before those moves.
   The round does not time the result again after its route. It passes
   sign-off, so it was left, and the stepping's swap-only round does not
-  touch hold.
+  touch hold. (Correction, record r017: the moves of the 13 buffers were
+  not the cause; the round's detailed route shortened the untouched port
+  net of ``pix_tdata[248]``, from 6.9 to 3.9 fF.)

@@ -13,7 +13,7 @@ by timing ECO rounds.
 
 ![Final layout of ime: signal metals M2 to M7 of the GDS, with the M6 buses (teal) crossing the SRAM columns of the west arm, M7 (red) over the current alignment strip S2, and the notch in the north-east](doc/images/ime_final.png)
 
-The picture is the final GDS of run route-7 (flow of commit 08f456b,
+The picture is the final GDS of run route-9 (flow of commit dd7864f,
 drawn by `make picture_final` with KLayout's Python module): the three SRAM
 columns WA, WB and C are the bands of the west arm that only M6 (teal,
 horizontal) and M7 (red, vertical) cross; the south arm holds the merge,
@@ -21,82 +21,91 @@ trackers and result buffer.
 The clock tree is drawn by level in
 [doc/images/ime_clock_tree.png](doc/images/ime_clock_tree.png).
 
-**Status: the base at 1.120 GHz is signed off (run route-7, SIGNOFF
+**Status: the base at 1.120 GHz is signed off (run route-9, SIGNOFF
 PASS, and every own check passes, the 450 ps insertion delay check
 included), and so is the 1.166 GHz stepping built on it by one ECO round
-(run step-2: SIGNOFF PASS of `signoff/ime_step.toml`, 13 instances
-touched, every own check passes). Release 1.0 is commit 2738a1c, whose
-`make signoff` read SIGNOFF PASS for both and passed every own check of
-both.**
+(run step-3: SIGNOFF PASS of `signoff/ime_step.toml`, 13 instances
+touched, every own check passes). Release 1.1 is the commit that records runs route-9 and step-3: its
+flow is that of commit dd7864f, whose `make signoff` read SIGNOFF PASS
+for both and passed every own check of both. Release 1.0 (commit
+2738a1c, runs route-7 and step-2) has the same RTL, floorplan and clock
+tree without the second port round and the 10 ps port margin, and reads
++0.8 ps of hold at FF where route-9 reads +4.7 ps.**
 
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` ran at commit
-2738a1c in 62 minutes, in a checkout whose build folder held route-7's
-stages and step-2's round: every stage's content hash matched, so no stage
-was rebuilt, and the command ran the two sign-offs and both sets of own
-checks on those two databases (the base's stages as `make gds` built them
-from an empty build folder in run route-7, the round as run step-2 built
-it). It read
+Release 1.1 adds a sixth repair round to the base's flow (record r017).
+Route-7's worst hold at FF, +0.8 ps on `pix_tdata[248]`, came from the
+fifth round's detailed route shortening the wire of an input port that the
+round had not touched; the port hold round now keeps 10 ps on the input
+port paths and runs a second time on the extraction of its own route. The
+base's hold reads +18.9 / +10.3 / +4.7 ps at SS, TT and FF (route-7: +12.8
+/ +6.9 / +0.8); at FF the 5 ps margin is kept but for 0.3 ps on one input,
+for the same cause (see Open).
+
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` ran from 23:00 to
+01:58 on 2026-12-21 and 22 in the working tree of commit dd7864f (its files
+were committed while it ran and did not change), in the
+build folder that held route-7's stages. Content hashes rebuilt the fifth
+round (its database byte for byte equal to run route-8's, record r017), the
+sixth, fill and GDS, then ran `signoff run signoff/ime.toml` and the base's
+own checks, the stepping's round on the new base, its GDS,
+`signoff run signoff/ime_step.toml` and the stepping's own checks. It read
 `SIGNOFF PASS ime: 28 passed` and `SIGNOFF PASS ime-step: 29 passed`, every
-own check passed on both databases, and the figures it recorded are
-equal, digit for digit, to those already in `runs/signoff.csv`. A
-`make signoff` from an empty build folder, which rebuilds both steppings
-(about 5 h 20 min for the base's stages, record r015) before the same
-checks, was not run for the release.
+own check passed on both databases, and its figures are those in
+`runs/signoff.csv`. The stages up to the fourth round are those that
+`make gds` built from an empty build folder at commit e65e4f1 (run
+route-7, 5 h 17 min, record r015). A `make signoff` from an empty build
+folder, which rebuilds both steppings (about 6 hours) before the same
+checks, was not run for either release.
 
-Run route-7 is the frozen RTL (commit 7349a0c) through the flow of commit
-08f456b: the clock tree by taps (record r013), five repair rounds on the
-routed database (records r013 and r015), fill and GDS. It was built with
-`make gds` at commit e65e4f1 from an empty build folder in a new checkout
-(5 h 17 min), and judged by `signoff run signoff/ime.toml -j 12 --record`
-beside `make -k own_checks` (the two steps that `make base_signoff` runs
-one after the other) and `make excerpts`, all on the same database:
-`SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record` (27 minutes), and every own check passed.
-`runs/signoff.csv` holds its figures, and [runs/excerpts/](runs/excerpts/)
-its worst setup and hold paths in the flow's view.
+Run route-9 is the frozen RTL (commit 7349a0c) through the flow of commit
+dd7864f: the clock tree by taps (record r013), six repair rounds on the
+routed database (records r013, r015 and r017), fill and GDS. Its sign-off
+(`SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, 33 minutes) and `make own_checks` ran inside that
+`make signoff`. [runs/excerpts/](runs/excerpts/) holds its worst setup and
+hold paths in the flow's view (`make excerpts RUN=route-9`), equal to
+sign-off's.
 
-Run step-2 is the stepping's ECO round (`eco/round1.tcl`) on route-7's
-final database, run with `make step_signoff STEP_SIGNOFF_ARGS=--record` at
-commit d99aa7c in the build that holds route-7's stages (record r016). At
-857.6 ps the base read -22.3 ps on 18 endpoints at SS; 13 LVT cells on
-those paths swapped to their SLVT twins, with no cell moved and no net
-rerouted, bring it to +6.6 ps. `signoff run signoff/ime_step.toml -j 8
---record` read `SIGNOFF PASS ime-step: 29 passed; not applicable: antenna,
-rebuilt, levels, faults, record` (about 34 minutes), and `make step_checks`
-passed: 13 of 65,967 instances touched (0.02%, limit 4%), SRAM places and
+Run step-3 is the stepping's ECO round (`eco/round1.tcl`) on route-9's
+final database, in the same `make signoff` (record r017). At 857.6 ps the
+base read -22.3 ps on 18 endpoints at SS; the same 13 LVT cells as in
+run step-2 swapped to their SLVT twins, with no cell moved and no net
+rerouted, bring it to +6.6 ps. `signoff run signoff/ime_step.toml -j 12
+--record` read `SIGNOFF PASS ime-step: 29 passed`, and `make step_checks`
+passed: 13 of 66,018 instances touched (0.02%, limit 4%), SRAM places and
 orientations as the base's, SLVT 0.02% of cells, and the base's own checks
 at 857.6 ps. `make handoff` then built the views of both steppings.
 
 ## Targets and measured results
 
-The base column is run route-7, from its sign-off run and own checks
+The base column is run route-9, from its sign-off run and own checks
 described above, unless a cell names another run. The stepping column is
-run step-2 (record r016), from its recording sign-off run and
+run step-3 (record r017), from its recording sign-off run and
 `make step_checks`. Runs and commits are listed in
-[runs/README.rst](runs/README.rst): route-7 is the frozen RTL (commit
-7349a0c) through the flow of commit 08f456b, built at commit e65e4f1, and
-step-2 its ECO round, run at commit d99aa7c.
+[runs/README.rst](runs/README.rst): route-9 is the frozen RTL (commit
+7349a0c) through the flow of commit dd7864f, and step-3 its ECO round,
+both run by `make signoff` in the working tree of commit dd7864f.
 
 The SRAM has a timing view at the typical corner only, which sign-off takes
 at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates; the SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-7) | Stepping, 1.166 GHz (step-2) | State |
+| Target (specification) | Base, 1.120 GHz (route-9) | Stepping, 1.166 GHz (step-3) | State |
 |---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +6.6 ps (route-7 at 857.6 ps: -22.3 ps, 18 endpoints) | met |
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +6.6 ps (route-9 at 857.6 ps: -22.3 ps, 18 endpoints) | met |
 | Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +12.8 / +6.9 / +0.8 ps (worst: input `pix_tdata[248]` at FF) | +12.8 / +6.9 / +0.8 ps | met; the 5 ps repair margin is not kept at FF |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 13 of 65,967 (0.02%), all LVT-to-SLVT swaps; SLVT 0.02% | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +18.9 / +10.3 / +4.7 ps (worst at FF: input `pix_tdata[186]`; route-7: +12.8 / +6.9 / +0.8) | +18.9 / +10.3 / +4.7 ps | met; the 5 ps repair margin is kept at SS and TT, and at FF but for 0.3 ps on one input |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 13 of 66,018 (0.02%), all LVT-to-SLVT swaps; SLVT 0.02% | met |
 | Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met |
 | Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | 34.0 ps (limit 42.9) | met |
 | Clock-pin slew at TT, at most 60 ps | 34.1 ps | 34.1 ps | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.0 to 72.6 ps | the base's tree, frozen: the same figures | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.1 to 72.8 ps | the base's tree, frozen: the same figures | met |
 | Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met |
 | Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 117.0 mW | met |
 | Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% in the final database, `make utilization`) | as the base | met |
+| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.36% in the final database, `make utilization`) | as the base | met |
 | Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | met; 24% over the plan's estimate, record r001 |
 | Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | met |
 | Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | met |
@@ -115,39 +124,51 @@ CI at every landing; the constraints of `func` and `shift`; the flow from
 synthesis to GDS, one script a stage with content-hash checkpoints
 (synthesis, floorplan, power grid, scan flops, placement, scan stitching,
 the clock tree by taps of record r013 with the designed scan enable tree,
-global route with repair, detailed route, five repair rounds on the routed
+global route with repair, detailed route, six repair rounds on the routed
 database, fill, GDS); the sign-off configurations of both steppings
 (`signoff/ime.toml`, `signoff/ime_step.toml`); the project's own checks,
 each seen failing once on a bad input (records r007, r012 and r014); the
-stepping's ECO round and its own checks (records r014 and r016); the
-hand-off views of both steppings (`make handoff`, built on route-7 and
-step-2) and the integration notes
-([doc/integration.rst](doc/integration.rst)). CI in a clean clone of
-commit c9c4f98 took 22.3 minutes and passed 7 steps of 7 (16.5 minutes
-for commit e65e4f1, against about 26 before its steps ran side by side).
+stepping's ECO round and its own checks (records r014, r016 and r017);
+the hand-off views of both steppings (`make handoff`, built on route-9
+and step-3) and the integration notes
+([doc/integration.rst](doc/integration.rst)). CI took 19.4 minutes
+(1,165 s) when commit 0c54e2c landed, and passed; in a clean clone of
+commit c9c4f98 on this machine it took 22.3 minutes and passed 7 steps of
+7 (16.5 minutes for commit e65e4f1, against about 26 before its steps ran
+side by side).
 
-The base is closed at 1.120 GHz: run route-7 reads SIGNOFF PASS and passes
+The base is closed at 1.120 GHz: run route-9 reads SIGNOFF PASS and passes
 every own check, the clock insertion delay of at most 450 ps among them,
 which the earlier signed-off base (route-4) missed; its row has left
-[signoff/pending](signoff/pending). Route-7's final database
-(`build/ime/11_final.odb`, built by `make gds` at commit e65e4f1 and
-equally by the flow of commit 08f456b) is the base that the stepping
-starts from.
+[signoff/pending](signoff/pending). Route-9's final database
+(`build/ime/11_final.odb`, built by the flow of commit dd7864f on the
+stages up to the fourth round that `make gds` built at commit e65e4f1)
+is the base that the stepping starts from.
 
-The stepping is closed at 1.166 GHz: run step-2, one ECO round of 13
-SLVT swaps on route-7, reads SIGNOFF PASS for `signoff/ime_step.toml`
+The stepping is closed at 1.166 GHz: run step-3, one ECO round of 13
+SLVT swaps on route-9, reads SIGNOFF PASS for `signoff/ime_step.toml`
 (recorded as the `ime-step` rows of `runs/signoff.csv`) and passes every
-own check of the stepping (record r016).
+own check of the stepping (record r017).
 
 Open:
 
-- The hold margin: the repair rounds keep 5 ps, but sign-off reads +0.8 ps
-  at FF on the input `pix_tdata[248]`, in both steppings. The fifth round's
-  log shows the cause: it judged its 13 hold buffers at +5.0 ps before
-  legalizing them (up to 18.1 um) and rerouting 26 nets, and it does not
-  time the result again after its route (record r016). It passes sign-off,
-  and mending it at its cause changes a stage that every later one rests
-  on, so it was left.
+- The hold margin at FF: the repair rounds keep 5 ps, and sign-off reads
+  +4.7 ps on the input `pix_tdata[186]`, in both steppings (release 1.0:
+  +0.8 ps on `pix_tdata[248]`). The cause is the one found in record r017:
+  a round's detailed route reroutes the port nets beside its new cells
+  and can make them shorter, which takes hold delay off an input path
+  that the round did not touch. The sixth round's route did this to
+  `pix_tdata[186]` (10.6 ps before it, its port net from 9.4 to 6.3 fF).
+  Another round would meet the same risk on its own neighbours; judging
+  the port paths on the shortest wire that the router could give each port
+  net, or rerouting every port net before the last judging round, would
+  meet it at its cause. Neither was tried.
+
+Corrections to release 1.0's notes: record r016 put its hold miss down to
+the fifth round judging its buffers before legalizing them, and record
+r017 shows that was wrong; the README gave 52.54% as the final
+utilization, which was the placed database's figure (route-7's final
+database read 53.35% in step-2's `make step_checks`).
 
 Weaknesses found and not closed:
 
@@ -156,10 +177,11 @@ Weaknesses found and not closed:
   mended after the fact, not at its cause (record r015).
 - The first three repair rounds and the fourth read the constraints before
   the extraction, so their port budgets count from a register chosen on
-  timing without wires (about 6 ps off at FF on route-6); only the fifth
-  round and the stepping's round read the extraction first (record r015).
-- The fourth and fifth rounds repeat the reading, legalizing and rerouting
-  steps of `flow/repair_round.tcl`, and `flow/cts.tcl` holds three copies
+  timing without wires (about 6 ps off at FF on route-6); only the port
+  rounds (5 and 6) and the stepping's round read the extraction first
+  (record r015).
+- The fourth round and the port rounds repeat the reading, legalizing and
+  rerouting steps of `flow/repair_round.tcl`, and `flow/cts.tcl` holds three copies
   of one buffer insertion; changing either rebuilds every later stage
   (5 h 3 min from the clock tree stage in route-7), so they were left as
   they are.
@@ -179,19 +201,20 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`) beside the flow
 through detailed placement, then the placed constraint, macro and supply
 checks beside an early sign-off run on the placed database, and the
-floorplan and scan targets. It took 22.3 minutes (placement 1,160 s beside
-the function checks' 244 s) in a clean clone of commit c9c4f98 on 15 cores,
-with 7 steps of 7 passing, and prints `N passed, N failed`. The same steps
-took 16.5 minutes for commit e65e4f1 (placement 846 s) with the same
-placement inputs; the cause of the slower placement was not looked into,
-and the aim of 20 minutes was missed in this run.
+floorplan and scan targets, and prints `N passed, N failed`. It took 19.4
+minutes (1,165 s) when commit 0c54e2c landed. In a clean clone of commit
+c9c4f98 on this machine it took 22.3 minutes (placement 1,160 s beside the
+function checks' 244 s) with 7 steps of 7 passing, and 16.5 minutes for
+commit e65e4f1 (placement 846 s) with the same placement inputs; the cause
+of the slower placement was not looked into, and the aim of 20 minutes was
+missed in that run.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/ime/` |
 | `make cts`, `make grt`, `make drt` | scan chains and clock tree, global route with repair, detailed route |
 | `make eco`, `make eco2`, `make eco3` | the three repair rounds on the routed database, each on the extraction of the database before it |
-| `make eco4`, `make eco5` | the electrical round (slew of long nets on the extraction, clock root on its row) and the port hold round at FF |
+| `make eco4`, `make eco5`, `make eco6` | the electrical round (slew of long nets on the extraction, clock root on its row), and the port hold round at FF with a 10 ps margin, run twice: round 6 on the extraction of round 5's route |
 | `make final`, `make gds` | fill and netlist, GDS |
 | `make signoff` | both steppings from the checkout to GDS: `signoff run signoff/ime.toml` and the project's own checks on the base (`make base_signoff`), then the stepping's round, `signoff run signoff/ime_step.toml` and its checks (`make step_signoff`) |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing both runs' figures to `runs/signoff.csv` |
