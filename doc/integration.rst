@@ -6,13 +6,14 @@ The encoder chip carries four instances of ime. Each instance needs its own
 pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
-integer motion estimation engine". Release 1.1 is the commit that records runs route-9 and step-3 of the
-repository; its ``make signoff`` signed off the base (run route-9) at
+integer motion estimation engine". Release 1.1 is commit 4288249 of the
+repository; the ``make signoff`` of its flow (commit dd7864f) signed off the base (run route-9) at
 1.120 GHz and the stepping (run step-3, one ECO round on route-9) at
 1.166 GHz, and the figures below are those of its databases. Release 1.1
 differs from release 1.0 (commit 2738a1c, runs route-7 and step-2) only in
-64 hold delay cells on input port paths, which raise the input hold
-margin at FF from +0.8 to +4.7 ps.
+the delay cells that the port hold rounds insert on input paths (64) and
+the wires rerouted around them, which raise the input hold margin at FF
+from +0.8 to +4.7 ps.
 Each figure below names the run that measured it; the runs are listed in the
 repository's runs list.
 

@@ -277,5 +277,5 @@ Run route-9 adds the sixth round of commit dd7864f to route-8's fifth
 of that commit; its figures are those of ``signoff run signoff/ime.toml``
 in that run. Run step-3 is the stepping's round on route-9 in the same
 ``make signoff``, whose figures are those of ``signoff run
-signoff/ime_step.toml`` at 857.6 ps. Release 1.1 is the commit that records runs route-9 and step-3,
-which holds route-9's and step-3's results on the flow of commit dd7864f.
+signoff/ime_step.toml`` at 857.6 ps. Release 1.1 is commit 4288249, which holds route-9's and step-3's results
+on the flow of commit dd7864f.

@@ -251,6 +251,12 @@ into. The ``make signoff`` ended at 01:58 with every check passed, 2 h
 58 min after it started, and wrote both runs' figures to
 ``runs/signoff.csv``.
 
+``make handoff THREADS=2`` then wrote both sets of hand-off views, of
+route-9 in ``build/ime/handoff/`` and of step-3 in
+``build/ime/step/handoff/`` (02:01 to 02:14, each corner's timing model in
+a session of its own), beside a CI run in a clean clone of commit 4288249
+(17.7 minutes, 7 steps of 7 passed).
+
 Open
 ----
 

@@ -25,9 +25,10 @@ The clock tree is drawn by level in
 PASS, and every own check passes, the 450 ps insertion delay check
 included), and so is the 1.166 GHz stepping built on it by one ECO round
 (run step-3: SIGNOFF PASS of `signoff/ime_step.toml`, 13 instances
-touched, every own check passes). Release 1.1 is the commit that records runs route-9 and step-3: its
-flow is that of commit dd7864f, whose `make signoff` read SIGNOFF PASS
-for both and passed every own check of both. Release 1.0 (commit
+touched, every own check passes). Release 1.1 is commit 4288249,
+which records those runs; its flow is that of commit dd7864f, whose
+`make signoff` read SIGNOFF PASS for both and passed every own check of
+both. Release 1.0 (commit
 2738a1c, runs route-7 and step-2) has the same RTL, floorplan and clock
 tree without the second port round and the 10 ps port margin, and reads
 +0.8 ps of hold at FF where route-9 reads +4.7 ps.**
@@ -131,8 +132,9 @@ each seen failing once on a bad input (records r007, r012 and r014); the
 stepping's ECO round and its own checks (records r014, r016 and r017);
 the hand-off views of both steppings (`make handoff`, built on route-9
 and step-3) and the integration notes
-([doc/integration.rst](doc/integration.rst)). CI took 19.4 minutes
-(1,165 s) when commit 0c54e2c landed, and passed; in a clean clone of
+([doc/integration.rst](doc/integration.rst)). CI in a clean clone of
+commit 4288249 took 17.7 minutes and passed 7 steps of 7; it took 19.4
+minutes (1,165 s) when commit 0c54e2c landed, and passed; in a clean clone of
 commit c9c4f98 on this machine it took 22.3 minutes and passed 7 steps of
 7 (16.5 minutes for commit e65e4f1, against about 26 before its steps ran
 side by side).
@@ -201,8 +203,11 @@ that the committed cases equal freshly generated ones, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`) beside the flow
 through detailed placement, then the placed constraint, macro and supply
 checks beside an early sign-off run on the placed database, and the
-floorplan and scan targets, and prints `N passed, N failed`. It took 19.4
-minutes (1,165 s) when commit 0c54e2c landed. In a clean clone of commit
+floorplan and scan targets, and prints `N passed, N failed`. In a clean
+clone of commit 4288249 with an empty HOME it took 17.7 minutes (placement
+932 s beside the function checks' 219 s, while `make handoff` ran at 2
+threads) and passed 7 steps of 7. It took 19.4 minutes (1,165 s) when
+commit 0c54e2c landed. In a clean clone of commit
 c9c4f98 on this machine it took 22.3 minutes (placement 1,160 s beside the
 function checks' 244 s) with 7 steps of 7 passing, and 16.5 minutes for
 commit e65e4f1 (placement 846 s) with the same placement inputs; the cause
