@@ -11,7 +11,8 @@ repository; the ``make signoff`` of its flow (commit dd7864f) signed off the bas
 1.120 GHz and the stepping (run step-3, one ECO round on route-9) at
 1.166 GHz, and the figures below are those of its databases. Release 1.1
 differs from release 1.0 (commit 2738a1c, runs route-7 and step-2) only in
-the delay cells that the port hold rounds insert on input paths (64) and
+the delay cells that the port hold rounds insert on input paths (64,
+against 13 in release 1.0) and
 the wires rerouted around them, which raise the input hold margin at FF
 from +0.8 to +4.7 ps.
 Each figure below names the run that measured it; the runs are listed in the

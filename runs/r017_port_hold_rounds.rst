@@ -245,9 +245,11 @@ Static IR drop, worst rail           1.83% (12.8 mV)         1.83% (12.8 mV)
   CLOCK SKEW PASS
   FLOORPLAN CHECK PASS
 
-The denominator grew by 51 instances over route-7's, while the port
-rounds inserted 64 hold buffers; where the other 13 went was not looked
-into. The ``make signoff`` ended at 01:58 with every check passed, 2 h
+The denominator grew by 51 instances over route-7's: the port rounds
+inserted 64 hold buffers where route-7's fifth round had inserted 13, and
+a scratch listing of both final databases' instances (taps, fill and decap
+left out) finds 51 more HB4xp67 cells in route-9 and no other
+difference of name or master. The ``make signoff`` ended at 01:58 with every check passed, 2 h
 58 min after it started, and wrote both runs' figures to
 ``runs/signoff.csv``.
 
