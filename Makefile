@@ -273,7 +273,7 @@ excerpts: $(EXCERPT_SPEF)
 	    -log $(LOGS)/excerpt_$(RUN)_$$corner.log scripts/path_excerpts.tcl || exit 1; \
 	done
 
-# Hand-off views of both steppings
+# Hand-off views of the base, the stepping and the revision
 # The abstract, parasitics, constraints of both modes and a timing model for
 # each corner, beside the GDS and the netlist. The stepping's views carry its
 # 857.6 ps clock.
@@ -288,24 +288,25 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff_base handoff_step
-handoff: handoff_base handoff_step
+handoff: handoff_base handoff_step handoff_framing
 handoff_base: $(OUT)/11_final.gds
 	$(call handoff_views,$(OUT)/11_final,$(OUT)/handoff,,handoff)
 handoff_step: $(OUT)/step/round1.gds
 	$(call handoff_views,$(OUT)/step/round1,$(OUT)/step/handoff,IME_CLK_PERIOD=$(STEP_PERIOD),step_handoff)
 
-# Sign-off of both steppings
-# Every result is rebuilt from the checkout first, then the sign-off command
-# and the project's own checks run on the base's final database and on the
-# stepping's last ECO round.
-# Both steppings are judged side by side once the base is built, each with
-# SIGNOFF_JOBS jobs. SIGNOFF_ARGS=--record writes the runs' figures to
-# runs/signoff.csv.
+# Sign-off of the base, the stepping and the framing revision
+# Every result is rebuilt from the checkout first, one stage at a time, so
+# that no two detailed routes share the memory. Then the sign-off command
+# and the project's own checks run on the base's final database, on the
+# stepping's ECO round and on the revision, side by side with SIGNOFF_JOBS
+# jobs each. A build that stops leaves the sign-off of what was built.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 .PHONY: base_signoff
 signoff:
-	$(MAKE) -k -j2 -Otarget base_signoff step_signoff
+	-$(MAKE) -k $(OUT)/11_final.gds $(OUT)/step/round1.gds $(OUT)/framing/final.gds
+	$(MAKE) -k -j3 -Otarget base_signoff step_signoff framing_signoff
 
 base_signoff: $(OUT)/11_final.gds
 	status=0; signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \

@@ -34,14 +34,19 @@ $(STEP)/round1.odb: $(STEP)/round1.hash
 STEP_GDS_CELLS = $(GDS_CELLS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 STEP_LEFS = $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-$(STEP)/round1.gds: $(STEP)/round1.odb
+# $(1) folder, $(2) DEF, $(3) GDS written, $(4) log name
+define stream_slvt_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(STEP)/klayout.lyt --lef-files $(STEP_LEFS) --reference-dir $(STEP)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ime -rd in_def=$(STEP)/round1.def \
-	  -rd in_files="$(STEP_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(STEP)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/step_gds.log 2>&1 || { tail -20 $(LOGS)/step_gds.log; rm -f $@; exit 1; }
-	@grep -c ERROR $(LOGS)/step_gds.log | grep -qx 0 || { grep ERROR $(LOGS)/step_gds.log | head; rm -f $@; exit 1; }
+	  --output $(1)/klayout.lyt --lef-files $(STEP_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ime -rd in_def=$(2) \
+	  -rd in_files="$(STEP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(3) \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$(4).log 2>&1 || { tail -20 $(LOGS)/$(4).log; rm -f $(3); exit 1; }
+	@grep -c ERROR $(LOGS)/$(4).log | grep -qx 0 || { grep ERROR $(LOGS)/$(4).log | head; rm -f $(3); exit 1; }
+endef
+
+$(STEP)/round1.gds: $(STEP)/round1.odb
+	$(call stream_slvt_gds,$(STEP),$(STEP)/round1.def,$@,step_gds)
 
 # Own checks of the stepping
 # Touched cells and SRAM places are compared with the base. The base's own

@@ -11,8 +11,10 @@ CHECK_PERIOD ?= $(CLK_PERIOD)
 own_checks: four_state scan_shift utilization slvt clock_skew check_floorplan_final
 
 # Shift through every chain of the final netlist
+# CHAIN_LENGTHS names the lengths that an ECO which adds scan flops states.
+CHAIN_LENGTHS ?=
 scan_shift: $(FINAL_ODB)
-	THREADS=$(THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) $(CHECK_OUT)/scan_shift
+	THREADS=$(THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) $(CHECK_OUT)/scan_shift $(CHAIN_LENGTHS)
 
 # Unknown outputs of the RTL after reset
 four_state:

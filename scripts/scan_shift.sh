@@ -4,6 +4,10 @@
 set -o pipefail
 database=${1:-build/ime/11_final.odb}
 work=${2:-build/ime/scan_shift}
+# An optional third argument names a file of 'chain length' lines, which
+# an ECO that adds scan flops writes; each clk chain must then have its
+# stated length instead of the even split.
+lengths=${3:-}
 threads=${THREADS:-4}
 fail() {
   echo "SCAN SHIFT FAIL: $*"
@@ -70,7 +74,16 @@ verilator --binary --timing -j "$threads" -fno-dfg -Wno-fatal -Wno-lint -Wno-sty
 
 # Shift
 echo "Simulating"
-"$work/obj/scan_shift" +clk_flops="$clk_flops" +hclk_flops="$hclk_flops" | tee "$work/shift.log" \
+stated=()
+if [ -n "$lengths" ]; then
+  [ -s "$lengths" ] || fail "no chain lengths in $lengths"
+  while read -r chain length; do
+    [[ "$chain" =~ ^[0-9]+$ && "$length" =~ ^[0-9]+$ ]] || fail "unread line of $lengths: $chain $length"
+    [ "$chain" -lt 15 ] && stated+=("+length_$chain=$length")
+  done < "$lengths"
+  echo "Stated lengths: ${stated[*]}"
+fi
+"$work/obj/scan_shift" +clk_flops="$clk_flops" +hclk_flops="$hclk_flops" "${stated[@]}" | tee "$work/shift.log" \
   || fail "simulation stopped"
 grep -q "^Every chain shifts as expected" "$work/shift.log" || fail "see $work/shift.log"
 echo "SCAN SHIFT PASS"

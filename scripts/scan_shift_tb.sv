@@ -107,14 +107,23 @@ module scan_shift_tb;
 
     // Compare lengths and polarity with the flop counts
     // The clk flops are split evenly over chains 0 to 14, and every scan
-    // flop inverts, so a chain of odd length inverts its data.
+    // flop inverts, so a chain of odd length inverts its data. An ECO that
+    // adds flops to chains states each clk chain's length (+length_N), and
+    // that length must then be met exactly.
     failures = 0;
     core_total = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit ok;
       measure(chain);
       if (chain < CORE_CHAINS) begin
-        ok = length[chain] == shortest || length[chain] == shortest + 1;
+        string name;
+        int stated;
+        name = $sformatf("length_%0d=%%d", chain);
+        if ($value$plusargs(name, stated)) begin
+          ok = length[chain] == stated;
+        end else begin
+          ok = length[chain] == shortest || length[chain] == shortest + 1;
+        end
         core_total += length[chain];
       end else begin
         ok = length[chain] == hclk_flops;

@@ -35,8 +35,8 @@ max = 0.8576
 # stepping's database. Every start cell and SRAM stays where it is, and the
 # new flops join existing leaves of the clock tree as added sinks. The names
 # are those that synthesis of the patched RTL gives the new registers. A start
-# cell that the change removes, or resizes so that it must move, is added here
-# by name once the change is built, and never an SRAM.
+# cell that the change removes, or resizes so that it must move, is named here
+# with its reason, and never an SRAM.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -49,8 +49,12 @@ except = [
   "u_regs.status_hold[18]_reg",
   # FRAMING in the fabric's status register, on hclk
   "u_regs.status_q[18]_reg",
+  # the read data register's old next-state cells, which nothing reads once
+  # bit 3 takes its new cone (eco/framing/edit.tcl removes them)
+  "_097897_",
+  "_097896_",
 ]
-reason = "the framing revision adds four flops as new sinks of the frozen clock tree: the pix_tlast port register behind the input clock gate, the core FRAMING flag on ungated clk, and one more bit of the core's status hold register (clk) and of the fabric's status register (hclk)"
+reason = "the framing revision adds four flops as new sinks of the frozen clock tree: the pix_tlast port register behind the input clock gate, the core FRAMING flag on ungated clk, and one more bit of the core's status hold register (clk) and of the fabric's status register (hclk); and it removes the two cells of the read data register's bit 3 cone that drive nothing once that bit takes its new cone"
 
 [[macro]]
 name = "fakeram7_64x256"

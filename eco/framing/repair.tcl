@@ -1,0 +1,95 @@
+# Repair rounds of the framing revision
+
+# Reads a routed database of the revision with its extraction and writes
+# the repaired database with the changed cells' nets rerouted.
+#
+#   IME_OUT            the revision's folder
+#   IME_IN, IME_RESULT the stage read (with its .spef) and the stage written
+#   IME_FRAMING_ROUND  "repair" or "port"
+#   IME_CLK_PERIOD     857.6, the stepping's period
+#
+# "repair" times SS, TT and FF together in the flow mode, splits the nets
+# over the slew target, and repairs hold to 5 ps and setup to 3 ps, as the
+# base's closing rounds do. "port" times FF alone in the functional mode,
+# as sign-off does, and repairs hold on the new pix_tlast port path to a
+# margin of 10 ps: its budget counts from the register nearest the mean
+# clock arrival, which a session of several corners chooses otherwise
+# (flow/repair_ports.tcl gives the measure of that and of the detailed
+# route's reshaping of port nets). A round that finds nothing to repair
+# writes its input unchanged.
+#
+# New cells are LVT, as the base's repair cells are. The stepping's SLVT
+# cells are timed with their own views.
+
+source [file dirname [info script]]/../../flow/round.tcl
+set flavours {L R SL}
+set kind $::env(IME_FRAMING_ROUND)
+set stage $::env(IME_IN)
+set result $::env(IME_RESULT)
+if {$::env(IME_CLK_PERIOD) != 857.6} {
+  puts "Error: the revision is timed at 857.6 ps, not $::env(IME_CLK_PERIOD)"
+  exit 1
+}
+
+if {$kind eq "repair"} {
+  open_routed $stage {SS TT FF}
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  say_round "extracted"
+  set before [note_masters]
+  start_reroute
+  set moved [split_slow_nets 300]
+  repair_hold_setup 5 3
+  say_round "repaired"
+  set changed [lsort -unique [concat $moved [changed_cells $before]]]
+} elseif {$kind eq "port"} {
+  read_db $out/$stage.odb
+  read_libraries FF
+  read_spef $out/$stage.spef
+  set ::env(IME_MODE) func
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/ime.sdc
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use_cells
+  set_dont_use [get_lib_cells *_ASAP7_75t_R]
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  puts [format "extracted  hold FF %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # Leave every path but those from pix_tlast out of the repair
+  set sources [all_registers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sources [get_cells [$inst getName]]
+    }
+  }
+  set_false_path -hold -from $sources
+  set others {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "pix_tlast"} {
+      lappend others $port
+    }
+  }
+  set_false_path -hold -from $others
+  set port_margin 10
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max 1000] {
+    puts [format "pix_tlast hold at FF: %s to %s, %.1f ps" [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  set before [note_masters]
+  start_reroute
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $port_margin
+  puts [format "repaired   hold FF %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set changed [changed_cells $before]
+} else {
+  puts "Error: unknown round kind $kind"
+  exit 1
+}
+
+# Legalize and reroute the changed cells
+if {![llength $changed]} {
+  puts "Nothing to repair: $result is $stage unchanged"
+  write_db $out/$result.odb
+  exit 0
+}
+legalize $changed
+reroute $changed {} $result
