@@ -352,8 +352,8 @@ below is the run ``registers`` with ``+framing`` in the revision's sign-off
 configuration ``ime-framing``, which plays fourteen framing faults from the
 reference model after its case, each after a core reset with the stream idle.
 Its fault numbers are those of the model's fault list. The change to the
-stepping's database has not been built yet, so the gate-level run and the
-checks of that database are marked planned.
+stepping's database was built in run framing-1 (record r021), whose
+sign-off read SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +381,9 @@ checks of that database are marked planned.
        as 0 by ``hclk`` cycle 7 (checked by cycle 17), and fault 13, which
        clears ``pix_tlast`` on the last beat before the ring stops the
        stream, read as 1 while ``pix_tready`` stays low for 200 cycles.
-       Planned: the same run at gate level on the revision's final netlist
-       (sign-off ``gatesim``).
+       The same run at gate level on the revision's final netlist passed in
+       sign-off ``gatesim`` of run framing-1, and the ECO script checked that
+       ``framing_reg``'s leaf reaches ``clk`` through no clock gate.
    * - R21
      - The released engine ignores ``pix_tlast``. A DMA that sends one
        packet for each block and destination raises it on window row 63,
@@ -431,6 +432,6 @@ checks of that database are marked planned.
      - The table also keeps placement. Only the four new flip-flops are
        excepted by name, with their reason, and a removed or moved start
        cell is added by name once the change is built, never an SRAM.
-     - planned: the ``frozen`` check of the revision's sign-off run and the
-       project's SRAM place check against the base, once the change to the
-       stepping's database is built
+     - the ``frozen`` check of run framing-1 (no change but the four flops
+       and the two removed cells named) and the project's SRAM place check
+       against the base, both passed

@@ -19,9 +19,12 @@ Release 1.1's base was signed off on a build whose stages up to the fourth
 repair round were kept from an earlier build, and a clean rebuild of its flow
 on another machine read SIGNOFF FAIL (setup -2.8 ps at SS, run rebuild-1).
 The reworked flow of commit 809f473 reads SIGNOFF PASS for both steppings in
-run route-10 and step-4, with figures within 0.3 ps of those below, but it
-has not been built from an empty build folder, so no later release is named
-yet. Each figure below names the run that measured it; the runs are listed in
+run route-10 and step-4, with figures within 0.3 ps of those below. Built
+from an empty folder on an AMD machine (run rebuild-2), its first closing
+round stopped; with that round fixed (commit e5efbbd), the same build folder
+read SIGNOFF PASS for both steppings (runs route-11 and step-5: setup
++12.9 and +5.1 ps, hold at FF +5.0 ps). That is still not a build from an
+empty folder from start to end, so no later release is named yet. Each figure below names the run that measured it; the runs are listed in
 the repository's runs list.
 
 
@@ -292,6 +295,45 @@ The block has 16 scan chains, 15 on ``clk`` and one on ``hclk``, which shift at
 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Connect ``scan_in`` and
 ``scan_out`` to the chip's scan network. Hold ``scan_mode`` and ``scan_en`` at 0
 in functional mode. Both steppings have the same chains.
+
+
+Framing revision
+================
+
+The framing revision of the 1.166 GHz stepping (run framing-1, record r021,
+built on run step-5) adds a check of the pixel stream's framing and the
+sticky flag ``FRAMING`` in ``STATUS`` bit 3, as specified in "ime interface",
+section "Framing". It is an ECO on the stepping's final database
+(``eco/framing/``): four new flip-flops and 66 copied logic cells, 2 cells of
+the old read data cone removed, 5 repair cells, and the pins, outline,
+SRAM places, every start cell's place and the clock tree kept. It read
+SIGNOFF PASS for ``signoff/ime_framing.toml`` at 857.6 ps (setup +3.8 ps at
+SS, hold +18.8 / +9.6 / +5.0 ps at SS, TT and FF, 116.9 mW, IR drop 1.83%),
+with every own check passing. It was not built by a ``make signoff`` from a
+clean checkout, so it is not a release yet.
+
+What the chip must do differently:
+
+- The DMA must raise ``pix_tlast`` on row 127 of every window column and on
+  row 31 of every current block, and on no other beat, and ``pix_tuser``
+  only on row 0 of a window column. A DMA that packetizes otherwise (one
+  packet per block and destination raises ``pix_tlast`` on window row 63)
+  sets ``FRAMING`` on a clean stream. The released steppings ignore
+  ``pix_tlast``.
+- The check sees a beat lost, repeated or added inside a column or block and
+  a misplaced flag. It does not see a whole lost column or block.
+- ``FRAMING`` is cleared only by a core reset. After a fabric reset alone,
+  software reads ``STATUS`` no earlier than ``hclk`` cycle 6 (after a reset
+  of four cycles or more) or cycle 9 (after a shorter one) to see it.
+
+``pix_tlast`` keeps its pin on the west edge and the 45% input budget of the
+pixel ports (385.9 ps). Its register (``u_fill.beat_last_q_reg``) sits on a
+leaf of the input clock gate; hold on its path reads +87.1 ps at FF from a
+minimum input delay of 0, and the port registers stay within 34.8 ps of the
+mean clock arrival at SS (42.9 ps allowed). Scan chains 2, 7, 10 and 15 are
+one flop longer (894, 893, 893 and 113 flops). The revision's database is
+``build/ime/framing/final.odb``; its hand-off views (``make handoff_framing``,
+``build/ime/framing/handoff/``) were not built in that run.
 
 
 Hand-off views

@@ -161,11 +161,11 @@ framing_macros: $(FRAMING)/final.odb
 
 framing_own_checks: $(FRAMING)/final.odb $(FRAMING_SRC)/patched
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own_checks FINAL_ODB=$< CHECK_OUT=$(FRAMING)/checks \
-	  CHECK_LOGS=$(FRAMING)/checks/logs CHECK_PERIOD=$(FRAMING_PERIOD) RTL="$(FRAMING_RTL)" \
+	  CHECK_LOGS=$(FRAMING)/checks/logs CHECK_PERIOD=$(FRAMING_PERIOD) FOUR_STATE_RTL="$(FRAMING_RTL)" \
 	  CHAIN_LENGTHS=$(FRAMING)/eco1_chains.txt
 
 # Sign-off of the revision
-framing_signoff: $(FRAMING)/final.gds
+framing_signoff: $(FRAMING)/final.gds $(FRAMING)/cases/framing/faults.hex
 	status=0; signoff run signoff/ime_framing.toml -D out=$(FRAMING) -D start=$(FRAMING_START).odb -j $(SIGNOFF_JOBS) \
 	  --out $(FRAMING)/signoff $(SIGNOFF_ARGS) > $(LOGS)/framing_signoff.log 2>&1 || status=1; \
 	  tail -60 $(LOGS)/framing_signoff.log; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k framing_checks || status=1; exit $$status

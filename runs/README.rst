@@ -252,6 +252,50 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,949.4
      - 53.4%
      - r019
+   * - rebuild-2
+     - 7a75ea1
+     - sign-off from an empty build on an AMD machine, stopped in the first closing round (RSZ-0074)
+     - -2.6 (judged, port round)
+     - -2.6
+     - +1.8 (FF)
+     - 
+     - 
+     - 
+     - 
+     - r020
+   * - route-11
+     - e5efbbd
+     - rebuild-2's stages to the port round, the closing round by upsizing, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,939.1
+     - 53.3%
+     - r020
+   * - step-5
+     - e5efbbd
+     - ECO round 1 on route-11 at 857.6 ps, 23 swaps, SIGNOFF PASS
+     - +5.1
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,939.1
+     - 53.3%
+     - r020
+   * - framing-1
+     - dfc19a6+
+     - framing revision as an ECO on step-5 at 857.6 ps, 75 cells added, 2 removed, SIGNOFF PASS
+     - +3.8
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,946.4
+     - 53.4%
+     - r021
 
 Overflow is from the global-route estimate of ``make congestion``.
 
@@ -337,6 +381,21 @@ folder held copies of route-7's stages up to the detailed route, which the
 content hashes accepted and which the repeat study of record r018 found
 equal to a rebuild here. The repair rounds, fill, GDS, both sign-off runs and
 the own checks were built in it from 06:46 to 10:49 on 2026-12-22.
+
+Run rebuild-2 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 7a75ea1 with ``build/`` linked to an empty folder, on an AMD EPYC
+machine with 15 cores, from 14:09 to 16:18 on 2026-12-22, when its first
+closing round stopped. Its figures are the judgement of the port round's
+result (``10_eco3.verdict``), which the closing round read. Runs route-11
+and step-5 continue that build folder with commit e5efbbd by ``make -k -j2
+base_signoff step_signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7`` in a clean
+clone, from 17:13 to 18:19: make kept rebuild-2's stages up to the port
+round by their content hashes and built the closing round, fill, GDS, the
+stepping's round and both sign-off runs. Their figures are those sign-off
+runs'. Run framing-1 is the framing revision built on step-5 in the same
+folder by ``make framing_gds`` at commit dfc19a6 with the repair round's
+slew repair (commit after it), and signed off by the command of ``make
+framing_signoff``; record r021.
 
 
 CI runs

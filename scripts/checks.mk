@@ -17,8 +17,11 @@ scan_shift: $(FINAL_ODB)
 	THREADS=$(THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) $(CHECK_OUT)/scan_shift $(CHAIN_LENGTHS)
 
 # Unknown outputs of the RTL after reset
+# FOUR_STATE_RTL names a revision's patched RTL. It must not be passed as
+# RTL, which would resynthesize the base under the placed database.
+FOUR_STATE_RTL ?= $(RTL)
 four_state:
-	RTL="$(RTL)" bash scripts/four_state.sh $(CHECK_OUT)/four_state
+	RTL="$(FOUR_STATE_RTL)" bash scripts/four_state.sh $(CHECK_OUT)/four_state
 
 # Utilization over the L, placed and final
 utilization: $(PLACED_ODB) $(FINAL_ODB)

@@ -8,9 +8,11 @@
 #   IME_FRAMING_ROUND  "repair" or "port"
 #   IME_CLK_PERIOD     857.6, the stepping's period
 #
-# "repair" times SS, TT and FF together in the flow mode, splits the nets
-# over the slew target, and repairs hold to 5 ps and setup to 3 ps, as the
-# base's closing rounds do. "port" times FF alone in the functional mode,
+# "repair" times SS, TT and FF together in the flow mode, repairs slew and
+# capacitance as the base's repair rounds do (the new flops drive their
+# cones over tens of micrometres, and a flop's net cannot be split by
+# cloning its driver), splits the nets still over the slew target on the
+# extraction, and repairs hold to 5 ps and setup to 3 ps. "port" times FF alone in the functional mode,
 # as sign-off does, and repairs hold on the new pix_tlast port path to a
 # margin of 10 ps: its budget counts from the register nearest the mean
 # clock arrival, which a session of several corners chooses otherwise
@@ -37,6 +39,8 @@ if {$kind eq "repair"} {
   say_round "extracted"
   set before [note_masters]
   start_reroute
+  repair_design -slew_margin 10 -cap_margin 10
+  say_round "slew"
   set moved [split_slow_nets 300]
   repair_hold_setup 5 3
   say_round "repaired"

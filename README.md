@@ -32,7 +32,9 @@ record r017, unless a cell names another run. The stepping column is run
 step-3 (record r017), from its recording sign-off run and
 `make step_checks`. Route-9 is the frozen RTL (commit 7349a0c) through the
 flow of commit dd7864f, and step-3 is its ECO round, both run by
-`make signoff` in the working tree of commit dd7864f. Runs and commits are
+`make signoff` in the working tree of commit dd7864f. The revision column is
+run framing-1 (record r021), the framing revision built as an ECO on run
+step-5, from its sign-off run and own checks. Runs and commits are
 listed in the [runs list](runs/README.rst).
 
 The SRAM has a timing view at the typical corner only, which sign-off takes
@@ -40,105 +42,72 @@ at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates. The SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-9) | Stepping, 1.166 GHz (step-3) | State |
-|---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +6.6 ps (route-9 at 857.6 ps: -22.3 ps, 18 endpoints) | met |
-| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +18.9 / +10.3 / +4.7 ps (worst at FF: input `pix_tdata[186]`; route-7: +12.8 / +6.9 / +0.8) | +18.9 / +10.3 / +4.7 ps | met; the 5 ps repair margin is kept at SS and TT, and at FF but for 0.3 ps on one input |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 13 of 66,018 (0.02%), all LVT-to-SLVT swaps; SLVT 0.02% | met |
-| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met |
-| Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | 34.0 ps (limit 42.9) | met |
-| Clock-pin slew at TT, at most 60 ps | 34.1 ps | 34.1 ps | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.1 to 72.8 ps | the base's tree, frozen: the same figures | met |
-| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met |
-| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 117.0 mW | met |
-| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | met |
-| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.36% in the final database, `make utilization`) | as the base | met |
-| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | met; 24% over the plan's estimate, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | met |
-| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | met |
-| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | DRC and LVS pass | met |
-| Equivalence, crossings, structure, gate simulation | pass | pass | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL | met |
-| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | met |
-| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 117.0 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | reported |
+| Target (specification) | Base, 1.120 GHz (route-9) | Stepping, 1.166 GHz (step-3) | Framing revision, 1.166 GHz (framing-1) | State |
+|---|---|---|---|---|
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +6.6 ps (route-9 at 857.6 ps: -22.3 ps, 18 endpoints) | +3.8 ps, no failing endpoint | met |
+| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +18.9 / +10.3 / +4.7 ps (worst at FF: input `pix_tdata[186]`; route-7: +12.8 / +6.9 / +0.8) | +18.9 / +10.3 / +4.7 ps | +18.8 / +9.6 / +5.0 ps | met; the 5 ps repair margin is kept at SS and TT, and at FF but for 0.3 ps on one input |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 13 of 66,018 (0.02%), all LVT-to-SLVT swaps; SLVT 0.02% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | met |
+| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met |
+| Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | 34.0 ps (limit 42.9) | 34.8 ps (limit 42.9) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.1 ps | 34.1 ps | 34.0 ps | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.1 to 72.8 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | met |
+| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 117.0 mW | 1.83% (12.8 mV) at 116.9 mW | met |
+| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | met |
+| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | reported |
+| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.36% in the final database, `make utilization`) | as the base | 53.36% in the final database | met |
+| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | met; 24% over the plan's estimate, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | met |
+| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
+| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | DRC and LVS pass | no router marker, DRC 0, LVS pass | met |
+| Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL | every bench run passes on the patched RTL; 100% / 99.3%; 93.3% of mutants | met |
+| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | met |
+| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 117.0 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW | reported |
 
 ## Status
 
-Release 1.1 is commit 4288249, which records runs route-9 and step-3 on the
-flow of commit dd7864f. Until a release 1.2 replaces it, note that its base
-(run route-9) was signed off on a build whose stages up to the fourth repair
-round were kept from an earlier build (route-7's), and that a clean rebuild
-of its flow read SIGNOFF FAIL. The release is therefore not signed off from a
-clean checkout. Release 1.0 (commit 2738a1c, runs route-7 and step-2) has
-the same RTL, floorplan and clock tree, without the second port hold round
-and the 10 ps port margin (record r017).
+Release 1.1 (commit 4288249, runs route-9 and step-3) is still the last
+release. Its base was signed off on a build whose stages up to the fourth
+repair round were kept from an earlier build, and a clean rebuild of its flow
+read SIGNOFF FAIL (run rebuild-1, record r018). Release 1.0 is commit
+2738a1c.
 
-The clean rebuild (run rebuild-1, record r018) was made on another machine
-of this workplace, not in this checkout's build folder. In a fresh clone of
-commit bfe7afb (release 1.1's flow) with `build/` linked to an empty folder,
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` took 3 h 53 min and
-ended with exit status 2. Every own check passed on both databases. Its
-figures were read from that build's logs and were not rerun here.
+State of the flow at commit e5efbbd and later (records r019 to r021):
 
-```
-FAIL slack 35 of 36 items passed
-fail setup/func/SS: -0.002784 ns (at least 0), u_rotator.g_row[0].swap16_select[2]_reg/QN to u_pe_array.win_row[66]_reg/D; 1 of 31193 endpoints miss
-SIGNOFF FAIL ime (not signed off): 27 passed; failed: slack
-SIGNOFF PASS ime-step: 29 passed
-```
-
-The flow of commit 809f473 reworks the repair rounds at that cause (record
-r018): every routed round judges its own result at SS, TT and FF in both
-modes, and closing rounds mend until no slack is negative or stop the build
-with the failing endpoints. Its first build, run route-10 (record r019),
-read `SIGNOFF PASS ime: 27 passed` and `SIGNOFF PASS ime-step: 28 passed`
-(run step-4, the same 13 swaps) in `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of commit 1fb2072, and every own check passed on both: setup
-+13.0 ps at SS, hold +18.8 / +10.3 / +5.0 ps at SS, TT and FF, stepping
-+6.7 ps. Its build folder held copies of route-7's stages up to the detailed
-route, which the content hashes accepted and which a rebuild here repeated
-byte for byte (record r018), so it is not a build from an empty folder
-either, and release 1.2 is not named yet. `runs/signoff.csv` holds
-route-10's and step-4's figures; the targets table above still gives
-route-9's, which differ by at most 0.3 ps.
-
-Closed are the specification, interface and design review, the reference
-model, the RTL (frozen at commit 7349a0c), the testbench with its twelve
-runs, coverage and mutants, the constraints of `func` and `shift`, the flow
-from synthesis to GDS, the sign-off configurations of both steppings, and
-the own checks, each seen failing once on a bad input (records r007, r012
-and r014). Run route-9 read SIGNOFF PASS and passed every own check, the
-450 ps insertion delay that route-4 missed among them. Its final database
-(`build/ime/11_final.odb`, built by the flow of commit dd7864f on the stages
-up to the fourth round that `make gds` built at commit e65e4f1) is the
-stepping's base. Run step-3, 13 SLVT swaps on route-9, read SIGNOFF PASS for
-`signoff/ime_step.toml` and passed every own check. The hand-off views of
-both are built, and so are the
-[integration notes](doc/integration.rst).
+- `make signoff` from an empty build folder (run rebuild-2, commit 7a75ea1,
+  an AMD EPYC machine) reached the closing rounds in 2 h 9 min and stopped
+  there: `repair_timing -setup` ended with RSZ-0074 on a net that the round
+  had not changed. The closing round now mends setup by upsizing cells
+  (commit e5efbbd). Continuing that build folder, runs route-11 and step-5
+  read `SIGNOFF PASS ime: 27 passed` and `SIGNOFF PASS ime-step: 28 passed`
+  with every own check passing: setup +12.9 and +5.1 ps, hold
+  +18.5 / +9.6 / +5.0 ps, 23 SLVT swaps.
+- Rebuild-2 repeated rebuild-1's global route to the tenth of a picosecond
+  (-73.2 ps), while route-7 read -64.8 ps. Synthesis, placement and the tree
+  itself are byte for byte equal on both machines; the clock tree stage's
+  database after its repair is not, and it repeats on one machine, also with
+  glibc's vector paths masked. The builds part from machine to machine there.
+- The framing revision (run framing-1) was built as an ECO on step-5 by
+  `make framing_gds` and read `SIGNOFF PASS ime-framing: 29 passed` with
+  every own check passing: 75 cells added, 2 removed, setup +3.8 ps, hold
+  +18.8 / +9.6 / +5.0 ps, the frozen check clean.
 
 Open:
 
-- No `make signoff` from an empty build folder has passed. Rebuild-1
-  (release 1.1's flow, another machine) missed setup at SS by 2.8 ps, and
-  its split from route-7 at global route is not traced: every stage up to
-  global route repeats here, at other thread counts and with the
-  processor's vector paths masked (record r018). The reworked flow has not
-  been run from an empty folder (about six hours here).
-- No closing round has run on a real database: route-10 passed without one,
-  so `flow/mend.tcl` is proven only up to its detailed route in a scratch
-  session (record r019).
-- Hold at FF in release 1.1 (route-9) is +4.7 ps, 0.3 ps short of the 5 ps
-  margin; route-10 keeps it at +5.0 ps.
-- The framing revision of the 1.166 GHz stepping has its RTL, bench and
-  model patches, its function sign-off (`lock`, `design`, `bench`,
-  `coverage`, `mutants` of `signoff/ime_framing.toml` pass) and its
-  documents; its ECO on the stepping's database, hand-off views and full
-  sign-off are not built. Its framing tests share the bench run
-  `registers`, since sign-off takes twelve runs at most.
-- CI has taken 16.5 to 22.3 minutes on the same placement inputs, against an
-  aim of 20, and the slower placement was not looked into (runs list).
+- No `make signoff` from an empty build folder has passed from start to end,
+  so releases 1.2 and 1.3 are not named. Route-11 kept rebuild-2's stages up
+  to the port round, and framing-1 was signed off by the commands of
+  `make framing_signoff` after a first attempt lacked the framing cases
+  (record r021). About 4 h 30 min on the AMD machine for all three.
+- The revision's hand-off views (`make handoff_framing`) were not built.
+- Rounds 1 to 3 still use `repair_timing -setup` after starting the
+  incremental route and could meet RSZ-0074 on another build; its cause in
+  the resizer was not found (record r020).
+- Which step of the clock tree stage's repair differs between machines was
+  not traced.
+- CI took 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
 
 Weaknesses found and not closed:
 
@@ -152,6 +121,9 @@ Weaknesses found and not closed:
   [record r008](runs/r008_mutant_survivors.rst).
 - The SRAM timing (typical view, 10% derate) and power (3 mW each) are
   estimates, and so is every figure that rests on them.
+- The revision's repair round reads its session setup in the same lines as
+  `flow/repair_ports.tcl`, and its judging runs the flow's scripts from
+  copies beside a settings file that adds the SLVT views.
 
 ## Building and signing off
 
@@ -168,8 +140,8 @@ checks cover the targets that the command does not measure. `make gds`
 builds the base from the checkout, `make signoff` rebuilds and judges both
 steppings, and `make handoff` then writes their views. `make ci` (or
 `bash .ci/run`) runs the checks of every landing and prints `N passed, N
-failed`. In a clean clone of commit 01bad32 it passed 8 steps of 8 in about
-22 minutes, beside a routing run.
+failed`. In a clean clone of commit dfc19a6 it passed 8 steps of 8 in 10.6
+minutes on the AMD machine, beside a detailed route.
 
 | Command | Result |
 |---|---|
@@ -178,10 +150,11 @@ failed`. In a clean clone of commit 01bad32 it passed 8 steps of 8 in about
 | `make eco`, `make eco2`, `make eco3`, `make closed` | the repair rounds on the routed database, each on the extraction of the database before and each ending with its own result judged at SS, TT and FF in both modes: slew, hold and setup with the clock repair, the same with nets split by load cluster and the clock root on its row, hold on the input port paths at FF with a 10 ps margin, then closing rounds until no slack is negative (or the build stops and names the endpoints) |
 | `make final`, `make gds` | fill and netlist, GDS |
 | `make ci` | model and cases, sign-off `lock`, `design`, `bench`, `coverage` and `mutants` beside the flow through detailed placement, placed constraint, macro and supply checks beside an early sign-off run, floorplan and scan targets |
-| `make signoff` | both steppings from the checkout to GDS, `signoff run signoff/ime.toml` and the own checks on the base (`make base_signoff`), then the stepping's round, `signoff run signoff/ime_step.toml` and its checks (`make step_signoff`), 3 h 53 min from an empty build folder in run rebuild-1 |
+| `make signoff` | base, stepping and framing revision from the checkout to GDS one stage at a time, then `signoff run` of `signoff/ime.toml`, `ime_step.toml` and `ime_framing.toml` with the own checks of each, side by side (`make base_signoff`, `make step_signoff`, `make framing_signoff`) |
+| `make framing_gds`, `make framing_checks` | the framing revision as an ECO on the stepping (`eco/framing/`), in `build/ime/framing/`, and its own checks |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing both runs' figures to `runs/signoff.csv` |
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
-| `make handoff` | hand-off views of the base in `build/ime/handoff/` and of the stepping in `build/ime/step/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
+| `make handoff` | hand-off views of the base in `build/ime/handoff/`, of the stepping in `build/ime/step/handoff/` and of the framing revision in `build/ime/framing/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make step_round1`, `make step_gds` | the stepping's ECO round on the base's final database, and its GDS, in `build/ime/step/` |
 | `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then `make step_checks`: touched instances and SRAM places against the base, and the base's own checks at 857.6 ps |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
