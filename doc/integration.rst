@@ -6,25 +6,19 @@ The encoder chip carries four instances of ime. Each instance needs its own
 pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
-integer motion estimation engine". Release 1.1 is commit 4288249 of the
-repository; the ``make signoff`` of its flow (commit dd7864f) signed off the base (run route-9) at
-1.120 GHz and the stepping (run step-3, one ECO round on route-9) at
-1.166 GHz, and the figures below are those of its databases. Release 1.1
-differs from release 1.0 (commit 2738a1c, runs route-7 and step-2) only in
-the delay cells that the port hold rounds insert on input paths (64,
-against 13 in release 1.0) and
-the wires rerouted around them, which raise the input hold margin at FF
-from +0.8 to +4.7 ps.
-Release 1.1's base was signed off on a build whose stages up to the fourth
-repair round were kept from an earlier build, and a clean rebuild of its flow
-on another machine read SIGNOFF FAIL (setup -2.8 ps at SS, run rebuild-1).
-The reworked flow of commit 809f473 reads SIGNOFF PASS for both steppings in
-run route-10 and step-4, with figures within 0.3 ps of those below. Built
-from an empty folder on an AMD machine (run rebuild-2), its first closing
-round stopped; with that round fixed (commit e5efbbd), the same build folder
-read SIGNOFF PASS for both steppings (runs route-11 and step-5: setup
-+12.9 and +5.1 ps, hold at FF +5.0 ps). That is still not a build from an
-empty folder from start to end, so no later release is named yet. Each figure below names the run that measured it; the runs are listed in
+integer motion estimation engine". Release 1.2 (the base at 1.120 GHz and
+the stepping at 1.166 GHz) and release 1.3 (the framing revision of the
+stepping) are commit f1362e1 of the repository. Its ``make signoff``, run
+in a clean clone with an empty build folder (run rebuild-3), built the base
+(run route-12), the stepping (run step-6, one ECO round on route-12) and
+the framing revision (run framing-2, an ECO on step-6) from the checkout and
+signed off all three, and the figures below are those of their databases.
+Release 1.2 has the same RTL, floorplan, pins, SRAM places and clock plan as
+release 1.1 (commit 4288249, runs route-9 and step-3), whose base was signed
+off on a build with kept stages; its repair rounds now judge their own
+routed result and its closing round repairs until nothing fails, so its
+databases differ from release 1.1's in the repair cells and their wires.
+Each figure below names the run that measured it; the runs are listed in
 the repository's runs list.
 
 
@@ -41,13 +35,13 @@ floorplan or its scan network.
 ==========================  ===============================  ===============================
 Core clock ``clk``          892.8 ps (1.120 GHz)             857.6 ps (1.166 GHz)
 Sells                       8K50                             8K60
-Database                    flow to GDS (run route-9)        ECO round 1 on the base (run
-                                                             step-3)
-Cells changed               none                             13 LVT cells swapped to their
+Database                    flow to GDS (run route-12)       ECO round 1 on the base (run
+                                                             step-6)
+Cells changed               none                             23 LVT cells swapped to their
                                                              SLVT twins, no cell moved and
-                                                             no net rerouted (0.02% of
-                                                             66,018 instances)
-Setup slack at SS           +12.9 ps                         +6.6 ps
+                                                             no net rerouted (0.03% of
+                                                             65,919 instances)
+Setup slack at SS           +12.9 ps                         +5.1 ps
 Setup uncertainty of clk    26.8 ps                          26.8 ps (the base's, 1.1 ps more
                                                              than 3% of 857.6 ps)
 Hand-off views              ``build/ime/handoff/``           ``build/ime/step/handoff/``
@@ -100,16 +94,16 @@ Inside the block, ``clk`` enters a BUFx24 at the pin and reaches the
 registers through a trunk to four taps, and the SRAMs through their own
 branches about 100 ps ahead of the registers. The port budgets count from
 the mean clock arrival at the registers on port paths, which the top's
-tree must allow for (run route-9, sign-off's figures on its extraction):
+tree must allow for (run route-12, sign-off's figures on its extraction):
 
 ========  ==================  ==================  ==================
 Clock     Mean arrival at SS  Mean arrival at TT  Mean arrival at FF
 ========  ==================  ==================  ==================
-``clk``   372.7 ps            287.4 ps            238.8 ps
-``hclk``  70.0 ps             51.2 ps             40.8 ps
+``clk``   365.3 ps            280.8 ps            232.8 ps
+``hclk``  70.1 ps             51.4 ps             40.9 ps
 ========  ==================  ==================  ==================
 
-The port registers of ``clk`` lie within 34.0 ps of that mean at SS (route-9)
+The port registers of ``clk`` lie within 34.9 ps of that mean at SS (route-12)
 (5% of the period is allowed, 44.6 ps for the base and 42.9 ps for the
 stepping). A top that balances its own launch and capture registers to the
 block's pin plus this mean meets the budgets below.
@@ -143,16 +137,20 @@ input earlier than the block's own clock edge:
 ==================  ==========================  ==========================
 Hold at FF          Base                        Stepping
 ==================  ==========================  ==========================
-Inputs              +4.7 ps (route-9)           +4.7 ps (step-3)
-Outputs             +28.9 ps (route-9)          +28.9 ps (step-3)
+Inputs              +8.0 ps (route-12)          +8.0 ps (step-6)
+Outputs             +26.0 ps (route-12)         +26.0 ps (step-6)
 ==================  ==========================  ==========================
 
-The worst input is ``pix_tdata[186]`` and the worst output ``res_data[37]``.
-The port hold rounds repair the input paths to 10 ps at FF; the last
-round's detailed route shortened the wire from this input's pin to its
-first cell, so sign-off reads +4.7 ps on it; every other input path reads
-+9.4 ps or more on sign-off's extraction (record r017). The stepping's swaps are on none of the worst hold
-paths, and its hold margins read as the base's.
+The worst input is ``pix_tdata[123]`` and the worst output ``res_data[37]``.
+The port hold round repairs the input paths to 10 ps at FF; its detailed
+route then moved some of them, and the closing round repairs hold to 5 ps
+at every corner. The output figure is sign-off's. Sign-off reports only the
+worst hold path over all endpoints, a register path at +5.0 ps, so the
+input figure is OpenROAD's timing of sign-off's FF extraction of each
+database, from the inputs alone (a scratch session, not a script of the
+repository). The framing revision reads +7.7 ps on ``pix_tdata[159]`` the
+same way. The stepping's
+swaps are on none of these paths, and its hold margins read as the base's.
 
 
 Resets
@@ -256,9 +254,9 @@ Sign-off computes the power of the sustained workload at TT from the gate
 netlist's activity:
 
 =========================  ==============  ================
-Power at TT (mW)           Base, route-9   Stepping, step-3
+Power at TT (mW)           Base, route-12  Stepping, step-6
 =========================  ==============  ================
-Total                      113.9           117.0
+Total                      113.9           116.9
 SRAMs (estimate)           77.3            78.8
 Clock network              8.7             9.0
 Leakage                    1.6             1.6
@@ -270,8 +268,8 @@ SRAM line and the totals are estimates. Leakage at SS is several times the
 TT figure.
 
 The block holds its static IR drop to 3% of the supply on each rail,
-measured from its M9 pins (run route-9: 1.77%, 12.4 mV, on the worst rail
-at the workload; step-3: 1.83%, 12.8 mV; estimates, since they rest on
+measured from its M9 pins (run route-12: 1.77%, 12.4 mV, on the worst rail
+at the workload; step-6: 1.83%, 12.8 mV; estimates, since they rest on
 the SRAM power). The chip's drop up to those pins adds to the
 block's, so the chip budget must share the 3% between the two levels, or
 give the block's pins a supply that is that much better.
@@ -300,8 +298,9 @@ in functional mode. Both steppings have the same chains.
 Framing revision
 ================
 
-The framing revision of the 1.166 GHz stepping (run framing-1, record r021,
-built on run step-5) adds a check of the pixel stream's framing and the
+The framing revision of the 1.166 GHz stepping (release 1.3, run
+framing-2 of record r022, built on run step-6; record r021 describes the
+ECO) adds a check of the pixel stream's framing and the
 sticky flag ``FRAMING`` in ``STATUS`` bit 3, as specified in "ime interface",
 section "Framing". It is an ECO on the stepping's final database
 (``eco/framing/``): four new flip-flops and 66 copied logic cells, 2 cells of
@@ -309,8 +308,9 @@ the old read data cone removed, 5 repair cells, and the pins, outline,
 SRAM places, every start cell's place and the clock tree kept. It read
 SIGNOFF PASS for ``signoff/ime_framing.toml`` at 857.6 ps (setup +3.8 ps at
 SS, hold +18.8 / +9.6 / +5.0 ps at SS, TT and FF, 116.9 mW, IR drop 1.83%),
-with every own check passing. It was not built by a ``make signoff`` from a
-clean checkout, so it is not a release yet.
+with every own check passing, in the ``make signoff`` from an empty build
+folder that built releases 1.2 and 1.3 (run rebuild-3); its figures equal
+those of the first build of the revision (run framing-1).
 
 What the chip must do differently:
 
@@ -332,15 +332,16 @@ leaf of the input clock gate; hold on its path reads +87.1 ps at FF from a
 minimum input delay of 0, and the port registers stay within 34.8 ps of the
 mean clock arrival at SS (42.9 ps allowed). Scan chains 2, 7, 10 and 15 are
 one flop longer (894, 893, 893 and 113 flops). The revision's database is
-``build/ime/framing/final.odb``; its hand-off views (``make handoff_framing``,
-``build/ime/framing/handoff/``) were not built in that run.
+``build/ime/framing/final.odb``, and its hand-off views
+(``make handoff_framing``) are written to ``build/ime/framing/handoff/``.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the base to ``build/ime/handoff/`` and
-those of the stepping to ``build/ime/step/handoff/``.
+``make handoff`` writes the views of the base to ``build/ime/handoff/``,
+those of the stepping to ``build/ime/step/handoff/`` and those of the
+framing revision to ``build/ime/framing/handoff/``.
 
 ==================  ==========================================================
 File                Contents
@@ -364,4 +365,4 @@ The ECO script of the stepping (``eco/round1.tcl``) and its record are part
 of the hand-off. The stepping has one round; its list of swapped cells is
 written beside the round's database (``build/ime/step/round1_swaps.txt``),
 and its figures (instances touched, setup WNS and TNS at SS, hold at each
-corner, SLVT share) are in the runs list of the repository (run step-3).
+corner, SLVT share) are in the runs list of the repository (run step-6).

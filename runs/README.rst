@@ -296,6 +296,50 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,946.4
      - 53.4%
      - r021
+   * - rebuild-3
+     - f1362e1
+     - sign-off of base, stepping and revision from an empty build on an AMD machine, SIGNOFF PASS for all three (release 1.2 and 1.3)
+     - +12.9
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,939.1
+     - 53.3%
+     - r022
+   * - route-12
+     - f1362e1
+     - base of rebuild-3, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,939.1
+     - 53.3%
+     - r022
+   * - step-6
+     - f1362e1
+     - ECO round 1 on route-12 at 857.6 ps, 23 swaps, SIGNOFF PASS
+     - +5.1
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,939.1
+     - 53.3%
+     - r022
+   * - framing-2
+     - f1362e1
+     - framing revision on step-6 at 857.6 ps, 75 cells added, 2 removed, SIGNOFF PASS
+     - +3.8
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,946.4
+     - 53.4%
+     - r022
 
 Overflow is from the global-route estimate of ``make congestion``.
 
@@ -396,6 +440,14 @@ runs'. Run framing-1 is the framing revision built on step-5 in the same
 folder by ``make framing_gds`` at commit dfc19a6 with the repair round's
 slew repair (commit after it), and signed off by the command of ``make
 framing_signoff``; record r021.
+
+Run rebuild-3 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit f1362e1 with ``build/`` linked to an empty folder, on the AMD EPYC
+machine with 15 cores, from 20:36 on 2026-12-22 to 00:14 on 2026-12-23. It
+built the base (route-12), the stepping (step-6) and the framing revision
+(framing-2) from the checkout, one stage at a time, and signed off all
+three with their own checks; make ended with status 0. The figures of the
+three rows are those of the three sign-off runs (record r022).
 
 
 CI runs

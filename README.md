@@ -13,8 +13,8 @@ a stepping is raised to 1.166 GHz by timing ECO rounds on it.
 
 ![Final database of ime by unit: SRAM columns WA, WB and C in the west arm with strips S1 and S2 between them, the south arm below the notch](doc/images/ime_final_units.png)
 
-The picture is the final database of run route-9 (`build/ime/11_final.odb`,
-flow of commit dd7864f), drawn by `make picture_units` with each cell in the
+The picture is the final database of run route-12 (`build/ime/11_final.odb`,
+commit f1362e1, release 1.2), drawn by `make picture_units` with each cell in the
 colour of its unit and each logic cell in that of the register it feeds.
 SRAM column WA holds window banks 0 to 3, WB banks 4 to 7 and C the current
 banks. Strip S1 holds the stream intake, the rotator and most of the PE
@@ -27,86 +27,74 @@ M6 and M7 cross the SRAM columns, are drawn in the
 
 ## Targets and measured results
 
-The base column is run route-9, from its sign-off run and own checks in
-record r017, unless a cell names another run. The stepping column is run
-step-3 (record r017), from its recording sign-off run and
-`make step_checks`. Route-9 is the frozen RTL (commit 7349a0c) through the
-flow of commit dd7864f, and step-3 is its ECO round, both run by
-`make signoff` in the working tree of commit dd7864f. The revision column is
-run framing-1 (record r021), the framing revision built as an ECO on run
-step-5, from its sign-off run and own checks. Runs and commits are
-listed in the [runs list](runs/README.rst).
+The three columns are runs route-12 (base), step-6 (stepping) and framing-2
+(framing revision) of run rebuild-3 (record r022): `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit f1362e1 with an empty
+build folder, which built all three from the checkout and signed them off
+with their own checks. Each figure is from those sign-off runs and own
+checks unless a cell names another run. Runs and commits are listed in the
+[runs list](runs/README.rst).
 
 The SRAM has a timing view at the typical corner only, which sign-off takes
 at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates. The SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-9) | Stepping, 1.166 GHz (step-3) | Framing revision, 1.166 GHz (framing-1) | State |
+| Target (specification) | Base, 1.120 GHz (route-12) | Stepping, 1.166 GHz (step-6) | Framing revision, 1.166 GHz (framing-2) | State |
 |---|---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +6.6 ps (route-9 at 857.6 ps: -22.3 ps, 18 endpoints) | +3.8 ps, no failing endpoint | met |
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.1 ps, no failing endpoint | +3.8 ps, no failing endpoint | met |
 | Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +18.9 / +10.3 / +4.7 ps (worst at FF: input `pix_tdata[186]`; route-7: +12.8 / +6.9 / +0.8) | +18.9 / +10.3 / +4.7 ps | +18.8 / +9.6 / +5.0 ps | met; the 5 ps repair margin is kept at SS and TT, and at FF but for 0.3 ps on one input |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 13 of 66,018 (0.02%), all LVT-to-SLVT swaps; SLVT 0.02% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +18.5 / +9.6 / +5.0 ps | +18.5 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | met, with the 5 ps repair margin at every corner |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 23 of 65,919 (0.03%), all LVT-to-SLVT swaps; SLVT 0.03% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | met |
 | Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met |
-| Port-register skew, 5% of the period or 30 ps | 34.0 ps at SS (limit 44.6) | 34.0 ps (limit 42.9) | 34.8 ps (limit 42.9) | met |
-| Clock-pin slew at TT, at most 60 ps | 34.1 ps | 34.1 ps | 34.0 ps | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 325.0 to 406.7 ps (S1 368.0 to 406.7, S2 365.1 to 398.2, south arm 325.0 to 381.3), SRAM clock pins 259.9 to 292.6 ps, `hclk` 68.1 to 72.8 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | met |
+| Port-register skew, 5% of the period or 30 ps | 34.9 ps at SS (limit 44.6) | 34.9 ps (limit 42.9) | 34.8 ps (limit 42.9) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.0 ps | 34.0 ps | 34.0 ps | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 314.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6, south arm 314.1 to 370.6), SRAM clock pins 258.4 to 289.2 ps, `hclk` 68.2 to 72.5 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | met |
 | Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met |
-| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 117.0 mW | 1.83% (12.8 mV) at 116.9 mW | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | met |
 | Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.36% in the final database, `make utilization`) | as the base | 53.36% in the final database | met |
+| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | met |
 | Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | met; 24% over the plan's estimate, record r001 |
 | Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | met |
 | Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
-| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | DRC and LVS pass | no router marker, DRC 0, LVS pass | met |
+| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | met |
 | Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL | every bench run passes on the patched RTL; 100% / 99.3%; 93.3% of mutants | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.3%; 28 of 30 and 18 of 20 mutants | met |
 | Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | met |
-| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 117.0 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW | reported |
+| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 116.9 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW (the same split) | reported |
 
 ## Status
 
-Release 1.1 (commit 4288249, runs route-9 and step-3) is still the last
-release. Its base was signed off on a build whose stages up to the fourth
-repair round were kept from an earlier build, and a clean rebuild of its flow
-read SIGNOFF FAIL (run rebuild-1, record r018). Release 1.0 is commit
-2738a1c.
+Release 1.2 (the base and the stepping) and release 1.3 (the framing
+revision) are commit f1362e1. Its `make signoff SIGNOFF_ARGS=--record`, run
+in a clean clone with an empty build folder on an AMD EPYC machine with 15
+cores (run rebuild-3, record r022, 3 h 38 min), built all three from the
+checkout and read
 
-State of the flow at commit e5efbbd and later (records r019 to r021):
+    SIGNOFF PASS ime: 27 passed
+    SIGNOFF PASS ime-step: 28 passed
+    SIGNOFF PASS ime-framing: 28 passed
 
-- `make signoff` from an empty build folder (run rebuild-2, commit 7a75ea1,
-  an AMD EPYC machine) reached the closing rounds in 2 h 9 min and stopped
-  there: `repair_timing -setup` ended with RSZ-0074 on a net that the round
-  had not changed. The closing round now mends setup by upsizing cells
-  (commit e5efbbd). Continuing that build folder, runs route-11 and step-5
-  read `SIGNOFF PASS ime: 27 passed` and `SIGNOFF PASS ime-step: 28 passed`
-  with every own check passing: setup +12.9 and +5.1 ps, hold
-  +18.5 / +9.6 / +5.0 ps, 23 SLVT swaps.
-- Rebuild-2 repeated rebuild-1's global route to the tenth of a picosecond
-  (-73.2 ps), while route-7 read -64.8 ps. Synthesis, placement and the tree
-  itself are byte for byte equal on both machines; the clock tree stage's
-  database after its repair is not, and it repeats on one machine, also with
-  glibc's vector paths masked. The builds part from machine to machine there.
-- The framing revision (run framing-1) was built as an ECO on step-5 by
-  `make framing_gds` and read `SIGNOFF PASS ime-framing: 29 passed` with
-  every own check passing: 75 cells added, 2 removed, setup +3.8 ps, hold
-  +18.8 / +9.6 / +5.0 ps, the frozen check clean.
+with every own check passing on all three, and `make handoff` then built
+the hand-off views of all three in the same folder. Every figure of that
+build equals that of the earlier build on the same machine (runs route-11,
+step-5 and framing-1, record r020 and r021). Release 1.1 is commit 4288249;
+its base was signed off on a build with kept stages, and a clean rebuild of
+its flow read SIGNOFF FAIL (run rebuild-1, record r018). Release 1.0 is
+commit 2738a1c.
 
 Open:
 
-- No `make signoff` from an empty build folder has passed from start to end,
-  so releases 1.2 and 1.3 are not named. Route-11 kept rebuild-2's stages up
-  to the port round, and framing-1 was signed off by the commands of
-  `make framing_signoff` after a first attempt lacked the framing cases
-  (record r021). About 4 h 30 min on the AMD machine for all three.
-- The revision's hand-off views (`make handoff_framing`) were not built.
+- Builds on two machines part after the clock tree (record r020): global
+  route read -64.8 ps on the Intel machine of route-7 and -73.2 ps on the
+  AMD machine. The releases were built on the AMD machine only; the step of
+  the clock tree stage's repair that differs was not traced, and no second
+  build from an empty folder was made on another machine with this flow.
 - Rounds 1 to 3 still use `repair_timing -setup` after starting the
-  incremental route and could meet RSZ-0074 on another build; its cause in
-  the resizer was not found (record r020).
-- Which step of the clock tree stage's repair differs between machines was
-  not traced.
+  incremental route and could meet RSZ-0074 on another build, as the first
+  closing round did in run rebuild-2; its cause in the resizer was not found
+  (record r020). The closing round mends setup by upsizing instead.
 - CI took 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
 
 Weaknesses found and not closed:
@@ -134,11 +122,12 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`), whose
 `util/def2stream.py` the GDS stage calls.
 
 The project's sign-off is the machine's `signoff` command (`signoff help`),
-configured in `signoff/` for the base (`ime.toml`) and the stepping
-(`ime_step.toml`), and only its SIGNOFF PASS counts as signed off. The own
-checks cover the targets that the command does not measure. `make gds`
-builds the base from the checkout, `make signoff` rebuilds and judges both
-steppings, and `make handoff` then writes their views. `make ci` (or
+configured in `signoff/` for the base (`ime.toml`), the stepping
+(`ime_step.toml`) and the framing revision (`ime_framing.toml`), and only
+its SIGNOFF PASS counts as signed off. The own checks cover the targets that
+the command does not measure. `make gds` builds the base from the checkout,
+`make signoff` rebuilds and judges all three, and `make handoff` then writes
+their views. `make ci` (or
 `bash .ci/run`) runs the checks of every landing and prints `N passed, N
 failed`. In a clean clone of commit dfc19a6 it passed 8 steps of 8 in 10.6
 minutes on the AMD machine, beside a detailed route.
