@@ -467,6 +467,8 @@ c9c4f98    22.3 min    7 of 7       on this machine, placement 1,160 s beside th
 4288249    17.7 min    7 of 7       empty HOME, placement 932 s beside the function
                                     checks' 219 s, while ``make handoff`` ran at 2
                                     threads
+dfc19a6    10.6 min    8 of 8       AMD machine, empty HOME, beside a detailed route
+5a3ad12    9.6 min     8 of 8       AMD machine, empty HOME, placement 496 s
 =========  ==========  ===========  ================================================
 
 The runs at commits e65e4f1 and c9c4f98 had the same placement inputs. The

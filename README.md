@@ -95,7 +95,7 @@ Open:
   incremental route and could meet RSZ-0074 on another build, as the first
   closing round did in run rebuild-2; its cause in the resizer was not found
   (record r020). The closing round mends setup by upsizing instead.
-- CI took 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
+- CI took 9.6 to 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
 
 Weaknesses found and not closed:
 
@@ -129,8 +129,8 @@ the command does not measure. `make gds` builds the base from the checkout,
 `make signoff` rebuilds and judges all three, and `make handoff` then writes
 their views. `make ci` (or
 `bash .ci/run`) runs the checks of every landing and prints `N passed, N
-failed`. In a clean clone of commit dfc19a6 it passed 8 steps of 8 in 10.6
-minutes on the AMD machine, beside a detailed route.
+failed`. In a clean clone of commit 5a3ad12 with an empty HOME it passed 8
+steps of 8 in 9.6 minutes on the AMD machine.
 
 | Command | Result |
 |---|---|
