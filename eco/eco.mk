@@ -61,7 +61,7 @@ step_macros: $(STEP)/round1.odb
 
 step_own_checks: $(STEP)/round1.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own_checks FINAL_ODB=$< CHECK_OUT=$(STEP)/checks \
-	  CHECK_LOGS=$(STEP)/checks/logs CHECK_PERIOD=$(STEP_PERIOD)
+	  CHECK_LOGS=$(STEP)/checks/logs CHECK_PERIOD=$(STEP_PERIOD) SIGNOFF_OUT=$(STEP)/signoff
 
 # Sign-off of the stepping
 step_signoff: $(STEP)/round1.gds

@@ -161,7 +161,7 @@ framing_macros: $(FRAMING)/final.odb
 
 framing_own_checks: $(FRAMING)/final.odb $(FRAMING_SRC)/patched
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k own_checks FINAL_ODB=$< CHECK_OUT=$(FRAMING)/checks \
-	  CHECK_LOGS=$(FRAMING)/checks/logs CHECK_PERIOD=$(FRAMING_PERIOD) FOUR_STATE_RTL="$(FRAMING_RTL)" \
+	  CHECK_LOGS=$(FRAMING)/checks/logs CHECK_PERIOD=$(FRAMING_PERIOD) SIGNOFF_OUT=$(FRAMING)/signoff FOUR_STATE_RTL="$(FRAMING_RTL)" \
 	  CHAIN_LENGTHS=$(FRAMING)/eco1_chains.txt
 
 # Sign-off of the revision

@@ -24,16 +24,7 @@ source [file dirname [info script]]/round.tcl
 set stage $::env(IME_IN)
 set result $::env(IME_RESULT)
 
-read_db $out/$stage.odb
-set block [ord::get_db_block]
-read_libraries FF
-read_spef $out/$stage.spef
-set ::env(IME_MODE) func
-set ::clock_tree_built 1
-read_sdc $flow_dir/ime.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-set_dont_use [get_lib_cells *_ASAP7_75t_R]
+open_port_round $stage
 proc say_hold {stage} {
   puts [format "%-10s hold FF %.1f ps (TNS %.1f)" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
@@ -41,13 +32,7 @@ proc say_hold {stage} {
 say_hold "extracted"
 
 # Leave every path from a register or an SRAM out of the repair
-set sources [all_registers]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sources [get_cells [$inst getName]]
-  }
-}
-set_false_path -hold -from $sources
+hold_from_ports_only
 set port_margin 10
 set ports [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_margin]
 puts "[llength $ports] input port paths under $port_margin ps of hold at FF"
@@ -56,24 +41,11 @@ foreach path_end $ports {
     [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 
-# Leave the other inputs out too
-set others {}
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  if {![string match {pix_tdata*} $name] && ![string match {pred_data*} $name] && ![string match {scan_in*} $name]} {
-    lappend others $port
-  }
-}
-set_false_path -hold -from $others
-
-# Repair hold with the delay cells
-set before [note_masters]
-start_reroute
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $port_margin
+# Leave the other inputs out too, and repair hold with the delay cells
+hold_from_inputs {pix_tdata* pred_data* scan_in*}
+set changed [repair_port_hold $port_margin]
 say_hold "repaired"
 
 # Legalize and reroute the changed cells
-set changed [changed_cells $before]
 legalize $changed
 reroute $changed {} $result

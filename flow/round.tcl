@@ -229,3 +229,158 @@ proc load_clusters {pins size} {
   return [concat [load_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [load_clusters [lrange $sorted $half end] $size]]
 }
+
+# The cells of a path, each with its delay from its input's arrival to its
+# output's, as {instance delay} pairs
+proc path_stages {path_end} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend stages [list [[sta::sta_to_db_pin $pin] getInst] [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+# Upsize the slowest cells of the paths under a setup target
+# repair_timing -setup stopped on the port round's result of run rebuild-2
+# (RSZ-0074: the global route of an untouched net, net6665, reached one of
+# its 24 pins; with the database's guides dropped it crashed in the global
+# router's callback instead). A closing round mends a few paths by a few
+# picoseconds, so it upsizes cells itself: on each path under the target,
+# the slowest logic cells take the next larger LVT cell of the same
+# function, two a path and pass, until the paths meet the target or no cell
+# can grow.
+proc upsize_paths {target} {
+  set upsized 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $target]
+    if {![llength $ends]} break
+    set chosen {}
+    foreach path_end $ends {
+      set stages [path_stages $path_end]
+      set taken 0
+      foreach stage [lsort -real -decreasing -index 1 $stages] {
+        if {$taken == 2} break
+        set inst [lindex $stage 0]
+        if {[dict exists $chosen [$inst getName]]} continue
+        set larger [larger_master $inst]
+        if {$larger eq ""} continue
+        dict set chosen [$inst getName] $larger
+        incr taken
+      }
+    }
+    if {![dict size $chosen]} break
+    dict for {name master} $chosen {
+      [[ord::get_db_block] findInst $name] swapMaster $master
+      incr upsized
+    }
+    puts [format "upsize pass %d: %d paths under %.1f ps, %d cells upsized" $pass [llength $ends] $target \
+      [dict size $chosen]]
+  }
+  return $upsized
+}
+
+# The next larger LVT cell of the same function
+# Flops, clock cells, ties, delay cells and the cells kept out of repair
+# do not grow.
+proc larger_master {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+    return ""
+  }
+  if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_L$} $name -> base size suffix]} {
+    return ""
+  }
+  if {[regexp {^(ICG|TIE|HB|DECAP|FILLER|TAPCELL)} $base]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set current [string map {p .} $size]
+  set best ""
+  set best_size ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${base}x(\[0-9p\]+)${suffix}_ASAP7_75t_L\$" [$other getName] -> other_size]} continue
+      if {[string match *p* $other_size]} continue
+      if {$other_size <= $current} continue
+      if {$best_size eq "" || $other_size < $best_size} {
+        set best $other
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+# Open a routed database for a port hold round, FF alone
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the constraints choose when they are read, so
+# the extraction goes in first and FF is timed alone in the functional
+# mode, as sign-off times it (flow/repair_ports.tcl gives the measure).
+# New cells are LVT; a database with SLVT cells is timed with their views.
+proc open_port_round {stage} {
+  global out flow_dir dont_use_cells flavours
+  read_db $out/$stage.odb
+  read_libraries FF
+  read_spef $out/$stage.spef
+  set ::env(IME_MODE) func
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/ime.sdc
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use_cells
+  set_dont_use [get_lib_cells *_ASAP7_75t_R]
+  if {"SL" in $flavours} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}
+
+# Leave every path from a register or an SRAM out of hold repair
+proc hold_from_ports_only {} {
+  set sources [all_registers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sources [get_cells [$inst getName]]
+    }
+  }
+  set_false_path -hold -from $sources
+}
+
+# Leave the inputs that match none of the patterns out of hold repair
+proc hold_from_inputs {patterns} {
+  set others {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set kept 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      lappend others $port
+    }
+  }
+  set_false_path -hold -from $others
+}
+
+# Repair hold on the paths left with the delay cells, and return the
+# changed cells
+proc repair_port_hold {margin} {
+  set before [note_masters]
+  start_reroute
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $margin
+  return [changed_cells $before]
+}

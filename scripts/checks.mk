@@ -6,9 +6,9 @@ CHECK_OUT ?= $(OUT)
 CHECK_LOGS ?= $(LOGS)
 CHECK_PERIOD ?= $(CLK_PERIOD)
 
-.PHONY: own_checks scan_shift four_state utilization slvt clock_skew check_floorplan_final
+.PHONY: own_checks scan_shift four_state utilization slvt clock_skew check_floorplan_final port_hold
 
-own_checks: four_state scan_shift utilization slvt clock_skew check_floorplan_final
+own_checks: four_state scan_shift utilization slvt clock_skew check_floorplan_final port_hold
 
 # Shift through every chain of the final netlist
 # CHAIN_LENGTHS names the lengths that an ECO which adds scan flops states.
@@ -50,3 +50,12 @@ check_floorplan_final: $(FINAL_ODB)
 	@mkdir -p $(CHECK_LOGS)
 	IME_CHECK_DB=$(FINAL_ODB) IME_CHECK_STAGE=final $(OPENROAD) -threads $(THREADS) \
 	  -log $(CHECK_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+# Hold of each port path at FF on sign-off's extraction
+# SIGNOFF_OUT names the folder of the sign-off run of FINAL_ODB.
+SIGNOFF_OUT ?= build/signoff/ime
+port_hold: $(FINAL_ODB)
+	@mkdir -p $(CHECK_LOGS)
+	IME_CHECK_DB=$(FINAL_ODB) IME_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef IME_CLK_PERIOD=$(CHECK_PERIOD) \
+	  IME_OUT=$(CHECK_OUT) IME_PORT_HOLD=$(CHECK_OUT)/port_hold_FF.txt $(OPENROAD) -threads $(THREADS) \
+	  -log $(CHECK_LOGS)/port_hold.log scripts/port_hold.tcl

@@ -75,6 +75,9 @@ mkdir -p build/ci
 
 step model-selftest python3 model/selftest.py
 step cases-current python3 model/gen_cases.py --check tests/cases
+for config in ime ime_step ime_framing ime_fast; do
+  step "config-$config" signoff validate "signoff/$config.toml"
+done
 
 # The functional checks and the placement share no file, so they run side
 # by side (8 sign-off jobs beside synthesis and an 8-thread placement). The

@@ -46,44 +46,19 @@ if {$kind eq "repair"} {
   say_round "repaired"
   set changed [lsort -unique [concat $moved [changed_cells $before]]]
 } elseif {$kind eq "port"} {
-  read_db $out/$stage.odb
-  read_libraries FF
-  read_spef $out/$stage.spef
-  set ::env(IME_MODE) func
-  set ::clock_tree_built 1
-  read_sdc $flow_dir/ime.sdc
-  set_propagated_clock [all_clocks]
-  set_dont_use $dont_use_cells
-  set_dont_use [get_lib_cells *_ASAP7_75t_R]
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  open_port_round $stage
   puts [format "extracted  hold FF %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   # Leave every path but those from pix_tlast out of the repair
-  set sources [all_registers]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend sources [get_cells [$inst getName]]
-    }
-  }
-  set_false_path -hold -from $sources
-  set others {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "pix_tlast"} {
-      lappend others $port
-    }
-  }
-  set_false_path -hold -from $others
+  hold_from_ports_only
+  hold_from_inputs {pix_tlast}
   set port_margin 10
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max 1000] {
     puts [format "pix_tlast hold at FF: %s to %s, %.1f ps" [get_full_name [get_property $path_end startpoint]] \
       [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
   }
-  set before [note_masters]
-  start_reroute
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $port_margin
+  set changed [repair_port_hold $port_margin]
   puts [format "repaired   hold FF %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  set changed [changed_cells $before]
 } else {
   puts "Error: unknown round kind $kind"
   exit 1
