@@ -144,12 +144,15 @@ Outputs             +26.0 ps (route-12)         +26.0 ps (step-6)
 The worst input is ``pix_tdata[123]`` and the worst output ``res_data[37]``.
 The port hold round repairs the input paths to 10 ps at FF; its detailed
 route then moved some of them, and the closing round repairs hold to 5 ps
-at every corner. The output figure is sign-off's. Sign-off reports only the
-worst hold path over all endpoints, a register path at +5.0 ps, so the
-input figure is OpenROAD's timing of sign-off's FF extraction of each
-database, from the inputs alone (a scratch session, not a script of the
-repository). The framing revision reads +7.7 ps on ``pix_tdata[159]`` the
-same way. The stepping's
+at every corner. Sign-off reports only the worst hold path over all
+endpoints, a register path at +5.0 ps, so the figures per port are those of
+``scripts/port_hold.tcl``, which times sign-off's FF extraction of each
+database from each port alone and which ``make`` now runs with the own checks of
+every variant. The figures above were read by that script, run by hand,
+on the sign-off extractions of run rebuild-3 (the base's, the stepping's and
+the framing revision's), and equal those of the scratch session that gave
+them before. The framing revision reads +7.7 ps on ``pix_tdata[159]`` and
++25.9 ps on ``res_data[37]`` the same way. The stepping's
 swaps are on none of these paths, and its hold margins read as the base's.
 
 
@@ -336,12 +339,67 @@ one flop longer (894, 893, 893 and 113 flops). The revision's database is
 (``make handoff_framing``) are written to ``build/ime/framing/handoff/``.
 
 
+Speed grade
+===========
+
+The speed grade is the framing revision timed with ``clk`` at 833.3 ps
+(1.200 GHz), for the chip's faster part. It is not released yet: release
+1.4 waits for a ``make signoff`` of all four variants from an empty build
+folder, which has not been run (the figures below are from a working
+build). It is a timing revision of
+the framing revision's final database (``eco/fast/``, run fast-1, record
+r023): the same function, netlist logic, pins, outline, SRAM places and
+clock tree buffers, so the framing revision's abstract, pin map, scan
+chains and DMA rules serve it unchanged. What differs:
+
+- 22 BUFx2 delay cells (``fastclk_1`` to ``fastclk_22``), each ahead of the
+  input of one clock leaf driver, which keeps its own sinks and clock-pin
+  slew: two leaves of the result buffer's earliest port registers, to bring
+  the port-register skew under 5% of 833.3 ps, and 20 leaves in the south
+  arm that capture the slowest paths (the ``cost`` registers behind the
+  merge, PE array pair registers and one rotator row). The list is
+  ``eco/fast/clock_list.txt``.
+- 49 LVT cells swapped to SLVT (52, of which 3 went back to LVT), and 97
+  hold buffers. With the stepping's and the revision's changes, 268 of the
+  base's 65,919 instances are touched (0.41%); SLVT is 0.11% of the cells.
+
+Figures of run fast-1 (sign-off of ``signoff/ime_fast.toml`` and the own
+checks, on its extraction):
+
+==============================  ==========================================
+Figure                          Speed grade, 833.3 ps
+==============================  ==========================================
+Setup at SS                     +5.1 ps
+Hold at SS, TT, FF              +18.8 / +9.6 / +5.0 ps
+Port budgets                    ``pix_*`` and ``pred_*`` 375.0 ps (45%),
+                                ``res_*`` 333.3 ps (40%), ``ahb_*`` as before
+Mean clock arrival, ``clk``     365.8 ps at SS, 281.2 at TT, 233.1 at FF
+Port-register skew at SS        38.7 ps from their own mean, 34.4 ps from
+                                every register's mean (41.7 allowed)
+Clock insertion at SS           ``clk`` 312.1 to 400.2 ps, SRAM clock pins
+                                258.5 to 289.2 ps
+Clock-pin slew at TT            34.0 ps
+Hold at the ports, FF           inputs +7.9 ps (``pix_tdata[159]``),
+                                outputs +30.2 ps (``res_data[49]``)
+Power at the workload, TT       119.3 mW (SRAMs 80.0 as estimated, clock
+                                9.3, leakage 1.6)
+Standard-cell leakage           113.4 uW at TT, 1,101.5 uW at SS
+IR drop                         1.88% (13.1 mV)
+==============================  ==========================================
+
+The workload runs at 833.3 ps. The port hold figures are those of
+``scripts/port_hold.tcl`` on sign-off's FF extraction. The hand-off views
+(``make handoff_fast``) carry the 833.3 ps clock and are written to
+``build/ime/fast/handoff/``.
+
+
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of the base to ``build/ime/handoff/``,
-those of the stepping to ``build/ime/step/handoff/`` and those of the
-framing revision to ``build/ime/framing/handoff/``.
+those of the stepping to ``build/ime/step/handoff/``, those of the
+framing revision to ``build/ime/framing/handoff/`` and those of the speed
+grade to ``build/ime/fast/handoff/``.
 
 ==================  ==========================================================
 File                Contents

@@ -90,6 +90,7 @@ endef
 $(eval $(call fast_judged,clock))
 $(eval $(call fast_judged,swap))
 $(eval $(call fast_judged,recover))
+$(eval $(call fast_judged,closed))
 
 # Swaps and upsizing on the paths that still fail
 $(FAST)/swap.hash: $(FAST)/clock.odb $(FAST)/clock.spef FORCE | $(FAST)/clock.verdict
@@ -107,8 +108,8 @@ $(FAST)/closed.odb: $(FAST)/closed.hash
 	$(FAST_ENV) CLOSE_ROUNDS=$(CLOSE_ROUNDS) bash $(FRAMING_FLOW)/close.sh swap closed $(FAST)/swap.verdict
 
 # Leakage recovery
-$(FAST)/recover.hash: $(FAST)/closed.odb FORCE
-	$(call hash,$< eco/fast/recover.tcl $(FAST_SCRIPTS),$(FAST_PERIOD))
+$(FAST)/recover.hash: $(FAST)/closed.odb $(FAST)/closed.spef FORCE
+	$(call hash,$< $(FAST)/closed.spef eco/fast/recover.tcl $(FAST_SCRIPTS),$(FAST_PERIOD))
 
 $(FAST)/recover.odb: $(FAST)/recover.hash
 	$(FAST_ENV) IME_IN=closed IME_RESULT=recover $(OPENROAD) -threads $(THREADS) \

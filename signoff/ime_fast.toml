@@ -37,11 +37,13 @@ max = 0.8333
 # revision's final database, and adds the delay cells of its clock changes
 # (eco/fast/clock_list.txt), each ahead of a leaf driver's input. They are
 # the only new clock cells, named fastclk_N; no sink changes leaf, and no
-# SRAM is excepted.
+# SRAM is excepted. Each leaf driver keeps its cell, place and sinks, and is
+# excepted because its input now comes from its delay cell.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 except = [
+  # the delay cells of eco/fast/clock_list.txt, in its order
   "fastclk_1",
   "fastclk_2",
   "fastclk_3",
@@ -63,9 +65,33 @@ except = [
   "fastclk_19",
   "fastclk_20",
   "fastclk_21",
-  "fastclk_22"
+  "fastclk_22",
+  # the leaf drivers that they feed: same cell, place and sinks, input now
+  # from the delay cell
+  "u_result_buf.u_load_gate.u_icg_leaf1",
+  "u_result_buf.u_shift_gate.u_icg_leaf16",
+  "u_pe_array.u_pair_gate.u_icg_leaf2",
+  "u_rotator.g_row\\[0\\].u_row_gate.u_icg_leaf19",
+  "u_pe_array.u_pair_gate.u_icg_leaf3",
+  "clkbuf_strip_156",
+  "clkbuf_strip_111",
+  "u_pe_array.u_pair_gate.u_icg_leaf4",
+  "u_pe_array.u_pair_gate.u_icg_leaf6",
+  "clkbuf_strip_149",
+  "clkbuf_strip_112",
+  "clkbuf_strip_141",
+  "clkbuf_strip_125",
+  "clkbuf_strip_116",
+  "clkbuf_strip_117",
+  "clkbuf_strip_145",
+  "clkbuf_strip_153",
+  "clkbuf_strip_124",
+  "clkbuf_strip_157",
+  "clkbuf_strip_140",
+  "clkbuf_strip_152",
+  "clkbuf_strip_115"
 ]
-reason = "the speed grade delays the clock leaves named in eco/fast/clock_list.txt with one delay cell each, ahead of the leaf driver's input: the earliest port registers' leaves, to bring both port-register skew figures under 5% of 833.3 ps, and leaves that capture failing setup paths where the paths that they launch keep slack"
+reason = "the speed grade delays the clock leaves named in eco/fast/clock_list.txt with one delay cell each (fastclk_1 to fastclk_22), ahead of the leaf driver's input, which is the only change to each leaf driver: the earliest port registers' leaves, to bring both port-register skew figures under 5% of 833.3 ps, and leaves that capture failing setup paths where the paths that they launch keep slack"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -4,7 +4,10 @@
 # flow mode at 833.3 ps and swaps each SLVT cell back to its LVT twin where
 # every path through the cell keeps at least 15 ps of setup slack at SS
 # afterwards; otherwise the cell stays SLVT. Cells with the most slack go
-# first, and each swap is timed before the next. The stepping's and the
+# first, and each swap is timed before the next, with every delay found
+# again: after a few swaps the incremental update left the session's worst
+# slack at -1043.5 ps while the judgement of the same database read
+# +5.1 ps (first run of this stage, run fast-1). The stepping's and the
 # framing revision's SLVT cells are judged too. Leakage of the standard
 # cells at TT and SS (the mean over each cell's Liberty states) is given
 # before and after. A swap keeps the footprint and pins, so no wire
@@ -88,9 +91,11 @@ foreach entry $order {
   set lvt [[ord::get_db] findMaster $lvt_name]
   if {$lvt eq "NULL" || [$lvt getWidth] != [$master getWidth]} continue
   $inst swapMaster $lvt
+  sta::delays_invalid
   set after [cell_slack $inst]
   if {$after < $keep} {
     $inst swapMaster $master
+    sta::delays_invalid
     continue
   }
   lappend recovered [list [$inst getName] [$master getName] $lvt_name [format %.1f $slack] [format %.1f $after]]

@@ -9,7 +9,9 @@ lambda times the VVC binarization length of the MVD. Pixels arrive on a
 256-bit AXI4-Stream and predictors on a 32-bit valid/ready port, results
 leave on a 64-bit valid/ready port, and an AHB-Lite slave on its own clock
 holds `LAMBDA`, `WINDOW_BASE` and `STATUS`. The base runs at 1.120 GHz, and
-a stepping is raised to 1.166 GHz by timing ECO rounds on it.
+a stepping is raised to 1.166 GHz by timing ECO rounds on it. A framing
+revision of the stepping adds a check of the pixel stream's framing, and a
+speed grade of that revision is timed at 1.200 GHz.
 
 ![Final database of ime by unit: SRAM columns WA, WB and C in the west arm with strips S1 and S2 between them, the south arm below the notch](doc/images/ime_final_units.png)
 
@@ -27,11 +29,13 @@ M6 and M7 cross the SRAM columns, are drawn in the
 
 ## Targets and measured results
 
-The three columns are runs route-12 (base), step-6 (stepping) and framing-2
-(framing revision) of run rebuild-3 (record r022): `make signoff
+The first three columns are runs route-12 (base), step-6 (stepping) and
+framing-2 (framing revision) of run rebuild-3 (record r022): `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of commit f1362e1 with an empty
 build folder, which built all three from the checkout and signed them off
-with their own checks. Each figure is from those sign-off runs and own
+with their own checks. The fourth is run fast-1 (record r023), the speed
+grade built on framing-2's final database in a working build folder, not
+yet from an empty one. Each figure is from those sign-off runs and own
 checks unless a cell names another run. Runs and commits are listed in the
 [runs list](runs/README.rst).
 
@@ -40,29 +44,29 @@ at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates. The SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-12) | Stepping, 1.166 GHz (step-6) | Framing revision, 1.166 GHz (framing-2) | State |
-|---|---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.1 ps, no failing endpoint | +3.8 ps, no failing endpoint | met |
-| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +18.5 / +9.6 / +5.0 ps | +18.5 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | met, with the 5 ps repair margin at every corner |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 23 of 65,919 (0.03%), all LVT-to-SLVT swaps; SLVT 0.03% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | met |
-| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met |
-| Port-register skew, 5% of the period or 30 ps | 34.9 ps at SS (limit 44.6) | 34.9 ps (limit 42.9) | 34.8 ps (limit 42.9) | met |
-| Clock-pin slew at TT, at most 60 ps | 34.0 ps | 34.0 ps | 34.0 ps | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 314.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6, south arm 314.1 to 370.6), SRAM clock pins 258.4 to 289.2 ps, `hclk` 68.2 to 72.5 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | met |
-| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met |
-| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | met |
-| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | met |
-| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | met |
-| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | met; 24% over the plan's estimate, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | met |
-| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
-| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | met |
-| Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.3%; 28 of 30 and 18 of 20 mutants | met |
-| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | met |
-| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 116.9 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW (the same split) | reported |
+| Target (specification) | Base, 1.120 GHz (route-12) | Stepping, 1.166 GHz (step-6) | Framing revision, 1.166 GHz (framing-2) | Speed grade, 1.200 GHz (fast-1) | State |
+|---|---|---|---|---|---|
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.1 ps, no failing endpoint | +3.8 ps, no failing endpoint | +5.1 ps, no failing endpoint | met |
+| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +18.5 / +9.6 / +5.0 ps | +18.5 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | met, with the 5 ps repair margin at every corner |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 23 of 65,919 (0.03%), all LVT-to-SLVT swaps; SLVT 0.03% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | 268 of 65,919 (0.41%) over the stepping, the framing change and this revision: 22 clock delay cells and 97 hold buffers added, 49 more swaps; SLVT 0.11% | met |
+| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met at 375.0 / 333.3 ps | met |
+| Port-register skew, 5% of the period or 30 ps | 34.9 ps at SS (limit 44.6) | 34.9 ps (limit 42.9) | 34.8 ps (limit 42.9) | 38.7 ps from their own mean, 34.4 ps from every register's (limit 41.7; own check) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.0 ps | 34.0 ps | 34.0 ps | 34.0 ps | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 314.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6, south arm 314.1 to 370.6), SRAM clock pins 258.4 to 289.2 ps, `hclk` 68.2 to 72.5 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | `clk` 312.1 to 400.2 ps, SRAM clock pins 258.5 to 289.2 ps | met |
+| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.88% (13.1 mV) at 119.3 mW | met |
+| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | 2,387 and 2,372 cycles | met |
+| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | the same | reported |
+| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | as the framing revision (own check) | met |
+| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | as the framing revision | met; 24% over the plan's estimate, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | frozen | met |
+| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
+| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | met |
+| Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | pass against the patched netlist and RTL | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.3%; 28 of 30 and 18 of 20 mutants | the framing revision's RTL and figures | met |
+| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | the framing revision's chains shift through the final netlist | met |
+| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 116.9 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW (the same split) | 119.3 mW at 833.3 ps (SRAMs 80.0 as estimated, clock 9.3, leakage 1.6) | reported |
 
 ## Status
 
@@ -84,8 +88,26 @@ its base was signed off on a build with kept stages, and a clean rebuild of
 its flow read SIGNOFF FAIL (run rebuild-1, record r018). Release 1.0 is
 commit 2738a1c.
 
+The speed grade at 1.200 GHz (`signoff/ime_fast.toml`, `eco/fast/`) was
+built in a working build folder on framing-2's final database (run fast-1,
+record r023) and read SIGNOFF PASS for `ime-fast` there with every own
+check passing (see the runs list for the commit). It is not released:
+release 1.4 needs `make signoff` of all four variants from an empty build
+folder, which has not been run.
+
 Open:
 
+- Release 1.4: no `make signoff` from an empty build folder has built and
+  signed off the four variants, and `make handoff` has not built the four
+  together. Since release 1.3, the port hold round's session and repair
+  lines and the closing round's upsizing moved into `flow/round.tcl`, shared
+  by the base's and the framing revision's rounds; no build of the base or
+  the framing revision has run them yet, so their databases at HEAD are
+  unproven (the lines are the same, in another place).
+- The speed grade's clock list was chosen on this machine's build of
+  framing-2. On a machine whose build parts after the clock tree (next
+  item) a leaf could be missing, and the clock stage then stops with its
+  name (seen once on a bad list, record r023).
 - Builds on two machines part after the clock tree (record r020): global
   route read -64.8 ps on the Intel machine of route-7 and -73.2 ps on the
   AMD machine. The releases were built on the AMD machine only; the step of
@@ -109,9 +131,14 @@ Weaknesses found and not closed:
   [record r008](runs/r008_mutant_survivors.rst).
 - The SRAM timing (typical view, 10% derate) and power (3 mW each) are
   estimates, and so is every figure that rests on them.
-- The revision's repair round reads its session setup in the same lines as
-  `flow/repair_ports.tcl`, and its judging runs the flow's scripts from
+- The revision's and the speed grade's judging run the flow's scripts from
   copies beside a settings file that adds the SLVT views.
+- The speed grade's clock stage removes fill in the same lines as the
+  framing revision's edit, and its measuring script reads a database as
+  `scripts/path_excerpts.tcl` does.
+- The speed grade's leakage recovery gives back little (3 of 75 SLVT
+  cells, 0.1 uW at SS): the SLVT cells sit on paths with a few picoseconds
+  of slack.
 
 ## Building and signing off
 
@@ -123,10 +150,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`), whose
 
 The project's sign-off is the machine's `signoff` command (`signoff help`),
 configured in `signoff/` for the base (`ime.toml`), the stepping
-(`ime_step.toml`) and the framing revision (`ime_framing.toml`), and only
+(`ime_step.toml`), the framing revision (`ime_framing.toml`) and the speed
+grade (`ime_fast.toml`), and only
 its SIGNOFF PASS counts as signed off. The own checks cover the targets that
 the command does not measure. `make gds` builds the base from the checkout,
-`make signoff` rebuilds and judges all three, and `make handoff` then writes
+`make signoff` rebuilds and judges all four, and `make handoff` then writes
 their views. `make ci` (or
 `bash .ci/run`) runs the checks of every landing and prints `N passed, N
 failed`. In a clean clone of commit 5a3ad12 with an empty HOME it passed 8
@@ -139,11 +167,12 @@ steps of 8 in 9.6 minutes on the AMD machine.
 | `make eco`, `make eco2`, `make eco3`, `make closed` | the repair rounds on the routed database, each on the extraction of the database before and each ending with its own result judged at SS, TT and FF in both modes: slew, hold and setup with the clock repair, the same with nets split by load cluster and the clock root on its row, hold on the input port paths at FF with a 10 ps margin, then closing rounds until no slack is negative (or the build stops and names the endpoints) |
 | `make final`, `make gds` | fill and netlist, GDS |
 | `make ci` | model and cases, sign-off `lock`, `design`, `bench`, `coverage` and `mutants` beside the flow through detailed placement, placed constraint, macro and supply checks beside an early sign-off run, floorplan and scan targets |
-| `make signoff` | base, stepping and framing revision from the checkout to GDS one stage at a time, then `signoff run` of `signoff/ime.toml`, `ime_step.toml` and `ime_framing.toml` with the own checks of each, side by side (`make base_signoff`, `make step_signoff`, `make framing_signoff`) |
+| `make signoff` | base, stepping, framing revision and speed grade from the checkout to GDS one stage at a time, then `signoff run` of `signoff/ime.toml`, `ime_step.toml`, `ime_framing.toml` and `ime_fast.toml` with the own checks of each, three at a time (`make base_signoff`, `make step_signoff`, `make framing_signoff`, `make fast_signoff`) |
+| `make fast_measure`, `make fast_gds`, `make fast_checks` | the speed grade at 833.3 ps on the framing revision's final database (`eco/fast/`), in `build/ime/fast/`: failing endpoints by class and port-register skew of the start, the committed clock list applied, SLVT swaps, closing rounds, leakage recovery, fill and GDS; then its own checks (`make fast_leaves` writes the clock list again for review; the build does not run it) |
 | `make framing_gds`, `make framing_checks` | the framing revision as an ECO on the stepping (`eco/framing/`), in `build/ime/framing/`, and its own checks |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing both runs' figures to `runs/signoff.csv` |
-| `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database |
-| `make handoff` | hand-off views of the base in `build/ime/handoff/`, of the stepping in `build/ime/step/handoff/` and of the framing revision in `build/ime/framing/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
+| `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database, and each port's hold at FF on sign-off's extraction (after the sign-off run) |
+| `make handoff` | hand-off views of the base in `build/ime/handoff/`, of the stepping in `build/ime/step/handoff/`, of the framing revision in `build/ime/framing/handoff/` and of the speed grade in `build/ime/fast/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make step_round1`, `make step_gds` | the stepping's ECO round on the base's final database, and its GDS, in `build/ime/step/` |
 | `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then `make step_checks`: touched instances and SRAM places against the base, and the base's own checks at 857.6 ps |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
