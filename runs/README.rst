@@ -340,6 +340,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,946.4
      - 53.4%
      - r022
+   * - fast-1
+     - d7a2ebf
+     - speed grade on framing-2 at 833.3 ps: 22 clock delay cells, 49 SLVT swaps, 97 hold buffers, SIGNOFF PASS in a working build
+     - +5.1
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 10,957.9
+     - 53.4%
+     - r023
 
 Overflow is from the global-route estimate of ``make congestion``.
 
@@ -448,6 +459,12 @@ built the base (route-12), the stepping (step-6) and the framing revision
 (framing-2) from the checkout, one stage at a time, and signed off all
 three with their own checks; make ended with status 0. The figures of the
 three rows are those of the three sign-off runs (record r022).
+
+Run fast-1 is the speed grade at 833.3 ps, built by ``make fast_gds`` with
+``FAST_START`` naming a copy of framing-2's final database, in the working
+build folder of run rebuild-3 (commits 13a50fd and d7a2ebf), on the same AMD
+machine, and signed off by ``make fast_signoff`` (record r023). It was not
+built from an empty folder.
 
 
 CI runs

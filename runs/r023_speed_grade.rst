@@ -4,13 +4,17 @@ Speed grade at 1.200 GHz (run fast-1)
 Run fast-1 is the speed grade, a timing revision of the framing revision
 timed with ``clk`` at 833.3 ps, built by ``make fast_gds`` (``eco/fast.mk``)
 at commit 13a50fd and the working tree that followed it (the extraction of
-the closed database and the recovery fix below, committed next), on the AMD
-EPYC machine of record r022 (15 cores), 01:36 to 04:15 on 2026-12-23, 14
-threads for the routes. It started from a copy of run framing-2's final
+the closed database and the recovery fix below, commit d7a2ebf), on the AMD
+EPYC machine of record r022 (15 cores), 02:19 to 04:00 on 2026-12-23, 14
+threads for the routes and 4 for the other stages. It started from a copy of run framing-2's final
 database (``build/ime/framing/final.odb`` of run rebuild-3, commit f1362e1),
 named by ``FAST_START``, so that make did not rebuild the framing revision
 under the changed round scripts. Its sign-off and own checks were run by
-``make fast_signoff``.
+``make fast_signoff`` at commit d7a2ebf (12 sign-off jobs,
+``SIGNOFF_ARGS=--record``). The clock stage ran twice: a change of
+``flow/round.tcl`` (a shared procedure for the path stages) between it and
+the swap stage made its inputs' content change, and make ran it again with
+the same result.
 
 1. Measure
 ----------
@@ -151,3 +155,89 @@ SLVT share                  0.11% (72 cells)
 Leakage, standard cells     113.4 uW at TT, 1,101.5 uW at SS (Liberty state means);
                             sign-off's leakage at the workload 1.6 mW
 ==========================  =========================================================
+
+Sign-off
+--------
+
+``signoff run signoff/ime_fast.toml`` (``make fast_signoff``, commit
+d7a2ebf, figures written to ``runs/signoff.csv``) read::
+
+    SIGNOFF PASS ime-fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(``record`` is not applicable in the run that records.) Setup +5.1 ps at
+SS, hold +18.8 / +9.6 / +5.0 ps at SS, TT and FF in both modes, period goal
+0.8333 ns met, power 119.3 mW at the workload at 833.3 ps (internal 62.5,
+switching 19.2, leakage 1.6; SRAMs 80.0 as estimated, clock 9.3), IR drop
+1.88% (13.1 mV), port-register skew 34.4 ps, clock-pin slew 34.0 ps at TT,
+cell area 10,957.9 um2, wire 827,916 um, DRC 0, LVS 7 of 7. ``frozen``
+passed with the 22 delay cells and the 22 leaf drivers that they feed
+excepted by name: the first sign-off run, with the delay cells alone
+excepted, failed ``frozen`` on the 22 leaf drivers, whose input net had
+changed (cell, place and sinks unchanged), and failed ``record``, since
+the configuration had no row in ``runs/signoff.csv`` yet.
+
+Own checks (``make fast_checks``, the same make): touched instances and
+SRAM places against the base pass (268, 0.41%), the change alone against
+the framing revision 168 (0.25%); four-state outputs, scan shift through
+every chain with the framing revision's chain lengths, utilization (53.38%
+over the L in the final database), SLVT share 0.11%, clock skew and
+insertion at SS and FF, floorplan targets, and port hold at FF all pass.
+
+=====  ===================================  =====================================  =======
+Own    From the port registers' own mean    From every register's mean             Allowed
+=====  ===================================  =====================================  =======
+SS     38.7 ps (mean 374.4)                 34.4 ps (mean 365.8)                   41.7
+FF     20.0 ps (mean 235.3)                 22.3 ps (mean 233.1)                   41.7
+=====  ===================================  =====================================  =======
+
+``clk`` at SS: 312.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6,
+south arm 312.1 to 380.7), SRAM clock pins 258.5 to 289.2 ps, all within
+450 ps. Port hold at FF on sign-off's extraction (``scripts/port_hold.tcl``):
+inputs +7.9 ps (``pix_tdata[159]``), outputs +30.2 ps (``res_data[49]``).
+The script was seen to fail on a bad input: with ``IME_PORT_HOLD_MIN=9`` on
+route-12's database it read ``PORT HOLD FAIL: 2 ports under 9 ps``, and with
+an extraction that does not exist ``PORT HOLD FAIL: cannot read ...``, each
+with exit status 1. Run by hand on rebuild-3's sign-off extractions, it
+read the figures of the scratch sessions of record r022: base and stepping
++8.0 ps (``pix_tdata[123]``) and +26.0 ps (``res_data[37]``), framing
+revision +7.7 ps (``pix_tdata[159]``) and +25.9 ps.
+
+Worst paths
+-----------
+
+``runs/excerpts/fast-1_SS.txt``, ``_TT`` and ``_FF`` (``scripts/path_excerpts.tcl``
+on the final database and the recovery stage's extraction, whose wires it
+shares). The worst setup path at SS, +5.1 ps, runs from
+``u_merge.mv_cost_cell[0]_reg`` to ``cost[131]_reg``: launch clock arrival
+369.6 ps (late derate), capture 339.9 ps (early derate) plus 28.5 ps of
+clock reconvergence pessimism removed; the capture leaf
+``clkbuf_strip_125`` is one of the delayed leaves (``fastclk_13``). The
+data path is 770 ps, of which the launch register and its two fanout
+buffers take 153 ps (the second drives 38 loads) before the cost adders. The worst
+hold path at SS is a scan shift path into ``cur_row[347]_reg``, +18.8 ps.
+
+What an all-layer revision would give
+-------------------------------------
+
+Nothing limits the grade at 833.3 ps in this run: no SRAM path and no port
+path failed at the start, and the tree, outline and SRAM places stayed
+frozen. The next limit is the ``cost`` registers' paths from
+``u_merge.mv_cost_cell`` (+5.1 ps), whose fanout an all-layer revision
+could split by duplicating the launch register; the window datapath and
+the clock gate enables follow within a few picoseconds. This was read from
+the paths, not tried.
+
+Not done
+--------
+
+- No ``make signoff`` of all four variants from an empty build folder, so
+  release 1.4 is not made, and ``make handoff`` built the speed grade's
+  views in this working folder only (see below).
+- The base's and the framing revision's rounds at HEAD use the port round
+  and upsizing lines moved into ``flow/round.tcl``. One base round 1 ran
+  with them by mistake in this folder (a ``make excerpts`` without
+  ``FAST_START`` followed the chain back to the base) and read what
+  record r020 gives for round 1 (-12.9 ps extracted, 134 cells to
+  legalize) before it was killed for memory in its detailed route beside
+  the sign-off run; its log replaced rebuild-3's ``10_eco.log`` in this
+  folder, and its stage hash now differs from the databases there.

@@ -14,6 +14,21 @@ ime,setup_slack_ns,0.012899
 ime,synth_cells,62173
 ime,timed_endpoints,62607
 ime,wire_length_um,826096
+ime-fast,bench_block_cycles,2387
+ime-fast,bench_block_interval_cycles,2372
+ime-fast,cell_area_um2,10957.9
+ime-fast,core_area_um2,68349.6
+ime-fast,die_area_um2,69515.6
+ime-fast,excepted_endpoints,802
+ime-fast,exceptions,10
+ime-fast,hold_slack_ns,0.005002
+ime-fast,max_delays_ns,10.8333
+ime-fast,period_ns,0.8333
+ime-fast,power_mw,119.258
+ime-fast,setup_slack_ns,0.005096
+ime-fast,synth_cells,63434
+ime-fast,timed_endpoints,62624
+ime-fast,wire_length_um,827916
 ime-framing,bench_block_cycles,2387
 ime-framing,bench_block_interval_cycles,2372
 ime-framing,cell_area_um2,10946.4

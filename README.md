@@ -58,7 +58,7 @@ specification's 3 mW each, so power and IR drop are estimates too.
 | Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.88% (13.1 mV) at 119.3 mW | met |
 | Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | 2,387 and 2,372 cycles | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | as the framing revision (own check) | met |
+| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | 53.38% in the final database | met |
 | Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | as the framing revision | met; 24% over the plan's estimate, record r001 |
 | Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | frozen | met |
 | Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
@@ -90,8 +90,13 @@ commit 2738a1c.
 
 The speed grade at 1.200 GHz (`signoff/ime_fast.toml`, `eco/fast/`) was
 built in a working build folder on framing-2's final database (run fast-1,
-record r023) and read SIGNOFF PASS for `ime-fast` there with every own
-check passing (see the runs list for the commit). It is not released:
+record r023) at commit d7a2ebf and read
+
+    SIGNOFF PASS ime-fast: 29 passed
+
+there with every own check passing. Its worst setup path, +5.1 ps at SS,
+runs from `u_merge.mv_cost_cell[0]_reg` to `cost[131]_reg` (launch clock
+369.6 ps, capture 339.9 ps, derated; excerpts in `runs/excerpts/fast-1_*`). It is not released:
 release 1.4 needs `make signoff` of all four variants from an empty build
 folder, which has not been run.
 
