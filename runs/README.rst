@@ -486,6 +486,8 @@ c9c4f98    22.3 min    7 of 7       on this machine, placement 1,160 s beside th
                                     threads
 dfc19a6    10.6 min    8 of 8       AMD machine, empty HOME, beside a detailed route
 5a3ad12    9.6 min     8 of 8       AMD machine, empty HOME, placement 496 s
+4d9643d    8.8 min     12 of 12     AMD machine, empty HOME, placement 461 s,
+                                    beside ``make handoff_fast``
 =========  ==========  ===========  ================================================
 
 The runs at commits e65e4f1 and c9c4f98 had the same placement inputs. The

@@ -231,8 +231,10 @@ Not done
 --------
 
 - No ``make signoff`` of all four variants from an empty build folder, so
-  release 1.4 is not made, and ``make handoff`` built the speed grade's
-  views in this working folder only (see below).
+  release 1.4 is not made. ``make handoff_fast`` built the speed grade's
+  views in this working folder (04:25 to 04:28: GDS, netlist, LEF, SPEF,
+  SDC of both modes with ``clk`` at 833.3 ps, Liberty at SS, TT and FF, one
+  corner a session); ``make handoff`` has not built all four together.
 - The base's and the framing revision's rounds at HEAD use the port round
   and upsizing lines moved into ``flow/round.tcl``. One base round 1 ran
   with them by mistake in this folder (a ``make excerpts`` without

@@ -122,7 +122,7 @@ Open:
   incremental route and could meet RSZ-0074 on another build, as the first
   closing round did in run rebuild-2; its cause in the resizer was not found
   (record r020). The closing round mends setup by upsizing instead.
-- CI took 9.6 to 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
+- CI took 8.8 to 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
 
 Weaknesses found and not closed:
 
@@ -138,9 +138,14 @@ Weaknesses found and not closed:
   estimates, and so is every figure that rests on them.
 - The revision's and the speed grade's judging run the flow's scripts from
   copies beside a settings file that adds the SLVT views.
-- The speed grade's clock stage removes fill in the same lines as the
-  framing revision's edit, and its measuring script reads a database as
-  `scripts/path_excerpts.tcl` does.
+- The speed grade's scripts repeat lines of others (`duplicates`): the
+  framing edit's fill removal (`eco/fast/clock.tcl`), the reading of
+  `scripts/path_excerpts.tcl` and the latency of `scripts/clock_skew.tcl`
+  (`eco/fast/measure.tcl`), the stepping round's swap pass
+  (`eco/fast/swap.tcl`), and one delay-cell insertion in both
+  `eco/fast/clock.tcl` and the trial of `eco/fast/leaves.tcl`. They were left
+  so that the framing revision's and the stepping's stage inputs stay as
+  released.
 - The speed grade's leakage recovery gives back little (3 of 75 SLVT
   cells, 0.1 uW at SS): the SLVT cells sit on paths with a few picoseconds
   of slack.
@@ -162,8 +167,9 @@ the command does not measure. `make gds` builds the base from the checkout,
 `make signoff` rebuilds and judges all four, and `make handoff` then writes
 their views. `make ci` (or
 `bash .ci/run`) runs the checks of every landing and prints `N passed, N
-failed`. In a clean clone of commit 5a3ad12 with an empty HOME it passed 8
-steps of 8 in 9.6 minutes on the AMD machine.
+failed`. In a clean clone of commit 4d9643d with an empty HOME it passed 12
+steps of 12 in 8.8 minutes on the AMD machine (the four new steps validate
+the four sign-off configurations).
 
 | Command | Result |
 |---|---|
