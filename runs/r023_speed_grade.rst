@@ -136,6 +136,35 @@ The stage now has every delay found again after each swap, and the scratch
 session then read +5.1 ps throughout, with the same slacks at the swapped
 cells.
 
+Round by round
+--------------
+
+Each stage's result judged on its own extraction (``flow/judge.sh``, six
+sessions); cells counted with ``compare_cells`` (``eco/changes.tcl``, taps,
+fill and decap left out) and leakage by the Liberty state means, in a
+scratch session over the stages' databases (not a script of the
+repository). The running total counts the stepping's round, the framing
+change and this revision against the base's 65,919 instances (limit 4%,
+2,636).
+
+==========  ============================  =========  ==============  ===============  =============  ==============
+Stage       Changes (this stage)          Running    Setup SS WNS    Hold SS / TT /   SLVT share     Leakage TT /
+                                          total      (TNS), ps       FF, ps                          SS, uW
+==========  ============================  =========  ==============  ===============  =============  ==============
+start       framing-2's final database    100        -20.5 (-687.8)  see step 1       0.03% (23)     112.9 / 1,098.5
+clock       22 clock cells added          122        -20.6 (-303.7)  +5.7 / -2.0 /    0.03%          112.9 / 1,098.7
+                                                                     -5.5
+swap        52 swapped, none resized      174        +5.1 (0)        unchanged        0.11% (75)     113.4 / 1,101.2
+closed      97 hold buffers added         271        +5.1 (0)        +18.8 / +9.6 /   0.11%          113.4 / 1,101.6
+                                                                     +5.0
+recover     3 swapped back to LVT         268        +5.1 (0)        +18.8 / +9.6 /   0.11% (72)     113.4 / 1,101.5
+                                                                     +5.0
+==========  ============================  =========  ==============  ===============  =============  ==============
+
+No cell was resized, moved or removed by this revision. The start's setup
+figure is the measuring session's (functional mode); the others are the
+judgement's functional mode at SS.
+
 Changes of the revision
 -----------------------
 
