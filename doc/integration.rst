@@ -148,8 +148,8 @@ at every corner. Sign-off reports only the worst hold path over all
 endpoints, a register path at +5.0 ps, so the figures per port are those of
 ``scripts/port_hold.tcl``, which times sign-off's FF extraction of each
 database from each port alone and which ``make`` now runs with the own checks of
-every variant. The figures above were read by that script, run by hand,
-on the sign-off extractions of run rebuild-3 (the base's, the stepping's and
+every variant. The figures above were read by that script, run with the
+command of its make target, on the sign-off extractions of run rebuild-3 (the base's, the stepping's and
 the framing revision's), and equal those of the scratch session that gave
 them before. The framing revision reads +7.7 ps on ``pix_tdata[159]`` and
 +25.9 ps on ``res_data[37]`` the same way. The stepping's
@@ -355,9 +355,9 @@ chains and DMA rules serve it unchanged. What differs:
 - 22 BUFx2 delay cells (``fastclk_1`` to ``fastclk_22``), each ahead of the
   input of one clock leaf driver, which keeps its own sinks and clock-pin
   slew: two leaves of the result buffer's earliest port registers, to bring
-  the port-register skew under 5% of 833.3 ps, and 20 leaves in the south
-  arm that capture the slowest paths (the ``cost`` registers behind the
-  merge, PE array pair registers and one rotator row). The list is
+  the port-register skew under 5% of 833.3 ps, and 20 leaves whose drivers
+  stand east of SRAM column C that capture the slowest paths (the ``cost``
+  registers behind the merge, PE array pair registers and one rotator row). The list is
   ``eco/fast/clock_list.txt``.
 - 49 LVT cells swapped to SLVT (52, of which 3 went back to LVT), and 97
   hold buffers. With the stepping's and the revision's changes, 268 of the
@@ -383,7 +383,8 @@ Hold at the ports, FF           inputs +7.9 ps (``pix_tdata[159]``),
                                 outputs +30.2 ps (``res_data[49]``)
 Power at the workload, TT       119.3 mW (SRAMs 80.0 as estimated, clock
                                 9.3, leakage 1.6)
-Standard-cell leakage           113.4 uW at TT, 1,101.5 uW at SS
+Standard-cell leakage           113.4 uW at TT, 1,101.5 uW at SS (the
+                                recovery stage's Liberty state means)
 IR drop                         1.88% (13.1 mV)
 ==============================  ==========================================
 

@@ -463,8 +463,9 @@ three rows are those of the three sign-off runs (record r022).
 Run fast-1 is the speed grade at 833.3 ps, built by ``make fast_gds`` with
 ``FAST_START`` naming a copy of framing-2's final database, in the working
 build folder of run rebuild-3 (commits 13a50fd and d7a2ebf), on the same AMD
-machine, and signed off by ``make fast_signoff`` (record r023). It was not
-built from an empty folder.
+machine, and signed off by ``make fast_signoff`` (record r023); the figures
+of its row are those of that sign-off run, and the utilization that of its
+own check. It was not built from an empty folder.
 
 
 CI runs

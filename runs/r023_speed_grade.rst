@@ -10,7 +10,8 @@ threads for the routes and 4 for the other stages. It started from a copy of run
 database (``build/ime/framing/final.odb`` of run rebuild-3, commit f1362e1),
 named by ``FAST_START``, so that make did not rebuild the framing revision
 under the changed round scripts. Its sign-off and own checks were run by
-``make fast_signoff`` at commit d7a2ebf (12 sign-off jobs,
+``make fast_signoff`` at commit d7a2ebf, in which the stages' inputs are
+those of the build (12 sign-off jobs,
 ``SIGNOFF_ARGS=--record``). The clock stage ran twice: a change of
 ``flow/round.tcl`` (a shared procedure for the path stages) between it and
 the swap stage made its inputs' content change, and make ran it again with
@@ -38,8 +39,9 @@ all                   64     -20.5      -687.8
 
 No SRAM read or write path and no port path failed. The clock gate enables
 are the window staging group's leaf gates, all from ``u_fill.beat_valid_q_reg``;
-the south arm's ends are the ``cost`` registers behind the merge, all from
-``u_merge.mv_cost_cell[0..4]_reg``. Hold at FF: +5.0 ps, no failing
+the south arm's ends are 33 ``cost`` registers behind the merge and
+``u_merge.addend_a[17]_reg``, from ``u_merge.mv_cost_cell[0]``, ``[1]``,
+``[2]`` and ``[4]``. Hold at FF: +5.0 ps, no failing
 endpoint.
 
 Port-register skew at 833.3 ps (own clock check, ``scripts/clock_skew.tcl``):
@@ -68,31 +70,39 @@ port figures by 2.4 ps, since a connection change drops the extracted
 parasitics of the net it touches; that version was not used.
 
 Delay of the candidates ahead of a leaf driver, at SS / TT / FF: BUFx2 25.0
-/ 17.8 / 13.5 ps ahead of a BUFx12 leaf and 28.5 / 20.0 / 15.2 ahead of an
-ICGx4 leaf gate; HB1xp67 29.7 to 36.8 ps at SS, up to HB4xp67 at 65.8 to
-75.0 ps. BUFx2 was the smallest and was the cell taken for every leaf.
+/ 17.8 / 13.5 ps ahead of a BUFx12 leaf and 27.7 / 19.5 / 14.8 ahead of an
+ICGx4 leaf gate; HB1xp67 29.7 to 36.0 ps at SS, up to HB4xp67 at 65.8 to
+73.7 ps. BUFx2 was the smallest and was the cell taken for every leaf.
 
 - Port registers: the leaves of the earliest port registers, earliest first,
   until both figures were at most 39.0 ps at SS and FF:
   ``u_result_buf.u_load_gate.u_icg_leaf1`` (41.9 to 40.5 ps) and
-  ``u_result_buf.u_shift_gate.u_icg_leaf16`` (40.5 to 38.9 ps, estimate). Four
-  other result-buffer leaves were left, since their captured paths had 4.6 to
-  29.5 ps of setup, too little room for the hold repair that the delay needs.
-- Capture leaves in the south arm's strip (on the east taps), whose captured
-  endpoint was at least 10 ps under the 5 ps target: 20 leaves, 14 of the
-  ``cost`` registers and the merge, 5 of the PE array's pair gates and one of
-  the rotator's row gate. Each keeps at least 10 ps of setup on the paths
+  ``u_result_buf.u_shift_gate.u_icg_leaf16`` (40.5 to 38.9 ps, the script's
+  estimate), which met the goal. A port leaf whose captured paths have less
+  than 50 ps of setup is not delayed, to leave room for the hold repair that
+  the delay needs.
+- Capture leaves whose driver stands east of SRAM column C (the south arm's
+  strip; the leaves hang on the taps ``clk_tap_north`` and ``clk_tap_south``)
+  and whose captured endpoint was at least 10 ps under the 5 ps target: 20
+  leaves, 15 ``clkbuf_strip`` leaves of the ``cost`` registers and the merge,
+  4 leaf gates of the PE array's pair registers (``u_pair_gate.u_icg_leaf2``,
+  ``3``, ``4`` and ``6``) and one of the rotator's row gate. Leaves west of
+  column C (the window staging gates, other PE array gates) were not
+  delayed. Each keeps at least 10 ps of setup on the paths
   that it launches, and its captured hold may fall to -10 ps for the hold
   round to repair. Two PE leaves (``u_pair_gate.u_icg_leaf5`` and ``leaf7``)
   had no fitting cell, and leaves with less to gain were left to the swaps.
 
 Result of ``eco/fast/clock.tcl`` (22 BUFx2 cells ``fastclk_1`` to
-``fastclk_22``, 36 clock nets rerouted, 0 router violations, 12 min
+``fastclk_22``, 36 clock nets rerouted, 0 router violations, 13 min
 detailed route), judged on its own extraction: setup -20.6 ps (TNS -303.7,
 26 endpoints), hold +5.7 / -2.0 / -5.5 ps (TT 7 and FF 58 endpoints, mostly
 scan-in pins of the delayed ``cost`` registers). The failing setup paths
-left were the clock gate enables (-20.6 ps, not in the south arm) and PE
-array paths on the leaves left out.
+left were the 11 clock gate enables (-20.6 to -16.8 ps), PE array paths
+(``pair_q`` and ``slice_sum``, down to -20.4 ps), current alignment
+(``cur_row[56]`` and ``[754]``, down to -13.8 ps), two paths into delayed
+leaves that gained less than estimated (``cost[93]`` -2.1 ps,
+``win_row[66]`` -2.05 ps) and ``u_search.tok0_y[4]`` (-0.1 ps).
 
 The list's stop was seen once on a bad list (a second entry naming
 ``clkbuf_strip_99999``): ``CLOCK LIST ERROR: 1 of 2 entries cannot be
@@ -121,8 +131,8 @@ its extraction's judgement read setup +5.10 ps and hold +18.78 / +9.60 /
 -------------------
 
 ``eco/fast/recover.tcl``: of the 75 SLVT cells (the stepping's 23 and this
-revision's 52), 12 had at least 15 ps of setup slack before a swap back,
-and 3 kept it after (``_089336_`` and ``_089370_``, NAND2x1, and
+revision's 52), 16 had at least 15 ps of setup slack before a swap back (a
+scratch session of the stage's steps), and 3 kept it after (``_089336_`` and ``_089370_``, NAND2x1, and
 ``_061740_``, OR4x1). Standard-cell leakage by the Liberty state means:
 113.4 to 113.4 uW at TT and 1,101.6 to 1,101.5 uW at SS. The SLVT cells sit
 on paths with a few picoseconds of slack, so little comes back.
@@ -132,9 +142,9 @@ read -1,043.5 ps of worst slack afterwards while the judgement of the same
 database read +5.10 ps: the incremental update after a swap and a swap back
 left the worst slack stale (a scratch session of the same steps read
 -449.7 ps after one swap, and ``report_checks`` in that state read +5.1 ps).
-The stage now has every delay found again after each swap, and the scratch
-session then read +5.1 ps throughout, with the same slacks at the swapped
-cells.
+The stage now has every delay found again after each swap; the scratch
+session then read between +1.6 and +5.1 ps after each trial swap and
++5.1 ps after each swap back, with the same slacks at the swapped cells.
 
 Round by round
 --------------
@@ -161,7 +171,11 @@ recover     3 swapped back to LVT         268        +5.1 (0)        +18.8 / +9.
                                                                      +5.0
 ==========  ============================  =========  ==============  ===============  =============  ==============
 
-No cell was resized, moved or removed by this revision. The start's setup
+No cell was resized, moved or removed by this revision. Clock-pin slew at
+TT, read in scratch sessions on each stage's database and extraction, was
+34.0 ps at every stage (``cur_row[349]_reg``, on no delayed leaf; 60 ps
+allowed); the build itself judges it only on the final database
+(sign-off's ``clocks``). The start's setup
 figure is the measuring session's (functional mode); the others are the
 judgement's functional mode at SS.
 
@@ -193,7 +207,10 @@ d7a2ebf, figures written to ``runs/signoff.csv``) read::
 
     SIGNOFF PASS ime-fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-(``record`` is not applicable in the run that records.) Setup +5.1 ps at
+(``record`` is not applicable in the run that records.) Sign-off counts
+the 49 swaps as resized cells, and reads 235 nets rerouted where the
+stages' own counts give 36 and 194; the difference of 5 nets was not looked
+into. Setup +5.1 ps at
 SS, hold +18.8 / +9.6 / +5.0 ps at SS, TT and FF in both modes, period goal
 0.8333 ns met, power 119.3 mW at the workload at 833.3 ps (internal 62.5,
 switching 19.2, leakage 1.6; SRAMs 80.0 as estimated, clock 9.3), IR drop
@@ -226,7 +243,8 @@ inputs +7.9 ps (``pix_tdata[159]``), outputs +30.2 ps (``res_data[49]``).
 The script was seen to fail on a bad input: with ``IME_PORT_HOLD_MIN=9`` on
 route-12's database it read ``PORT HOLD FAIL: 2 ports under 9 ps``, and with
 an extraction that does not exist ``PORT HOLD FAIL: cannot read ...``, each
-with exit status 1. Run by hand on rebuild-3's sign-off extractions, it
+with exit status 1. Run directly with the command of its make target on rebuild-3's sign-off
+extractions, it
 read the figures of the scratch sessions of record r022: base and stepping
 +8.0 ps (``pix_tdata[123]``) and +26.0 ps (``res_data[37]``), framing
 revision +7.7 ps (``pix_tdata[159]``) and +25.9 ps.
@@ -266,9 +284,9 @@ Not done
   corner a session); ``make handoff`` has not built all four together.
 - The base's and the framing revision's rounds at HEAD use the port round
   and upsizing lines moved into ``flow/round.tcl``. One base round 1 ran
-  with them by mistake in this folder (a ``make excerpts`` without
-  ``FAST_START`` followed the chain back to the base) and read what
+  with them in this folder when a ``make excerpts`` without ``FAST_START``
+  followed the chain back to the base and read what
   record r020 gives for round 1 (-12.9 ps extracted, 134 cells to
-  legalize) before it was killed for memory in its detailed route beside
-  the sign-off run; its log replaced rebuild-3's ``10_eco.log`` in this
+  legalize) before the kernel stopped it for memory in its detailed route
+  beside the sign-off run; its log replaced rebuild-3's ``10_eco.log`` in this
   folder, and its stage hash now differs from the databases there.

@@ -90,9 +90,10 @@ commit 2738a1c.
 
 The speed grade at 1.200 GHz (`signoff/ime_fast.toml`, `eco/fast/`) was
 built in a working build folder on framing-2's final database (run fast-1,
-record r023) at commit d7a2ebf and read
+record r023: stages built at commit 13a50fd with the changes of d7a2ebf,
+signed off at d7a2ebf) and read
 
-    SIGNOFF PASS ime-fast: 29 passed
+    SIGNOFF PASS ime-fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 there with every own check passing. Its worst setup path, +5.1 ps at SS,
 runs from `u_merge.mv_cost_cell[0]_reg` to `cost[131]_reg` (launch clock
@@ -110,7 +111,9 @@ Open:
   the framing revision has run them yet, so their databases at HEAD are
   unproven (the lines are the same, in another place).
 - The speed grade's clock list was chosen on this machine's build of
-  framing-2. On a machine whose build parts after the clock tree (next
+  framing-2. Its clock-pin slew at TT was read after each stage in scratch
+  sessions (34.0 ps each, run fast-1); the build judges it on the final
+  database only. On a machine whose build parts after the clock tree (next
   item) a leaf could be missing, and the clock stage then stops with its
   name (seen once on a bad list, record r023).
 - Builds on two machines part after the clock tree (record r020): global
@@ -138,7 +141,8 @@ Weaknesses found and not closed:
   estimates, and so is every figure that rests on them.
 - The revision's and the speed grade's judging run the flow's scripts from
   copies beside a settings file that adds the SLVT views.
-- The speed grade's scripts repeat lines of others (`duplicates`): the
+- The speed grade's scripts repeat lines of others (a scan for repeated
+  code): the
   framing edit's fill removal (`eco/fast/clock.tcl`), the reading of
   `scripts/path_excerpts.tcl` and the latency of `scripts/clock_skew.tcl`
   (`eco/fast/measure.tcl`), the stepping round's swap pass
@@ -146,8 +150,8 @@ Weaknesses found and not closed:
   `eco/fast/clock.tcl` and the trial of `eco/fast/leaves.tcl`. They were left
   so that the framing revision's and the stepping's stage inputs stay as
   released.
-- The speed grade's leakage recovery gives back little (3 of 75 SLVT
-  cells, 0.1 uW at SS): the SLVT cells sit on paths with a few picoseconds
+- The speed grade's leakage recovery gives back little (run fast-1: 3 of
+  75 SLVT cells, 0.1 uW at SS): the SLVT cells sit on paths with a few picoseconds
   of slack.
 
 ## Building and signing off
