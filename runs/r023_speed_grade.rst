@@ -283,7 +283,16 @@ Not done
   SDC of both modes with ``clk`` at 833.3 ps, Liberty at SS, TT and FF, one
   corner a session); ``make handoff`` has not built all four together.
 - The base's and the framing revision's rounds at HEAD use the port round
-  and upsizing lines moved into ``flow/round.tcl``. One base round 1 ran
+  and upsizing lines moved into ``flow/round.tcl``. A clone of commit 4d9643d (the flow of HEAD)
+  with a copy of rebuild-3's build folder (``make build/ime/fast/final.gds``,
+  04:32 on) rebuilt the base from its detailed route: the verdicts of rounds
+  1, 2 and 3 and of closing round 1 are byte for byte those of rebuild-3,
+  round 3 (the shared port round) repaired the same 183 paths to +10.1 ps
+  at FF, and the stepping's round swapped the same 23 cells. The framing
+  revision's edit was running when the session ended, so its port round
+  with the shared lines, and the speed grade on that rebuild, were not
+  reached.
+- One base round 1 ran
   with them in this folder when a ``make excerpts`` without ``FAST_START``
   followed the chain back to the base and read what
   record r020 gives for round 1 (-12.9 ps extracted, 134 cells to
