@@ -288,10 +288,10 @@ Not done
   04:32 on) rebuilt the base from its detailed route: the verdicts of rounds
   1, 2 and 3 and of closing round 1 are byte for byte those of rebuild-3,
   round 3 (the shared port round) repaired the same 183 paths to +10.1 ps
-  at FF, and the stepping's round swapped the same 23 cells. The framing
-  revision's edit was running when the session ended, so its port round
-  with the shared lines, and the speed grade on that rebuild, were not
-  reached.
+  at FF, the stepping's round swapped the same 23 cells, and the framing
+  revision's edit read the same verdict. Its repair round was being judged
+  when the session ended, so its port round with the shared lines, and the
+  speed grade on that rebuild, were not reached.
 - One base round 1 ran
   with them in this folder when a ``make excerpts`` without ``FAST_START``
   followed the chain back to the base and read what

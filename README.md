@@ -110,8 +110,9 @@ Open:
   by the base's and the framing revision's rounds. A rebuild of the base from
   its detailed route with them (a copy of rebuild-3's folder, record r023)
   gave verdicts of rounds 1 to 3 and the closing round identical to
-  rebuild-3's, and the same 23 stepping swaps; the framing revision's port
-  round with the shared lines had not finished when the session ended.
+  rebuild-3's, the same 23 stepping swaps and the framing edit's verdict;
+  the framing revision's port round with the shared lines was not reached
+  before the session ended.
 - The speed grade's clock list was chosen on this machine's build of
   framing-2. Its clock-pin slew at TT was read after each stage in scratch
   sessions (34.0 ps each, run fast-1); the build judges it on the final
