@@ -288,26 +288,25 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff_base handoff_step
-handoff: handoff_base handoff_step handoff_framing handoff_fast
+handoff: handoff_base handoff_step handoff_framing
 handoff_base: $(OUT)/11_final.gds
 	$(call handoff_views,$(OUT)/11_final,$(OUT)/handoff,,handoff)
 handoff_step: $(OUT)/step/round1.gds
 	$(call handoff_views,$(OUT)/step/round1,$(OUT)/step/handoff,IME_CLK_PERIOD=$(STEP_PERIOD),step_handoff)
 
-# Sign-off of the base, the stepping, the framing revision and the speed grade
+# Sign-off of the base, the stepping and the framing revision
 # Every result is rebuilt from the checkout first, one stage at a time, so
 # that no two detailed routes share the memory. Then the sign-off command
 # and the project's own checks run on the base's final database, on the
-# stepping's ECO round, on the revision and on the speed grade, three at a
-# time with SIGNOFF_JOBS jobs each. A build that stops leaves the sign-off
-# of what was built.
+# stepping's ECO round and on the revision, side by side with SIGNOFF_JOBS
+# jobs each. A build that stops leaves the sign-off of what was built.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 5
 .PHONY: base_signoff
 signoff:
-	-$(MAKE) -k $(OUT)/11_final.gds $(OUT)/step/round1.gds $(OUT)/framing/final.gds $(OUT)/fast/final.gds fast_measure
-	$(MAKE) -k -j3 -Otarget base_signoff step_signoff framing_signoff fast_signoff
+	-$(MAKE) -k $(OUT)/11_final.gds $(OUT)/step/round1.gds $(OUT)/framing/final.gds
+	$(MAKE) -k -j3 -Otarget base_signoff step_signoff framing_signoff
 
 base_signoff: $(OUT)/11_final.gds
 	status=0; signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
@@ -316,7 +315,6 @@ base_signoff: $(OUT)/11_final.gds
 -include scripts/checks.mk
 -include eco/eco.mk
 -include eco/framing.mk
--include eco/fast.mk
 -include scripts/picture.mk
 
 # Note the processor and thread counts of each make in the build folder

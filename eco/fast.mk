@@ -1,5 +1,10 @@
 # Speed grade at 1.200 GHz: a timing revision of the framing revision
 
+# This file is not part of the build: the Makefile does not include it, and
+# neither `make signoff` nor CI runs it. Its stages run with the files of
+# commit 033d48b, on that commit's framing revision; the committed clock list
+# names leaves of that layout.
+
 # The revision keeps the framing revision's function, netlist logic, pins,
 # outline, SRAM places and clock tree buffers, and is timed with clk at
 # 833.3 ps. Its stages, each judged on its own extraction at every corner

@@ -481,6 +481,7 @@ module ime (
 
   // Result drain
   wire [15:0] blocks_done;
+  wire        count_due;
   wire        results_pending;
 
   ime_result_buf u_result_buf (
@@ -502,11 +503,13 @@ module ime (
     .res_data_q(res_data),
     .res_valid_q(res_valid_q),
     .buf_empty(buf_empty),
+    .count_due(count_due),
     .blocks_done(blocks_done)
   );
 
   // Registers
-  assign results_pending = trk_full | ~buf_empty;
+  // A block is pending from its tracker until its count is in blocks_done.
+  assign results_pending = trk_full | ~buf_empty | count_due;
 
   ime_regs u_regs (
     .hclk(hclk),

@@ -39,13 +39,33 @@ module ime_fill (
   reg          beat_dest_q;
   reg          beat_user_q;
 
+  // Mark a beat left at the port over a core reset
+  // beat_stale samples pix_tvalid in every cycle of core reset and then
+  // clears when pix_tvalid is low or the port is ready. It is set while the
+  // beat that was presented at the last edge of core reset stays presented,
+  // and that beat belongs to the aborted work.
+  reg          beat_stale;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_stale <= pix_tvalid;
+    end else if (~pix_tvalid | ready_q) begin
+      beat_stale <= 1'b0;
+    end
+  end
+
   // Drop beats until a row start after reset
   // Beats left at the port from before a core reset are accepted and
-  // discarded, so the first beat stored is the pix_tuser beat of a new row.
+  // discarded, so the first beat stored is the pix_tuser beat of a new row,
+  // and never one marked by beat_stale.
+  wire         row_begin;
+
+  assign row_begin = pix_tuser & ~beat_stale;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
-    end else if (pix_tvalid & ready_q & pix_tuser) begin
+    end else if (pix_tvalid & ready_q & row_begin) begin
       aligned <= 1'b1;
     end
   end
@@ -54,7 +74,7 @@ module ime_fill (
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= pix_tvalid & ready_q & (aligned | pix_tuser);
+      beat_valid_q <= pix_tvalid & ready_q & (aligned | row_begin);
     end
   end
 

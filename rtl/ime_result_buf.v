@@ -19,6 +19,7 @@ module ime_result_buf (
   output     [63:0]  res_data_q,
   output reg         res_valid_q,
   output             buf_empty,
+  output             count_due,
   output reg [15:0]  blocks_done
 );
 
@@ -127,8 +128,11 @@ module ime_result_buf (
 
   // Track valid and completed blocks
   // A block is counted one cycle after its last beat, from a register, to
-  // keep res_ready off the counter.
+  // keep res_ready off the counter. count_due is high in that cycle, so that
+  // the block is shown as pending until it is counted.
   reg last_taken;
+
+  assign count_due = last_taken;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -133,13 +133,29 @@ module ime_search_ctrl (
   // one.
   assign room_ok = ~owed[1] & (~owed[0] | buf_empty);
 
+  // Mark a predictor left at the port over a core reset
+  // pred_stale samples pred_valid in every cycle of core reset and then
+  // clears when pred_valid is low or the port is ready. It is set while the
+  // predictor that was presented at the last edge of core reset stays
+  // presented, and that predictor belongs to the aborted work.
+  reg pred_stale;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pred_stale <= pred_valid;
+    end else if (~pred_valid | pred_ready_q) begin
+      pred_stale <= 1'b0;
+    end
+  end
+
   // Take or drop the presented predictor
   // The registered copy still shows a predictor in the cycle after its
   // transfer, so drop_d keeps a dropped one from being seen twice. Until
   // the first block of a row has been taken after reset, every other
-  // predictor is accepted and dropped.
+  // predictor is accepted and dropped, and so is a first-of-row predictor
+  // marked by pred_stale.
   assign pred_fresh = pred_valid_q & ~ready_q & ~drop_q & ~drop_d;
-  assign pred_usable = aligned | pred_row_first;
+  assign pred_usable = aligned | (pred_row_first & ~pred_stale);
   assign ready_next = pred_fresh & pred_usable & search_idle & win_ok & cur_ok & room_ok & row_ok;
   assign drop_next = pred_fresh & ~pred_usable;
 

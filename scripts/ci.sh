@@ -75,7 +75,7 @@ mkdir -p build/ci
 
 step model-selftest python3 model/selftest.py
 step cases-current python3 model/gen_cases.py --check tests/cases
-for config in ime ime_step ime_framing ime_fast; do
+for config in ime ime_step ime_framing; do
   step "config-$config" signoff validate "signoff/$config.toml"
 done
 

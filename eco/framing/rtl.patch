@@ -1,5 +1,5 @@
 diff --git a/rtl/ime.v b/rtl/ime.v
-index fc5850a..6644dd0 100644
+index 0f93110..d3194b1 100644
 --- a/rtl/ime.v
 +++ b/rtl/ime.v
 @@ -8,11 +8,7 @@ module ime (
@@ -38,7 +38,7 @@ index fc5850a..6644dd0 100644
      .win_wr_en(win_wr_en),
      .win_wr_addr(win_wr_addr),
      .win_wr_data(win_wr_data),
-@@ -525,6 +524,7 @@ module ime (
+@@ -528,6 +527,7 @@ module ime (
      .rst_n(core_rst_n),
      .search_busy(status_busy),
      .results_pending(results_pending),
@@ -47,7 +47,7 @@ index fc5850a..6644dd0 100644
      .lambda_next(lambda_next),
      .wbase_next(wbase_next),
 diff --git a/rtl/ime_fill.v b/rtl/ime_fill.v
-index 7a5f7c1..4089bfb 100644
+index c292093..3e6e0d7 100644
 --- a/rtl/ime_fill.v
 +++ b/rtl/ime_fill.v
 @@ -7,6 +7,7 @@ module ime_fill (
@@ -72,9 +72,9 @@ index 7a5f7c1..4089bfb 100644
    reg          beat_user_q;
 +  reg          beat_last_q;
  
-   // Drop beats until a row start after reset
-   // Beats left at the port from before a core reset are accepted and
-@@ -69,6 +72,7 @@ module ime_fill (
+   // Mark a beat left at the port over a core reset
+   // beat_stale samples pix_tvalid in every cycle of core reset and then
+@@ -89,6 +92,7 @@ module ime_fill (
      beat_data_q <= pix_tdata;
      beat_dest_q <= pix_tdest;
      beat_user_q <= pix_tuser;
@@ -82,7 +82,7 @@ index 7a5f7c1..4089bfb 100644
    end
  
    // Registered beat by kind
-@@ -81,8 +85,10 @@ module ime_fill (
+@@ -101,8 +105,10 @@ module ime_fill (
    // Window stream position
    reg  [6:0] win_row;
    reg  [2:0] win_col;
@@ -93,7 +93,7 @@ index 7a5f7c1..4089bfb 100644
    assign win_row_last = win_row == 7'd127;
  
    always @(posedge clk) begin
-@@ -135,6 +141,20 @@ module ime_fill (
+@@ -155,6 +161,20 @@ module ime_fill (
      end
    end
  
