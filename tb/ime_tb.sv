@@ -57,6 +57,12 @@ module ime_tb;
   localparam int RESET_QUIET_EDGES = 3;
   localparam int RESET_SWITCH_EDGES = 4;
 
+  // Core reset: edge after the release of rst_n from which the sources present new work
+  // The core leaves reset at the third or the fourth edge, and it drops a beat
+  // or predictor that was presented at its last edge in reset and is still
+  // presented, as work of the aborted run.
+  localparam int RESET_WORK_EDGES = 4;
+
   // Port outputs change only this soon after a clk edge (fraction of the period)
   localparam real EDGE_WINDOW = 0.05;
 
@@ -67,8 +73,19 @@ module ime_tb;
   localparam int DRAIN_LONG_CYCLES = 100;
   localparam int DRAIN_DROP_PARTITION = 5;
 
-  // Stale stream left at the ports over a core reset
-  localparam int STALE_ROW = 10;
+  // Last result beat of each block held back, then released in the cycle after an hclk edge
+  // A STATUS snapshot is taken on the third clk edge after the hclk edge that
+  // starts a round of its handshake, so a last beat on the second clk edge
+  // after an hclk edge falls in the cycle before a snapshot whenever that edge
+  // starts a round. The hold varies the edge from block to block.
+  localparam int LAST_HOLD_STEP = 7;
+  localparam int LAST_HOLD_SPAN = 29;
+
+  // Row starts left at the ports over a core reset
+  // The reset comes this many cycles into the row's last search. A dropped
+  // beat or predictor is taken within a few cycles of the release, and one
+  // that the block keeps as new work waits for the fill.
+  localparam int REALIGN_SEARCH_CYCLES = 200;
   localparam int STALE_ACCEPT_CYCLES = 100;
 
   // Source pauses: before the last rows of a current block, and before every second predictor
@@ -227,14 +244,16 @@ module ime_tb;
   int reset_edges = 0;
   int resets_left = 0;
   realtime clk_rise_time = 0;
+  realtime clk_last_time = 0;
+  realtime hclk_rise_time = 0;
+  int last_hold = -1;
+  int last_released = 0;
   bit edge_monitor = 1'b0;
-  logic [263:0] stale_mem [32];
-  int stale_pos = 0;
-  int stale_left = 0;
+  logic [263:0] stale_beat = '0;
+  bit stale_beat_pending = 1'b0;
   logic [31:0] stale_pred = '0;
   bit stale_pred_pending = 1'b0;
-  bit stale_hold = 1'b0;
-  bit stale_armed = 1'b0;
+  bit realign_check = 1'b0;
   int drain_drop = 0;
   int window_transfers = 0;
   int drain_blocks = 0;
@@ -264,6 +283,7 @@ module ime_tb;
   int ahb_pushed = 0;
   int ahb_done = 0;
   logic [31:0] read_log [LOG_SIZE];
+  int ended_log [LOG_SIZE];
   int wait_log [LOG_SIZE];
   logic a_valid = 1'b0;
   ahb_op_t a_op = '0;
@@ -282,6 +302,7 @@ module ime_tb;
   logic [15:0] shadow_lambda = LAMBDA_RESET;
   logic [6:0] shadow_window_base = WINDOW_BASE_RESET;
   int status_reads = 0;
+  int status_idle_reads = 0;
   int status_last_count = 0;
   bit status_seen_busy = 1'b0;
   bit status_seen_pending = 1'b0;
@@ -396,8 +417,8 @@ module ime_tb;
     current_beats = 0;
     pred_delay = 0;
     res_held = 1'b0;
-    stale_hold = 1'b0;
     drain_drop = 0;
+    last_hold = -1;
     order_unit = 0;
     order_beat = 0;
   endtask
@@ -502,7 +523,7 @@ module ime_tb;
   int cell_count = 16;
   int cell_size = 8;
   int partition_count = 51;
-  logic [63:0] reference_words [2][51];
+  logic [63:0] reference_words [4][51];
 
   function automatic int mvd_bits(input int value);
     int magnitude;
@@ -535,9 +556,22 @@ module ime_tb;
     else begin x = (p - 35) % 4; y = (p - 35) / 4; w = 1; h = 1; end
   endfunction
 
-  task automatic reference_block(input int block, input int number, input logic [15:0] lam, input logic [6:0] wb,
-                                 input int slot);
-    logic [31:0] word;
+  // Window beat as sent, or as stored when one more window beat went in ahead of the case
+  // Only the window stream moves, because the fill counts window and current
+  // rows apart. A column's row 0 then holds the row 127 before it, which is
+  // only known within the case's first CTU row.
+  function automatic logic [263:0] window_beat(input int row, input int column, input int r, input bit shifted);
+    if (!shifted)
+      return beat_mem[column_start[row][column] + r];
+    if (r > 0)
+      return beat_mem[column_start[row][column] + r - 1];
+    if (column > 0)
+      return beat_mem[column_start[row][column - 1] + 127];
+    return stale_beat;
+  endfunction
+
+  task automatic reference_block(input logic [31:0] word, input int block, input int number, input logic [15:0] lam,
+                                 input logic [6:0] wb, input bit shifted, input int slot);
     logic [263:0] beat;
     int px;
     int py;
@@ -555,7 +589,6 @@ module ime_tb;
     int best [51];
     int best_mvx [51];
     int best_mvy [51];
-    word = pred_at(block);
     px = int'($signed(word[11:0]));
     py = int'($signed(word[23:12]));
     by = int'(wb) + 32 * int'(word[24]);
@@ -567,7 +600,7 @@ module ime_tb;
     // Region of three window columns and the current block
     for (int r = 0; r < region_rows; r++)
       for (int c = 0; c < region_columns; c++) begin
-        beat = beat_mem[column_start[block_row[block % case_preds]][block_column[block % case_preds] + c] + r];
+        beat = window_beat(block_row[block % case_preds], block_column[block % case_preds] + c, r, shifted);
         for (int i = 0; i < block_size; i++)
           region[r][32 * c + i] = beat[8 * i +: 8];
       end
@@ -620,11 +653,57 @@ module ime_tb;
   logic [6:0] open_window_base [2];
   bit open_match [2];
 
+  // First block after the realignment reset, against the searches that a kept row start would give
+  // Slot k of reference_words holds the search with the stale predictor when
+  // bit 1 is set, and over the window with the stale beat stored ahead of it
+  // when bit 0 is set. Slot 0 is the right answer and must equal the model.
+  bit realign_match [4];
+  bit realign_named = 1'b0;
+  bit realign_done = 1'b0;
+
+  task automatic check_realign(input int p, input logic [63:0] word);
+    if (p == 0) begin
+      for (int k = 0; k < 4; k++)
+        reference_block(k >= 2 ? stale_pred : pred_at(0), 0, 0, shadow_lambda, shadow_window_base, k % 2 == 1, k);
+      for (int q = 0; q < partition_count; q++)
+        if (reference_words[0][q] !== result_at(q)) begin
+          error($sformatf("bench search of block 0 gives %s, the model %s", result_text(reference_words[0][q]),
+                          result_text(result_at(q))));
+          break;
+        end
+      realign_match = '{default: 1'b1};
+    end
+    for (int k = 0; k < 4; k++)
+      if (word !== reference_words[k][p])
+        realign_match[k] = 1'b0;
+
+    // Name what the block kept, from the beats up to the first wrong one
+    if (word !== result_at(p) && !realign_named) begin
+      realign_named = 1'b1;
+      if (realign_match[2] || realign_match[3])
+        error($sformatf("block 0 of %s is the search of the first-of-row predictor %08h left at the port over the core reset, which began the new work",
+                        case_name, stale_pred));
+      if (realign_match[1] || realign_match[3])
+        error($sformatf("block 0 of %s was searched over a window one row down: the pix_tuser beat left at the port over the core reset was stored as row 0",
+                        case_name));
+      if (!realign_match[1] && !realign_match[2] && !realign_match[3])
+        $display("block 0 of %s matches none of the searches that a kept row start gives", case_name);
+    end
+    if (p == 50) begin
+      realign_check = 1'b0;
+      realign_done = !realign_named;
+      if (realign_done)
+        $display("block 0 of %s is right, so the row starts left at the ports over the core reset were dropped", case_name);
+    end
+  endtask
+
   task automatic check_result(input int index, input logic [63:0] word);
     int block;
     int p;
     block = index / 51;
     p = index % 51;
+    if (realign_check && block == 0)
+      check_realign(p, word);
     if (block < open_first || block >= open_end) begin
       if (word !== result_at(index))
         error($sformatf("%s result beat %0d: got %s, expected %s", case_name, index,
@@ -635,7 +714,7 @@ module ime_tb;
     // Both outcomes of the cut crossing, the bench's own search checked on the model's
     if (p == 0) begin
       for (int k = 0; k < 2; k++)
-        reference_block(block, block, open_lambda[k], open_window_base[k], k);
+        reference_block(pred_at(block), block, block, open_lambda[k], open_window_base[k], 1'b0, k);
       for (int q = 0; q < partition_count; q++)
         if (reference_words[1][q] !== result_at(51 * block + q)) begin
           error($sformatf("bench search of block %0d gives %s, the model %s", block,
@@ -657,22 +736,27 @@ module ime_tb;
                open_lambda[open_match[1]], open_window_base[open_match[1]], open_match[1] ? string'("new") : string'("old"));
   endtask
 
-  // Keep what the sources hold over a core reset: the rest of the current block and the waiting predictor
+  // Keep the next row's starts at the ports over the core reset
+  // The predictor source cannot withdraw the next row's first predictor, which
+  // has waited since the row's last block was taken. The DMA, not yet told of
+  // the reset, presents the next row's first beat now that pix_tready is low,
+  // and cannot withdraw it either.
   task automatic keep_stale();
-    stale_left = 0;
-    stale_pos = 0;
-    for (int i = beat_index; i < nbeats && stale_left < 32; i++) begin
-      stale_mem[stale_left] = beat_at(i);
-      stale_left++;
-      if (beat_at(i)[258])
-        break;
-    end
+    stale_beat = beat_at(nbeats);
+    stale_beat_pending = 1'b1;
+    stale_pred = pred_data;
     stale_pred_pending = pred_valid;
-    stale_pred = pred_at(pred_index);
-    $display("stale stream kept at the ports: %0d beats from row %0d of current block %0d%s", stale_left,
-             current_beats % 32, current_beats / 32,
-             stale_pred_pending ? $sformatf(", predictor %08h", stale_pred) : string'(""));
+    realign_check = 1'b1;
+    $display("row starts kept at the ports: beat with pix_tuser %0d, predictor %08h%s", stale_beat[257], stale_pred,
+             stale_pred_pending ? string'("") : string'(" not presented"));
+    if (!stale_beat[257] || stale_beat[256] || !stale_pred_pending || !stale_pred[27])
+      error("the sources hold no row start at each port over the core reset");
   endtask
+
+  // Predictors that the source presents, in the realignment run's first case also the next row's first
+  function automatic int presented_predictors();
+    return realign_run && !case_final ? npreds + 1 : npreds;
+  endfunction
 
   // Configure the run from its name
   initial begin
@@ -692,10 +776,12 @@ module ime_tb;
       "row_change": begin
         first_case = "row_change";
         row_report = 1'b1;
+        status_poll = 1'b1;
       end
       "lambda_update": begin
         first_case = "lambda_update";
         row_end_holds = 1'b1;
+        status_poll = 1'b1;
       end
       "result_stall": begin
         first_case = "short";
@@ -760,6 +846,7 @@ module ime_tb;
       "edges": begin
         first_case = "edges";
         predictor_holds = 1'b1;
+        status_poll = 1'b1;
       end
       "random": begin
         first_case = "random";
@@ -796,11 +883,12 @@ module ime_tb;
 
   // Core side: sources, sink, core reset and watchdog
   always @(posedge clk) begin
-    bit releasing;
+    bit work_held;
     bit pix_next;
     bit pred_next;
     bit ready_next;
     int cycles;
+    clk_last_time = clk_rise_time;
     clk_rise_time = $realtime;
     edge_count = edge_count + 1;
 
@@ -811,14 +899,12 @@ module ime_tb;
     end
 
     // Core reset: ports quiet two edges after rst_n falls, release after a few more
-    releasing = 1'b0;
     if (!rst_n) begin
       reset_edges++;
       if (mid_reset && reset_edges > RESET_QUIET_EDGES && (pix_tready || pred_ready || res_valid))
         error($sformatf("rst_n fell %0d edges ago but pix_tready %0d pred_ready %0d res_valid %0d",
                         reset_edges - 1, pix_tready, pred_ready, res_valid));
       if (reset_edges >= reset_hold_edges && !switch_pending) begin
-        releasing = 1'b1;
         reset_releases <= reset_releases + 1;
         release_edge = edge_count;
         first_beat_pending = mid_reset;
@@ -827,11 +913,16 @@ module ime_tb;
       end
     end
 
-    // Stale items left at the ports: past the release they must be taken and dropped
-    if (rst_n && !releasing && stale_pred_pending && edge_count == release_edge + STALE_ACCEPT_CYCLES)
-      error($sformatf("the stale predictor is still waiting %0d cycles after the core reset", STALE_ACCEPT_CYCLES));
-    if (rst_n && !releasing && stale_left > 0 && edge_count == release_edge + 32 + STALE_ACCEPT_CYCLES)
-      error($sformatf("%0d stale beats still wait %0d cycles after the core reset", stale_left, 32 + STALE_ACCEPT_CYCLES));
+    // Hold new work while the ports close and until the fourth edge after the release
+    work_held = !rst_n && (reset_edges >= RESET_SWITCH_EDGES || !mid_reset) || edge_count < release_edge + RESET_WORK_EDGES;
+
+    // Row starts left at the ports: past the release they must be taken and dropped
+    if (rst_n && stale_pred_pending && edge_count == release_edge + STALE_ACCEPT_CYCLES)
+      error($sformatf("the first-of-row predictor %08h left at the port over the core reset still waits %0d cycles after it, so the block keeps it as the start of new work",
+                      stale_pred, STALE_ACCEPT_CYCLES));
+    if (rst_n && stale_beat_pending && edge_count == release_edge + STALE_ACCEPT_CYCLES)
+      error($sformatf("the pix_tuser beat left at the port over the core reset still waits %0d cycles after it",
+                      STALE_ACCEPT_CYCLES));
 
     // Result valid held until taken
     if (rst_n && res_held) begin
@@ -877,15 +968,11 @@ module ime_tb;
                           edge_count - release_edge));
       end
       pix_next = 1'b0;
-      if (stale_left > 0 && rst_n) begin
-        stale_pos++;
-        stale_left--;
-        if (stale_left == 0) begin
-          $display("%0d stale beats taken and dropped, the last %0d cycles after rst_n rose", stale_pos,
-                   edge_count - release_edge);
-        end
-      end else if (stale_left > 0)
-        error("a stale beat was taken while the core was in reset");
+      if (stale_beat_pending && rst_n) begin
+        stale_beat_pending = 1'b0;
+        $display("the next row's first beat, left at the port, taken %0d cycles after rst_n rose", edge_count - release_edge);
+      end else if (stale_beat_pending)
+        error("the beat left at the port was taken while the core was in reset");
       else begin
         check_order(beat_at(beat_index));
         last_beat = beat_at(beat_index);
@@ -918,9 +1005,10 @@ module ime_tb;
       pred_next = 1'b0;
       if (stale_pred_pending && rst_n) begin
         stale_pred_pending = 1'b0;
-        $display("stale predictor %08h taken and dropped %0d cycles after rst_n rose", pred_data, edge_count - release_edge);
+        $display("the next row's first predictor %08h, left at the port, taken %0d cycles after rst_n rose", pred_data,
+                 edge_count - release_edge);
       end else if (stale_pred_pending)
-        error("the stale predictor was taken while the core was in reset");
+        error("the predictor left at the port was taken while the core was in reset");
       else begin
         pred_edge[pred_index] = edge_count;
         $display("predictor %0d taken at cycle %0d, position %0d%s", pred_index, edge_count, pred_data[25:24],
@@ -970,6 +1058,10 @@ module ime_tb;
           blocks_done++;
         end
 
+        // Hold the next beat if it is the last of its block
+        if (status_poll && result_at(result_index)[5:0] == 6'd49)
+          last_hold = (blocks_done * LAST_HOLD_STEP) % LAST_HOLD_SPAN;
+
         // Receiver of the drain run: a pause in every block, and one longer than a block in the last row
         if (ready_mode == READY_DRAIN && result_at(result_index)[5:0] == 6'(DRAIN_DROP_PARTITION)) begin
           if (drain_stall && !stall_started && result_index >= 51 && pred_at(result_index / 51)[27]) begin
@@ -1000,18 +1092,18 @@ module ime_tb;
     end
 
     // Pixel source
-    // Before the release the source drops its beat, apart from the stale beat of the realignment run.
-    if (stale_left > 0) begin
+    // In reset the source drops its beat, apart from the row start of the realignment run.
+    if (stale_beat_pending) begin
       pix_next = 1'b1;
       pix_tvalid <= 1'b1;
-      pix_tdata <= stale_mem[stale_pos][255:0];
-      pix_tdest <= stale_mem[stale_pos][256];
-      pix_tuser <= stale_mem[stale_pos][257];
-      pix_tlast <= stale_mem[stale_pos][258];
+      pix_tdata <= stale_beat[255:0];
+      pix_tdest <= stale_beat[256];
+      pix_tuser <= stale_beat[257];
+      pix_tlast <= stale_beat[258];
     end else begin
-      if (!(rst_n || releasing) && (reset_edges >= RESET_SWITCH_EDGES || !mid_reset))
+      if (work_held)
         pix_next = 1'b0;
-      else if (!pix_next && beat_index < nbeats && !stale_hold) begin
+      else if (!pix_next && beat_index < nbeats) begin
         case (source_mode)
           SOURCE_RATE: pix_next = (edge_count >= pix_rise_edge + rate_interval);
           SOURCE_RANDOM, SOURCE_ORDER: begin
@@ -1024,14 +1116,6 @@ module ime_tb;
         endcase
         if (pix_next)
           pix_rise_edge = edge_count;
-
-        // Hold back row 10 of the last current block, so that it waits at the port over a core reset
-        if (pix_next && realign_run && !stale_armed && rst_n && beat_at(beat_index)[256]
-            && current_beats == 32 * (case_preds - 1) + STALE_ROW) begin
-          pix_next = 1'b0;
-          stale_hold = 1'b1;
-          $display("source holds row %0d of current block %0d at cycle %0d", STALE_ROW, case_preds - 1, edge_count);
-        end
       end
       pix_tvalid <= pix_next;
       if (pix_next) begin
@@ -1052,9 +1136,9 @@ module ime_tb;
       pred_valid <= 1'b1;
       pred_data <= stale_pred;
     end else begin
-      if (!(rst_n || releasing) && (reset_edges >= RESET_SWITCH_EDGES || !mid_reset))
+      if (work_held)
         pred_next = 1'b0;
-      else if (!pred_next && pred_enable && pred_index < npreds && !switch_pending) begin
+      else if (!pred_next && pred_enable && pred_index < presented_predictors() && !switch_pending) begin
         if (pred_delay > 0)
           pred_delay--;
         else
@@ -1087,6 +1171,18 @@ module ime_tb;
     endcase
     if (register_hold)
       ready_next = 1'b0;
+
+    // Release the last beat at the first edge after an hclk edge, once its hold has run out
+    if (last_hold > 0) begin
+      last_hold--;
+      ready_next = 1'b0;
+    end else if (last_hold == 0) begin
+      if (hclk_rise_time > clk_last_time) begin
+        last_hold = -1;
+        last_released++;
+      end else
+        ready_next = 1'b0;
+    end
     res_ready <= ready_next;
   end
 
@@ -1143,6 +1239,7 @@ module ime_tb;
   always @(posedge hclk) begin
     logic [3:0] lanes;
     logic [31:0] expected;
+    hclk_rise_time = $realtime;
     if (hreset_count > 0) begin
       hreset_edges++;
       if (fabric_reset_seen && hreset_edges >= 2 && (!ahb_hreadyout || ahb_hresp))
@@ -1203,6 +1300,8 @@ module ime_tb;
         d_valid <= a_valid;
         d_op <= a_op;
         d_num <= a_num;
+        if (a_valid)
+          ended_log[a_num % LOG_SIZE] = blocks_done;
       end
       d_waits = 0;
       if (a_valid && a_op.write)
@@ -1476,17 +1575,15 @@ module ime_tb;
                       : "before a result transfer");
   endtask
 
-  // Core reset while a current beat and a predictor wait at the ports
+  // Core reset in the row's last search, with the next row's first predictor waiting
   task automatic realign_reset();
-    forever begin
-      @(posedge clk);
-      #(0.01 * period_ns);
-      if (stale_hold && pred_valid && !pred_ready)
-        break;
-    end
-    #(0.59 * period_ns);
-    stale_armed = 1'b1;
-    assert_core_reset("with a current beat held back and a predictor waiting");
+    wait (pred_index == npreds);
+    repeat (REALIGN_SEARCH_CYCLES) @(posedge clk);
+    #(0.6 * period_ns);
+    if (!pred_valid || pred_ready || !pred_data[27] || beat_index < nbeats)
+      error($sformatf("before the core reset the stream is not all sent or no first-of-row predictor waits: beat %0d of %0d, pred_valid %0d, pred_data %08h",
+                      beat_index, nbeats, pred_valid, pred_data));
+    assert_core_reset("in the row's last search, with the next row's first predictor waiting");
   endtask
 
   // Writes of the second case before its first predictor; the registers keep their values over a core reset
@@ -1619,13 +1716,33 @@ module ime_tb;
       error($sformatf("STATUS %08h after the fabric reset", value));
   endtask
 
-  // STATUS polled while the case runs
+  // STATUS polled while the case runs, a read in every hclk cycle
+  // A block drains for at least 51 clk cycles, longer than a snapshot can be
+  // old, so a snapshot with no block pending counts every block that ended
+  // before the read's address phase.
   task automatic poll_status();
+    int numbers [$];
+    int number;
+    int missed;
     logic [31:0] value;
+    missed = -1;
     while (!finished && !(case_final && result_index >= nresults)) begin
-      read_status(value);
-      check_status(value, "while running");
-      repeat (3) @(posedge hclk);
+      numbers.push_back(ahb_read(STATUS));
+      @(posedge hclk);
+      while (numbers.size() > 0 && ahb_done > numbers[0]) begin
+        number = numbers.pop_front();
+        value = read_log[number % LOG_SIZE];
+        check_status(value, "while running");
+        if (!value[1] && ended_log[number % LOG_SIZE] > 0)
+          status_idle_reads++;
+
+        // Report a wrong snapshot once, although several reads return it
+        if (!value[1] && int'(value[31:16]) != ended_log[number % LOG_SIZE] && ended_log[number % LOG_SIZE] != missed) begin
+          missed = ended_log[number % LOG_SIZE];
+          error($sformatf("STATUS %08h shows no block pending and counts %0d blocks, but %0d had their last result beat transferred before the read: a finished block is neither pending nor counted",
+                          value, value[31:16], missed));
+        end
+      end
     end
   endtask
 
@@ -1783,12 +1900,18 @@ module ime_tb;
     if (value != {16'(npreds), 16'h0})
       error($sformatf("STATUS settles at %08h, expected %08h", value, {16'(npreds), 16'h0}));
     if (status_poll) begin
-      $display("STATUS read %0d times while running", status_reads);
+      $display("STATUS read %0d times while running, %0d times with no block pending after a block had ended",
+               status_reads, status_idle_reads);
+      $display("last result beats of %0d blocks released in the cycle after an hclk edge", last_released);
       if (!status_seen_pending)
         error("STATUS never showed results pending");
+      if (status_idle_reads == 0)
+        error("no STATUS read showed nothing pending after a block had ended, so no block count was checked exactly");
       if (register_run && !status_seen_busy)
         error("STATUS never showed a search in progress");
     end
+    if (realign_run && !realign_done)
+      error("block 0 after the core reset was not checked against the row starts left at the ports");
     if (row_report)
       report_rows();
     if (ready_mode == READY_DRAIN)

@@ -1,8 +1,8 @@
 diff --git a/tb/ime_tb.sv b/tb/ime_tb.sv
-index c819035..da9061d 100644
+index 5114f02..08d2088 100644
 --- a/tb/ime_tb.sv
 +++ b/tb/ime_tb.sv
-@@ -80,6 +80,29 @@ module ime_tb;
+@@ -97,6 +97,29 @@ module ime_tb;
    // count is then seen only in its low bits.
    localparam int REGISTER_ROWS = 1;
  
@@ -32,7 +32,7 @@ index c819035..da9061d 100644
    // Clocks and resets
    real period_ns = 0.8928;
    real hclk_period_ns = 2.5;
-@@ -173,6 +196,7 @@ module ime_tb;
+@@ -190,6 +213,7 @@ module ime_tb;
    bit drain_stall = 1'b0;
    bit fabric_reset_run = 1'b0;
    bit register_run = 1'b0;
@@ -40,7 +40,7 @@ index c819035..da9061d 100644
    bit measure_run = 1'b0;
    bit row_report = 1'b0;
    bit status_poll = 1'b0;
-@@ -250,6 +274,19 @@ module ime_tb;
+@@ -269,6 +293,19 @@ module ime_tb;
    longint first_result_edge [MAX_PREDS];
    logic [31:0] rng = 32'h1234_5678;
  
@@ -60,7 +60,7 @@ index c819035..da9061d 100644
    // AHB master state
    typedef struct packed {
      logic        write;
-@@ -273,6 +310,12 @@ module ime_tb;
+@@ -293,6 +330,12 @@ module ime_tb;
    int d_num = 0;
    int d_waits = 0;
    int hreset_count = FABRIC_RESET_EDGES;
@@ -73,7 +73,7 @@ index c819035..da9061d 100644
    int hreset_edges = 0;
    int hreset_release_after = -1;
    int cut_countdown = -1;
-@@ -304,6 +347,9 @@ module ime_tb;
+@@ -325,6 +368,9 @@ module ime_tb;
      finished = 1'b1;
      $display("summary: test %s, %0d pixel beats, %0d predictors, %0d result beats checked, %0d blocks, %0d errors",
               test_name, beats_total, pred_index, results_total, blocks_done, errors);
@@ -83,7 +83,7 @@ index c819035..da9061d 100644
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -779,7 +825,9 @@ module ime_tb;
+@@ -866,7 +912,9 @@ module ime_tb;
        end
      endcase
      void'($value$plusargs("cut_delay=%d", cut_delay));
@@ -94,9 +94,9 @@ index c819035..da9061d 100644
    end
  
    // Core clock
-@@ -887,7 +935,12 @@ module ime_tb;
-       end else if (stale_left > 0)
-         error("a stale beat was taken while the core was in reset");
+@@ -974,7 +1022,12 @@ module ime_tb;
+       end else if (stale_beat_pending)
+         error("the beat left at the port was taken while the core was in reset");
        else begin
 -        check_order(beat_at(beat_index));
 +        if (!framing_phase)
@@ -108,7 +108,7 @@ index c819035..da9061d 100644
          last_beat = beat_at(beat_index);
          if (pix_tdest)
            current_beats++;
-@@ -1123,6 +1176,8 @@ module ime_tb;
+@@ -1219,6 +1272,8 @@ module ime_tb;
        a_valid <= 1'b1;
        a_op <= ahb_queue[0];
        a_num <= ahb_pushed - ahb_queue.size();
@@ -117,15 +117,15 @@ index c819035..da9061d 100644
        ahb_hsel <= 1'b1;
        ahb_htrans <= 2'b10;
        ahb_haddr <= ahb_queue[0].addr;
-@@ -1143,6 +1198,7 @@ module ime_tb;
-   always @(posedge hclk) begin
+@@ -1240,6 +1295,7 @@ module ime_tb;
      logic [3:0] lanes;
      logic [31:0] expected;
+     hclk_rise_time = $realtime;
 +    hclk_edges++;
      if (hreset_count > 0) begin
        hreset_edges++;
        if (fabric_reset_seen && hreset_edges >= 2 && (!ahb_hreadyout || ahb_hresp))
-@@ -1155,6 +1211,7 @@ module ime_tb;
+@@ -1252,6 +1308,7 @@ module ime_tb;
        if (hreset_count == 0) begin
          ahb_hresetn <= 1'b1;
          ahb_hold = 1'b0;
@@ -133,7 +133,7 @@ index c819035..da9061d 100644
          if (fabric_reset_seen)
            $display("ahb_hresetn released at %0t ps, after %0d predictors", $realtime, pred_index);
          issue_next();
-@@ -1199,6 +1256,17 @@ module ime_tb;
+@@ -1296,6 +1353,17 @@ module ime_tb;
          shadow_window_base = WINDOW_BASE_RESET;
          $display("ahb_hresetn asserted at %0t ps, %0d cycles after the data phase of the access it cuts", $realtime, cut_delay);
          d_valid <= 1'b0;
@@ -151,7 +151,7 @@ index c819035..da9061d 100644
        end else begin
          d_valid <= a_valid;
          d_op <= a_op;
-@@ -1276,8 +1344,10 @@ module ime_tb;
+@@ -1375,8 +1443,10 @@ module ime_tb;
  
    // Check one STATUS word against the core side
    task automatic check_status(input logic [31:0] value, input string where);
@@ -163,7 +163,7 @@ index c819035..da9061d 100644
      if (int'(value[31:16]) > blocks_done || int'(value[31:16]) < status_last_count)
        error($sformatf("STATUS counts %0d blocks %s, %0d done, %0d read before", value[31:16], where,
                        blocks_done, status_last_count));
-@@ -1616,7 +1686,7 @@ module ime_tb;
+@@ -1713,7 +1783,7 @@ module ime_tb;
      $display("fabric reset done, LAMBDA reads %04h, WINDOW_BASE reads %02h", shadow_lambda, shadow_window_base);
      read_status(value);
      if (value[15:3] != 0)
@@ -171,8 +171,8 @@ index c819035..da9061d 100644
 +      error($sformatf("STATUS %08h after the fabric reset, reserved bits or FRAMING set on a clean stream", value));
    endtask
  
-   // STATUS polled while the case runs
-@@ -1696,6 +1766,250 @@ module ime_tb;
+   // STATUS polled while the case runs, a read in every hclk cycle
+@@ -1813,6 +1883,250 @@ module ime_tb;
      end
    endtask
  
@@ -423,7 +423,7 @@ index c819035..da9061d 100644
    // Run sequence
    initial begin
      logic [31:0] value;
-@@ -1782,6 +2096,11 @@ module ime_tb;
+@@ -1899,6 +2213,11 @@ module ime_tb;
        read_status(value);
      if (value != {16'(npreds), 16'h0})
        error($sformatf("STATUS settles at %08h, expected %08h", value, {16'(npreds), 16'h0}));
@@ -431,11 +431,11 @@ index c819035..da9061d 100644
 +      error("STATUS shows FRAMING after a clean stream");
 +    else
 +      $display("STATUS bit 3 (FRAMING) is 0 after the clean stream of %s%s", case_name,
-+               realign_run ? string'(", and the stale beats dropped after the core reset were not checked") : string'(""));
++               realign_run ? string'(", and the row start dropped after the core reset was not checked") : string'(""));
      if (status_poll) begin
-       $display("STATUS read %0d times while running", status_reads);
-       if (!status_seen_pending)
-@@ -1803,6 +2122,8 @@ module ime_tb;
+       $display("STATUS read %0d times while running, %0d times with no block pending after a block had ended",
+                status_reads, status_idle_reads);
+@@ -1926,6 +2245,8 @@ module ime_tb;
      if (source_mode == SOURCE_RATE && npreds > 1)
        $display("rate limited source: blocks %0d cycles apart on average, %0d cycles at most from predictor to last result",
                 int'((pred_edge[npreds - 1] - pred_edge[0] + npreds - 2) / (npreds - 1)), worst_block_cycles);
