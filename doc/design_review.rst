@@ -288,7 +288,10 @@ named below are runs of the same testbench.
      - high
      - After a core reset the fill accepts and drops beats until one with
        ``pix_tuser`` 1, and the search control accepts and drops predictors
-       until one with bit 27. Ready stays high while they drop.
+       until one with bit 27. A beat or predictor that is presented at the
+       last edge of core reset and held until its transfer belongs to the
+       aborted work and is dropped whatever its flags. Ready stays high while
+       they drop.
      - bench run reset_realign, model self-test ``test_realign``
    * - R16
      - ``rst_n`` falls 100 ps before a ``clk`` edge. The gate cleared by the

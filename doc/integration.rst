@@ -160,16 +160,17 @@ Resets
 ======
 
 ``rst_n`` may come from any reset source of the chip, since the block
-synchronizes it on ``clk`` for assertion and release. ``pix_tready``,
-``pred_ready`` and ``res_valid`` fall three or four ``clk`` edges after
-``rst_n``, at a ``clk`` edge, so the DMA, the predictor source and the result
-sink see an ordinary handshake. Transfers completed in those cycles are lost
-in the reset. A core reset alone is a way to abandon the work of one instance.
-The DMA and the predictor source then continue with the beginning of a CTU
-row, the DMA with the ``pix_tuser`` column and the predictor source with a
-first-of-row predictor. Beats and predictors that they still present from
-the abandoned work need not be withdrawn, because the block accepts and drops
-them until that row start.
+synchronizes it on ``clk`` for assertion and release. ``rst_n`` must stay low
+for at least two ``clk`` cycles. ``pix_tready``, ``pred_ready`` and
+``res_valid`` fall three or four ``clk`` edges after ``rst_n``, at a ``clk``
+edge, so the DMA, the predictor source and the result sink see an ordinary
+handshake. Transfers completed in those cycles are lost in the reset. A core
+reset alone is a way to abandon the work of one instance. The DMA and the
+predictor source then continue with the beginning of a CTU row, the DMA with
+the ``pix_tuser`` column and the predictor source with a first-of-row
+predictor. When they may start, and which beats and predictors of the
+abandoned work the block drops, is specified in "ime interface", section "Core
+reset alone".
 
 ``ahb_hresetn`` comes from the AHB fabric's own reset, synchronous to ``hclk``.
 After a fabric reset alone, software writes ``LAMBDA`` and ``WINDOW_BASE`` again,
@@ -343,14 +344,15 @@ Speed grade
 ===========
 
 The speed grade is the framing revision timed with ``clk`` at 833.3 ps
-(1.200 GHz), for the chip's faster part. It is not released yet: release
-1.4 waits for a ``make signoff`` of all four variants from an empty build
-folder, which has not been run (the figures below are from a working
-build). It is a timing revision of
-the framing revision's final database (``eco/fast/``, run fast-1, record
-r023): the same function, netlist logic, pins, outline, SRAM places and
-clock tree buffers, so the framing revision's abstract, pin map, scan
-chains and DMA rules serve it unchanged. What differs:
+(1.200 GHz), for the chip's faster part. It is not released, and its
+figures below are from a working build. It is a timing revision of the
+framing revision's final database of commit 033d48b (``eco/fast/``, run
+fast-1, record r023), and it runs with the files of that commit. Its clock
+list names clock leaves of that layout, so ``make signoff``, ``make handoff``
+and CI leave it out. It has the same function, netlist logic, pins, outline,
+SRAM places and clock tree buffers as that framing revision, so the
+revision's abstract, pin map and scan chains serve it unchanged. What
+differs:
 
 - 22 BUFx2 delay cells (``fastclk_1`` to ``fastclk_22``), each ahead of the
   input of one clock leaf driver, which keeps its own sinks and clock-pin
@@ -390,17 +392,16 @@ IR drop                         1.88% (13.1 mV)
 
 The workload runs at 833.3 ps. The port hold figures are those of
 ``scripts/port_hold.tcl`` on sign-off's FF extraction. The hand-off views
-(``make handoff_fast``) carry the 833.3 ps clock and are written to
-``build/ime/fast/handoff/``.
+(``make handoff_fast`` at commit 033d48b) carry the 833.3 ps clock and are
+written to ``build/ime/fast/handoff/``.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of the base to ``build/ime/handoff/``,
-those of the stepping to ``build/ime/step/handoff/``, those of the
-framing revision to ``build/ime/framing/handoff/`` and those of the speed
-grade to ``build/ime/fast/handoff/``.
+those of the stepping to ``build/ime/step/handoff/`` and those of the
+framing revision to ``build/ime/framing/handoff/``.
 
 ==================  ==========================================================
 File                Contents

@@ -94,10 +94,11 @@ Bits        Field
 Blocks are sent in search order, positions 0, 1, 2, 3 in a full-height CTU row
 and 0, 2 in the half-high last row of an 8K picture. The first block of a row
 is always position 0 with bit 27 set, and so is the first block after a core
-reset. After a core reset, ``pred_ready`` rises for every predictor without
-bit 27, and such a predictor is transferred and dropped, until the first
-predictor with bit 27 set is taken. A dropped predictor is followed by two
-cycles with ``pred_ready`` low.
+reset. After a core reset, predictors are transferred and dropped until the
+first-of-row predictor of the new work, as described in "Core reset alone".
+A dropped predictor is followed by exactly two cycles with ``pred_ready`` low
+before the next predictor can be taken or dropped, so predictors that wait at
+the port are dropped one every third cycle.
 
 A predictor is transferred at a clock edge where ``pred_valid`` and
 ``pred_ready`` are both 1. ``pred_ready`` is computed from a registered copy of
@@ -114,6 +115,28 @@ when all of these hold:
 * for a first-of-row block, the first beat of the row's first window column
   has been accepted and no parameter capture or refresh is in progress,
 * the core is out of reset.
+
+Counted from events at the ports, ``pred_ready`` rises at the edge in this
+table, given by the condition that is met last.
+
+=================================================  ===============================================
+Condition met last                                 ``pred_ready`` rises at
+=================================================  ===============================================
+the block's last beat accepted, no search running  the fourth edge after the transfer of that beat
+the last window read of the search before          H+2314 plus the fill slots granted to that
+                                                   search, where H is its predictor transfer edge
+the result buffer emptied                          the edge after the transfer of the last beat of
+                                                   the block in the buffer
+the row's ``pix_tuser`` beat accepted              the second edge after the transfer of that beat
+=================================================  ===============================================
+
+The block's last beat is the last of the beats of the window columns and the
+current block that it needs. A beat accepted while no search runs is written
+to its bank and counted at the third edge after its transfer. A beat accepted
+during a search waits in the staging for a fill slot or for the search's last
+strip read. H+2314 plus the slots is the edge at which the search issues its
+last window read address. The ``pix_tuser`` beat is never the condition met
+last, because the row's first window columns follow it.
 
 The source must raise ``pred_valid`` without waiting for ``pred_ready`` or for
 the fill of the block, and keep ``pred_valid`` and ``pred_data`` unchanged until
@@ -186,9 +209,10 @@ other beat. The engine counts rows itself, so a stream that places it
 elsewhere gives undefined results. The released steppings do not check where
 the flag falls, and the framing revision reports a misplaced flag in
 ``FRAMING``. After a core reset, the engine accepts beats and drops them
-(``pix_tready`` high, beat discarded) until the first beat with ``pix_tuser``
-1, which it stores as row 0 of the first window column of a new CTU row.
-Every current beat after it belongs to the new row.
+(``pix_tready`` high, beat discarded) until the ``pix_tuser`` beat of the new
+work, which it stores as row 0 of the first window column of a new CTU row,
+as described in "Core reset alone". Every current beat after it belongs to
+the new row.
 ``pix_tlast`` must be 1 on row 127 of a window column and on row 31 of a
 current block, and 0 on every other beat. The engine's own row counters mark
 the end of every column and block. The released steppings do not read
@@ -287,8 +311,16 @@ in the stream are at most three blocks ahead of the search (one in a half-high
 row). The stream therefore stops at the ring, and the current-block rule, which
 would allow seven, never holds it back. During a search, ``pix_tready`` is low
 for most cycles. The fill stages four beats of a kind and then waits for a
-slot, and after ten slots it waits for the end of the search. Between searches,
-beats are accepted at one a cycle.
+slot, and after ten slots it waits for the end of the search.
+
+Between searches, ``pix_tready`` is high in every cycle in which the staging,
+the ring and the current slots admit the beat presented and the one after it.
+This holds from the first cycle after the search's last strip read from the
+current banks, which begins at H+2314 plus the fill slots granted to the search
+(H is its predictor transfer edge), until the next predictor transfer. The
+staging then always admits both beats, because each staged beat is written to
+its bank two edges later, and beats are accepted at one a cycle until the ring
+or the current slots are full.
 
 Once ``pix_tvalid`` is 1, the source must keep it and the beat unchanged until
 the beat is accepted. For the throughput figures, the source must present a
@@ -350,7 +382,9 @@ Offset        Register         Access  Reset        Bits
                                                     transfer to the block's last
                                                     tracker update), 1 results
                                                     pending (trackers or result
-                                                    buffer hold a block), 2 update
+                                                    buffer hold a block, or its
+                                                    last beat is not yet counted
+                                                    in bits 31:16), 2 update
                                                     pending (a write to ``LAMBDA``
                                                     or ``WINDOW_BASE`` is
                                                     crossing), 3 ``FRAMING``
@@ -383,28 +417,33 @@ completes at once, and a second crossing then starts as soon as the first has
 ended and carries both registers as they are at that moment, so the core
 ends with the last values written.
 
-The core keeps two copies of ``LAMBDA`` and ``WINDOW_BASE``. A crossing loads the
-next copies, and the search control holds the active copies that a block is
-costed and placed with. At every predictor transfer the active copies are
+The core keeps two copies of ``LAMBDA`` and ``WINDOW_BASE``. A crossing loads
+the next copies, and the search control holds the active copies that a block
+is costed and placed with. At every predictor transfer the active copies are
 reloaded from a selection made before the transfer: the next copies for a
 first-of-row predictor, and the active copies themselves otherwise. Nothing
-else changes them, so every block of a CTU row uses one value. The core takes
-a crossing about 4 core cycles after the write's data phase ends. A write
-taken before a first-of-row transfer applies to that row. A write nearer to
-the transfer applies to that row or to the next one, never to part of a row.
-Until then, a read returns the new value while the core still uses the old
-one.
+else changes them, so every block of a CTU row uses one value. For a write
+made while no crossing is in progress, the core loads its next copies at the
+third or fourth ``clk`` edge after the end of the write's data phase. A row
+whose first predictor is transferred at the fifth ``clk`` edge after the end
+of the data phase or later then uses the new value, and a row whose first
+predictor is transferred earlier uses the old one. Two registers written back
+to back can apply to different rows. Both apply to each row whose first
+predictor is transferred after a ``STATUS`` read that follows both writes
+returns bit 2 as 0. Until a row takes the new value, a read returns it while
+the core still uses the old one.
 
 ``STATUS`` bit 2 is 1 from the data phase of the write until the crossing that
 carries its value has finished, so a ``STATUS`` read right behind the write
-already shows it. The
-refresh crossing after a core reset does not set it. Bits 1:0, 3 and 31:16 are
-a snapshot that the fabric copies from the core in a continuous handshake, at
-least every 10 fabric cycles. A read returns the core's state of at most 15
-fabric cycles (37.5 ns) before its address phase. Bit 0 stays 1 until the last
-tracker update of the block, ten cycles after its last window read, so that
-bit 1 takes over without a gap. Blocks completed counts blocks whose last
-result beat has been transferred.
+already shows it. The refresh crossing after a core reset does not set it.
+Bits 1:0, 3 and 31:16 are a snapshot that the fabric copies from the core in a
+continuous handshake, at least every 10 fabric cycles. A read returns the
+core's state of at most 15 fabric cycles (37.5 ns) before its address phase.
+Bit 0 stays 1 until the last tracker update of the block, ten cycles after its
+last window read, so that bit 1 takes over without a gap. Blocks completed
+counts blocks whose last result beat has been transferred. Bit 1 stays 1 until
+that count includes the block, so a snapshot shows a finished block either as
+pending or as counted.
 
 
 Resets
@@ -434,17 +473,30 @@ further write to ``LAMBDA`` or ``WINDOW_BASE`` during the core reset completes
 at once, and its crossing follows when the one before has ended.
 
 The core leaves reset at the third or fourth ``clk`` edge after ``rst_n``
-rises. ``pix_tready`` rises at the next edge, and a beat presented in the
-cycle after that edge is accepted at the next one. New work starts at the
+rises, and ``pix_tready`` rises at the next edge. New work starts at the
 beginning of a CTU row, with the ``pix_tuser`` beat of its first window column
 and that row's first-of-row predictor, because the window column numbers
-restart at 0 and only a first-of-row predictor takes the row's start column
-and the refreshed ``LAMBDA`` and ``WINDOW_BASE``. Beats and predictors that the
-sources still present from the aborted work are accepted and dropped until
-then, as described under "Predictor" and "Beats", so the sources need not
-withdraw them. Results of the aborted work are lost, and its blocks must be
-sent again. The first predictor also waits for the refresh crossing, which
-ends long before the 416 beats of its fill have arrived.
+restart at 0 and only a first-of-row predictor takes the row's start column and
+the refreshed ``LAMBDA`` and ``WINDOW_BASE``. The sources may present new work
+from the fourth ``clk`` edge after ``rst_n`` rises, so that its valid is first
+sampled at the fifth, and not earlier.
+
+The block accepts and drops each beat and each predictor that is presented at
+the last edge of core reset, the edge at which the core leaves reset, and stays
+presented until its transfer, whatever its ``pix_tuser`` or bit 27, because it
+belongs to the aborted work. A source that still presents an item of the
+aborted work at that edge therefore need not withdraw it. A source that
+withdraws it must keep its valid low for at least one cycle before it
+presents new work, because the block tells the items apart by valid alone.
+Other beats are
+dropped until the first beat with ``pix_tuser`` 1, and other predictors until
+the first with bit 27 set. Apart from an item held over the reset, the first
+such beat and the first such predictor must therefore be those of the new work.
+This applies after any core reset, the one at power-up included, and an item of
+new work presented before the fourth edge can be dropped. Results of the
+aborted work are lost, and its blocks must be sent again. The first predictor
+also waits for the refresh crossing, which ends long before the 416 beats of
+its fill have arrived.
 
 Fabric reset alone
 ------------------

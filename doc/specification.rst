@@ -161,10 +161,13 @@ transfer to last result            2,387   goal at most 2,390
 run workload measures exactly that. The margin belongs to no stage, and a
 register added anywhere in this path takes from it.
 
-The next predictor can be transferred at H+2325 at the earliest, because
-``pred_ready`` is set at the same edge as the last window read address (H+2324).
-Three further conditions apply. The banks must hold what the new block needs,
-the results of the block before must have moved from the trackers to the
+The next predictor can be transferred at the earliest at H+2315 plus the fill
+slots granted to the search (H+2325 with all ten), because ``pred_ready`` is
+set at the same edge as the last window read address (H+2314 plus the slots).
+The slots that count are the bubbles in the search's own strip sequence,
+between its first and its last strip token. Direct writes between searches take
+no slot. Three further conditions apply. The banks must hold what the new block
+needs, the results of the block before must have moved from the trackers to the
 result buffer or find the buffer empty (see "Drain overlap" below), and for the
 first block of a CTU row no parameter capture or refresh may be in progress.
 The drain of one block overlaps the search of the next.
@@ -452,13 +455,18 @@ Reset synchronized for assertion
 
 Realignment after a core reset
     Items that the sources left at the ports from before a core reset must
-    not be taken as the start of new work. After a core reset the fill
-    accepts and drops beats until the first beat with ``pix_tuser`` 1, which
-    it stores as the first beat of a new CTU row, and the search control
-    accepts and drops predictors until one with bit 27 set. ``pix_tready``
-    and ``pred_ready`` stay high while they drop. A dropped predictor blocks
-    ``pred_ready`` for two cycles, because the registered copy still shows it
-    in the cycle after its transfer.
+    not be taken as the start of new work, and a row start of the aborted
+    work cannot be told from one of new work by its content. The fill and
+    the search control therefore each keep a flag (``beat_stale`` and
+    ``pred_stale``) that samples the port's valid in every cycle of core
+    reset and clears once the valid falls or the port is ready. The item
+    that it marks, the one presented at the last edge of core reset, is
+    dropped whatever its flags. Beats are then dropped until one with
+    ``pix_tuser`` 1, and predictors until one with bit 27 set.
+    ``pix_tready`` stays high while the fill drops. A dropped predictor
+    blocks ``pred_ready`` for two cycles, because the registered copy still
+    shows it in the cycle after its transfer. The rule as seen at the ports
+    is given in "ime interface", section "Core reset alone".
 
 Drain overlap
     The next predictor does not wait for an empty result buffer. The search
