@@ -460,8 +460,10 @@ foreach inst $new_flops {
   set siblings [lrange [dict get $registers $register] 3 end]
   set candidates {}
   foreach sibling $siblings {
+    # Skip generated names, which the two syntheses give to different cells
+    if {[regexp {^_[0-9]+_$} $sibling]} continue
     set other [find_inst $sibling]
-    if {$other eq "NULL"} continue
+    if {$other eq "NULL" || [$other findITerm CLK] eq "NULL"} continue
     set net [[$other findITerm CLK] getNet]
     if {$net ne "NULL"} {
       dict set candidates [$net getName] $net
