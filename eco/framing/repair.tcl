@@ -11,8 +11,9 @@
 # "repair" times SS, TT and FF together in the flow mode, repairs slew and
 # capacitance as the base's repair rounds do (the new flops drive their
 # cones over tens of micrometres, and a flop's net cannot be split by
-# cloning its driver), splits the nets still over the slew target on the
-# extraction, and repairs hold to 5 ps and setup to 3 ps. "port" times FF alone in the functional mode,
+# cloning its driver), moves the new loads of flop-driven nets over the slew
+# target on the extraction behind a buffer, splits the other nets still over
+# it, and repairs hold to 5 ps and setup to 3 ps. "port" times FF alone in the functional mode,
 # as sign-off does, and repairs hold on the new pix_tlast port path to a
 # margin of 10 ps: its budget counts from the register nearest the mean
 # clock arrival, which a session of several corners chooses otherwise
@@ -47,6 +48,64 @@ if {[string first report_inst [info body split_slow_nets]] < 0} {
   exit 1
 }
 
+# Move the new loads of flop-driven nets over the slew target behind a buffer
+# The framing check's cone loads existing registers, such as the window row
+# counter, whose nets the slew split cannot clone. Each such flop keeps the
+# loads it had, and one buffer at their centre drives the new cells.
+proc buffer_new_loads {slew_target} {
+  set block [ord::get_db_block]
+  set_max_transition $slew_target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
+      set net [[[report_inst $block $inst_name] findITerm $pin_name] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set index 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match framing_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![[$driver getMaster] isSequential]} continue
+    if {![llength $loads]} {
+      puts "Error: net $name of flop [$driver getName] is over $slew_target ps with no new load to move"
+      exit 1
+    }
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin eq ""} {
+        puts "Error: no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+        exit 1
+      }
+      lappend pins $pin
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set count [llength $loads]
+    incr index
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -buffer_name framing_load_buffer_$index \
+      -net_name framing_load_net_$index -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    puts "net $name of flop [$driver getName]: $count new loads behind framing_load_buffer_$index"
+  }
+  puts "$index flop nets buffered"
+}
+
 set flavours {L R SL}
 set kind $::env(IME_FRAMING_ROUND)
 set stage $::env(IME_IN)
@@ -64,6 +123,7 @@ if {$kind eq "repair"} {
   start_reroute
   repair_design -slew_margin 10 -cap_margin 10
   say_round "slew"
+  buffer_new_loads 300
   set moved [split_slow_nets 300]
   repair_hold_setup 5 3
   say_round "repaired"
