@@ -556,8 +556,10 @@ notch                     130 x 91 um                  133.1 x 93.7 um
 ========================  ===========================  ===============================
 
 The outline was fixed at RTL freeze from the synthesized cell area of the
-frozen RTL (``make floorplan``, which sizes the L so that the cells and SRAMs
-fill 50% of its core) and then joins the locked targets. The die keeps a
+frozen RTL, with the L sized so that the cells and SRAMs filled 50% of its
+core, and then joined the locked targets. ``make floorplan`` draws that
+outline for any later netlist, whose utilization may then differ a little
+from 50%. The die keeps a
 1.08 um margin around the core. The west arm is 60% of the width (195 um) and
 spans the full height. The south arm is the 130 x 112 um rectangle east of it.
 

@@ -39,19 +39,14 @@ foreach inst [$block getInsts] {
 puts [format "Netlist: %d instances, cells %.1f um2, macros %.1f um2 (%d)" \
   [llength [$block getInsts]] $cell_area $macro_area [llength $srams]]
 
-# Size the L from the utilization
-# The core is the die less a margin on every side, and the notch keeps its
-# size, so the core area is 1.312 H^2 - 5.2 m H + 4 m^2 for a die height H.
-set utilization 0.50
+# Draw the outline fixed at RTL freeze
+# The die was sized once, from the frozen netlist at 50% over the L, and the
+# die area joined the locked targets, so a later netlist keeps the outline
+# and moves only the utilization.
 set margin 1.08
 set row_height 0.27
-set target_area [expr {($cell_area + $macro_area) / $utilization}]
-set a 1.312
-set b [expr {-5.2 * $margin}]
-set c [expr {4.0 * $margin * $margin - $target_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [snap $height $row_height up]
-set die_width [snap [expr {1.6 * $die_height}] 0.432 up]
+set die_height 208.440
+set die_width 333.504
 set notch_width [snap [expr {0.4 * $die_width}] 0.432]
 set notch_height [snap [expr {0.45 * $die_height}] $row_height]
 set notch_x [expr {$die_width - $notch_width}]
