@@ -129,26 +129,40 @@ proc next_stage {inst} {
 
 # Keep each synchronizer's stages together
 # A first stage is followed at once by its own second stage, so that no
-# chain ends on it and its output reaches no other register.
+# chain ends on it and its output reaches no other register. A second stage
+# that the stripes put in another chain of the same clock moves over, which
+# makes that chain one flop shorter and this one a flop longer.
 set moved 0
-dict for {chain order} $chains {
-  foreach inst $order {
+set crossed 0
+foreach chain [dict keys $chains] {
+  foreach inst [dict get $chains $chain] {
     if {![string match *meta_reg [$inst getName]]} continue
     set second [next_stage $inst]
     if {$second eq "NULL"} {
       error "no second stage found behind [$inst getName]"
     }
-    set other [lsearch -exact $order $second]
-    if {$other < 0} {
-      error "[$second getName] is not in the chain of [$inst getName]"
+    set home ""
+    dict for {other order} $chains {
+      if {[lsearch -exact $order $second] >= 0} {
+        set home $other
+      }
     }
-    set order [lreplace $order $other $other]
-    set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+    if {$home eq ""} {
+      error "[$second getName] is in no chain"
+    }
+    if {$home ne $chain} {
+      puts "[$second getName] moves from chain $home to chain $chain, behind [$inst getName]"
+      incr crossed
+    }
+    set order [dict get $chains $home]
+    set index [lsearch -exact $order $second]
+    dict set chains $home [lreplace $order $index $index]
+    set order [dict get $chains $chain]
+    dict set chains $chain [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
     incr moved
   }
-  dict set chains $chain $order
 }
-puts "Placed $moved synchronizer second stages behind their first"
+puts "Placed $moved synchronizer second stages behind their first, $crossed from another chain"
 
 # Return the output net of a flop, with a new net if QN is open
 proc output_net {inst} {
