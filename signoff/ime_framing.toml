@@ -51,8 +51,8 @@ except = [
   "u_regs.status_q[18]_reg",
   # the read data register's old next-state cells, which nothing reads once
   # bit 3 takes its new cone (eco/framing/edit.tcl removes them)
-  "_097897_",
-  "_097896_",
+  "_101011_",
+  "_101012_",
 ]
 reason = "the framing revision adds four flops as new sinks of the frozen clock tree: the pix_tlast port register behind the input clock gate, the core FRAMING flag on ungated clk, and one more bit of the core's status hold register (clk) and of the fabric's status register (hclk); and it removes the two cells of the read data register's bit 3 cone that drive nothing once that bit takes its new cone"
 
