@@ -351,6 +351,50 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 10,957.9
      - 53.4%
      - r023
+   * - rebuild-4
+     - 854cf77
+     - base, stepping and revision of the mended RTL from an empty build on an AMD machine; base and revision SIGNOFF FAIL on the die area, the floorplan having sized a larger outline from the netlist
+     - +4.1
+     - 0
+     - +4.7 (FF)
+     - 
+     - 0
+     - 11,058.6
+     - 
+     - r024
+   * - route-13
+     - 854cf77
+     - base of rebuild-4, SIGNOFF FAIL (goals: die area 69,876 um2), own checks pass
+     - +4.1
+     - 0
+     - +4.7 (FF)
+     - 
+     - 0
+     - 11,058.6
+     - 
+     - r024
+   * - framing-3
+     - 854cf77
+     - framing revision on the stepping of route-13, SIGNOFF FAIL (goals; frozen: removed cells named by the old netlist, one resized cell moved a row)
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 11,066.5
+     - 
+     - r024
+   * - rebuild-5
+     - be6a5e8
+     - the same with the outline fixed at RTL freeze and the stitch mend; stopped at landing before sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50.18% (synthesis)
+     - r024
 
 Overflow is from the global-route estimate of ``make congestion``.
 
@@ -459,6 +503,15 @@ built the base (route-12), the stepping (step-6) and the framing revision
 (framing-2) from the checkout, one stage at a time, and signed off all
 three with their own checks; make ended with status 0. The figures of the
 three rows are those of the three sign-off runs (record r022).
+
+Run rebuild-4 is ``make -k`` of the three GDS targets in a fresh clone of
+commit aecafb6 with ``build/`` linked to an empty folder, restarted after
+the framing revision's edit and repair round stopped (commits 1f0ba5a,
+8022caa and 854cf77), then ``make base_signoff``, ``make framing_signoff``
+and ``make step_signoff`` with ``SIGNOFF_ARGS=--record``, on the AMD EPYC
+machine with 15 cores on 2026-12-23. Its rows give the sign-off figures;
+the die area failed, so ``runs/signoff.csv`` keeps release 1.3's figures.
+Run rebuild-5 is the same build of commit be6a5e8 (record r024).
 
 Run fast-1 is the speed grade at 833.3 ps, built by ``make fast_gds`` with
 ``FAST_START`` naming a copy of framing-2's final database, in the working

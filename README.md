@@ -10,8 +10,7 @@ lambda times the VVC binarization length of the MVD. Pixels arrive on a
 leave on a 64-bit valid/ready port, and an AHB-Lite slave on its own clock
 holds `LAMBDA`, `WINDOW_BASE` and `STATUS`. The base runs at 1.120 GHz, and
 a stepping is raised to 1.166 GHz by timing ECO rounds on it. A framing
-revision of the stepping adds a check of the pixel stream's framing, and a
-speed grade of that revision is timed at 1.200 GHz.
+revision of the stepping adds a check of the pixel stream's framing.
 
 ![Final database of ime by unit: SRAM columns WA, WB and C in the west arm with strips S1 and S2 between them, the south arm below the notch](doc/images/ime_final_units.png)
 
@@ -29,14 +28,15 @@ M6 and M7 cross the SRAM columns, are drawn in the
 
 ## Targets and measured results
 
-The first three columns are runs route-12 (base), step-6 (stepping) and
-framing-2 (framing revision) of run rebuild-3 (record r022): `make signoff
+The columns are runs route-12 (base), step-6 (stepping) and framing-2
+(framing revision) of run rebuild-3 (record r022): `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of commit f1362e1 with an empty
 build folder, which built all three from the checkout and signed them off
-with their own checks. The fourth is run fast-1 (record r023), the speed
-grade built on framing-2's final database in a working build folder, not
-yet from an empty one. Each figure is from those sign-off runs and own
-checks unless a cell names another run. Runs and commits are listed in the
+with their own checks. These are the released layouts (releases 1.2 and
+1.3). They carry the RTL from before the reset and `STATUS` mends of commit
+aecafb6, and no layout of the mended RTL has been signed off yet (see
+Status). Each figure is from those sign-off runs and own checks unless a
+cell names another run. Runs and commits are listed in the
 [runs list](runs/README.rst).
 
 The SRAM has a timing view at the typical corner only, which sign-off takes
@@ -44,29 +44,29 @@ at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates. The SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-12) | Stepping, 1.166 GHz (step-6) | Framing revision, 1.166 GHz (framing-2) | Speed grade, 1.200 GHz (fast-1) | State |
-|---|---|---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.1 ps, no failing endpoint | +3.8 ps, no failing endpoint | +5.1 ps, no failing endpoint | met |
-| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +18.5 / +9.6 / +5.0 ps | +18.5 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | met, with the 5 ps repair margin at every corner |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 23 of 65,919 (0.03%), all LVT-to-SLVT swaps; SLVT 0.03% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | 268 of 65,919 (0.41%) over the stepping, the framing change and this revision: 22 clock delay cells and 97 hold buffers added, 49 more swaps; SLVT 0.11% | met |
-| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met at 375.0 / 333.3 ps | met |
-| Port-register skew, 5% of the period or 30 ps | 34.9 ps at SS (limit 44.6) | 34.9 ps (limit 42.9) | 34.8 ps (limit 42.9) | 38.7 ps from their own mean, 34.4 ps from every register's (limit 41.7; own check) | met |
-| Clock-pin slew at TT, at most 60 ps | 34.0 ps | 34.0 ps | 34.0 ps | 34.0 ps | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 314.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6, south arm 314.1 to 370.6), SRAM clock pins 258.4 to 289.2 ps, `hclk` 68.2 to 72.5 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | `clk` 312.1 to 400.2 ps, SRAM clock pins 258.5 to 289.2 ps | met |
-| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met | met |
-| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.88% (13.1 mV) at 119.3 mW | met |
-| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | 2,387 and 2,372 cycles | met |
-| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | 53.38% in the final database | met |
-| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | as the framing revision | met; 24% over the plan's estimate, record r001 |
-| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | frozen | met |
-| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
-| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | met |
-| Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | pass against the patched netlist and RTL | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.3%; 28 of 30 and 18 of 20 mutants | the framing revision's RTL and figures | met |
-| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | the framing revision's chains shift through the final netlist | met |
-| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 116.9 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW (the same split) | 119.3 mW at 833.3 ps (SRAMs 80.0 as estimated, clock 9.3, leakage 1.6) | reported |
+| Target (specification) | Base, 1.120 GHz (route-12) | Stepping, 1.166 GHz (step-6) | Framing revision, 1.166 GHz (framing-2) | State |
+|---|---|---|---|---|
+| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.1 ps, no failing endpoint | +3.8 ps, no failing endpoint | met |
+| Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +18.5 / +9.6 / +5.0 ps | +18.5 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | met, with the 5 ps repair margin at every corner |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 23 of 65,919 (0.03%), all LVT-to-SLVT swaps; SLVT 0.03% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | met |
+| Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met |
+| Port-register skew, 5% of the period or 30 ps | 34.9 ps at SS (limit 44.6) | 34.9 ps (limit 42.9) | 34.8 ps (limit 42.9) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.0 ps | 34.0 ps | 34.0 ps | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 314.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6, south arm 314.1 to 370.6), SRAM clock pins 258.4 to 289.2 ps, `hclk` 68.2 to 72.5 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | met |
+| Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | met |
+| Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | met |
+| Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | reported |
+| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | met |
+| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | met; 24% over the plan's estimate, record r001 |
+| Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | met |
+| Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
+| Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | met |
+| Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.3%; 28 of 30 and 18 of 20 mutants | met |
+| Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | met |
+| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 116.9 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW (the same split) | reported |
 
 ## Status
 
@@ -81,44 +81,68 @@ checkout and read
     SIGNOFF PASS ime-framing: 28 passed
 
 with every own check passing on all three, and `make handoff` then built
-the hand-off views of all three in the same folder. Every figure of that
-build equals that of the earlier build on the same machine (runs route-11,
-step-5 and framing-1, record r020 and r021). Release 1.1 is commit 4288249;
-its base was signed off on a build with kept stages, and a clean rebuild of
-its flow read SIGNOFF FAIL (run rebuild-1, record r018). Release 1.0 is
-commit 2738a1c.
+the hand-off views of all three in the same folder. Release 1.1 is commit
+4288249 and release 1.0 is commit 2738a1c.
 
-The speed grade at 1.200 GHz (`signoff/ime_fast.toml`, `eco/fast/`) was
-built in a working build folder on framing-2's final database (run fast-1,
-record r023: stages built at commit 13a50fd with the changes of d7a2ebf,
-signed off at d7a2ebf) and read
+Since those releases, the RTL drops a row start left at the pixel or
+predictor port over a core reset, and `STATUS` shows a finished block as
+pending until it is counted (commit aecafb6, in `rtl/` and in the framing
+revision's RTL patch). The bench has a check for each of the three faults
+that fails on the released RTL and passes on the mended one (commit
+a118885, record r024). On the mended RTL the bench, coverage and mutant
+figures are those of the released RTL: every run passes, 2,387 and 2,372
+cycles, 100% of lines and 99.26% of branches, 28 of 30 and 18 of 20
+mutants (the four survivors of record r008).
 
-    SIGNOFF PASS ime-fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+No layout of the mended RTL is signed off, so there is no release 1.4.
+Run rebuild-4 (record r024) built the base, the stepping and the framing
+revision of the mended RTL from an empty build folder with the flow of
+commit 854cf77 and read
 
-there with every own check passing. Its worst setup path, +5.1 ps at SS,
-runs from `u_merge.mv_cost_cell[0]_reg` to `cost[131]_reg` (launch clock
-369.6 ps, capture 339.9 ps, derated; excerpts in `runs/excerpts/fast-1_*`). It is not released:
-release 1.4 needs `make signoff` of all four variants from an empty build
-folder, which has not been run.
+    SIGNOFF FAIL ime (not signed off): 26 passed; failed: goals
+            fail die_area_um2: 69876 (at most 69516)
+
+with every own check of the base passing (setup +4.1 ps, hold +17.8 / +9.5
+/ +4.7 ps at SS / TT / FF). The floorplan sized the outline from the
+netlist at 50% utilization, so the mended RTL's slightly larger netlist
+drew a larger die than the one fixed at RTL freeze. The framing revision
+(run framing-3) read the same failure and two of its `frozen` items: the
+except list named the released netlist's generated names of the two cells
+that its edit removes, and one cell that its repair round resized was moved
+a row by legalization. Commit 9a2b7df draws the frozen outline (333.5 x
+208.4 um) for any netlist, at 50.18% utilization for this one, commit
+be6a5e8 lets the scan stitch move a synchronizer's second stage into its
+first stage's chain (met with that outline), and the except list names the
+mended netlist's removed cells. Run rebuild-5, the build of commit be6a5e8
+from an empty folder, was stopped at landing before its sign-off (record
+r024 gives the stage it reached). The speed grade at 1.200 GHz (run fast-1,
+record r023) was built on the framing revision of commit 033d48b, whose
+RTL lacks the mends; its files (`eco/fast.mk`, `eco/fast/`,
+`signoff/ime_fast.toml`) stay in the tree and run at that commit, outside
+`make signoff`, `make handoff` and CI.
 
 Open:
 
-- Release 1.4: no `make signoff` from an empty build folder has built and
-  signed off the four variants, and `make handoff` has not built the four
-  together. Since release 1.3, the port hold round's session and repair
-  lines and the closing round's upsizing moved into `flow/round.tcl`, shared
-  by the base's and the framing revision's rounds. A rebuild of the base from
-  its detailed route with them (a copy of rebuild-3's folder, record r023)
-  gave verdicts of rounds 1 to 3 and the closing round identical to
-  rebuild-3's, the same 23 stepping swaps and the framing edit's verdict;
-  the framing revision's port round with the shared lines was not reached
-  before the session ended.
-- The speed grade's clock list was chosen on this machine's build of
-  framing-2. Its clock-pin slew at TT was read after each stage in scratch
-  sessions (34.0 ps each, run fast-1); the build judges it on the final
-  database only. On a machine whose build parts after the clock tree (next
-  item) a leaf could be missing, and the clock stage then stops with its
-  name (seen once on a bad list, record r023).
+- Release 1.4: `make signoff SIGNOFF_ARGS=--record` of HEAD from an empty
+  build folder, then `make handoff`, for the base, the stepping and the
+  framing revision of the mended RTL with the frozen outline. Until then the
+  released layouts (table above) carry the RTL before the mends.
+- The framing revision's repair round moved a resized cell
+  (`_062483_`) one row in rebuild-4, which its `frozen` placement item
+  counts as a change. Not mended: the round should keep resized cells in
+  place where they fit.
+- The framing revision's repair round replaces the instance lookup of the
+  shared slew split (`flow/round.tcl`) in its own copy of the procedure,
+  and moves the new loads of flop-driven slow nets behind a buffer, both
+  met first in rebuild-4 (record r024). The shared procedure still looks
+  up the report's names as printed, which misses bracketed register names
+  and would stop a base round that met one; it was left so that the base's
+  round inputs stay as built.
+- The fault 3 check hits the failing cycle by timing the last result beat
+  against the `STATUS` handshake: on the released RTL about one aimed block
+  end in six to eight landed in it, and run `drain_overlap` caught it at
+  every clock period tried from 0.85 to 0.91 ns. The case where the core
+  leaves reset at the fourth edge after `rst_n` rises is not simulated.
 - Builds on two machines part after the clock tree (record r020): global
   route read -64.8 ps on the Intel machine of route-7 and -73.2 ps on the
   AMD machine. The releases were built on the AMD machine only; the step of
@@ -128,6 +152,8 @@ Open:
   incremental route and could meet RSZ-0074 on another build, as the first
   closing round did in run rebuild-2; its cause in the resizer was not found
   (record r020). The closing round mends setup by upsizing instead.
+- The closing rounds stop at no negative slack and do not hold the 5 ps
+  hold repair margin: rebuild-4's base read +4.7 ps at FF.
 - CI took 8.8 to 10.6 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
 
 Weaknesses found and not closed:
@@ -142,10 +168,19 @@ Weaknesses found and not closed:
   [record r008](runs/r008_mutant_survivors.rst).
 - The SRAM timing (typical view, 10% derate) and power (3 mW each) are
   estimates, and so is every figure that rests on them.
-- The revision's and the speed grade's judging run the flow's scripts from
-  copies beside a settings file that adds the SLVT views.
-- The speed grade's scripts repeat lines of others (a scan for repeated
-  code): the
+- The revision's judging runs the flow's scripts from copies beside a
+  settings file that adds the SLVT views.
+- The revision's repair round repeats six lines of the shared slew split's
+  report reading (`eco/framing/repair.tcl`, a scan for repeated code).
+- A source that presents new work before the fourth `clk` edge after `rst_n`
+  rises loses its first beat or predictor with no sign at the ports, and
+  one that withdraws an item held over a core reset must leave its valid low
+  for a cycle before new work ("ime interface", section "Core reset
+  alone"). The clearing of `beat_stale` and `pred_stale` by a low valid
+  makes no difference in any bench run: removing it by hand passed all 12
+  runs, and sign-off's mutants did not draw it.
+- The speed grade's scripts (commit 033d48b) repeat lines of others (a scan
+  for repeated code): the
   framing edit's fill removal (`eco/fast/clock.tcl`), the reading of
   `scripts/path_excerpts.tcl` and the latency of `scripts/clock_skew.tcl`
   (`eco/fast/measure.tcl`), the stepping round's swap pass
@@ -167,16 +202,14 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`), whose
 
 The project's sign-off is the machine's `signoff` command (`signoff help`),
 configured in `signoff/` for the base (`ime.toml`), the stepping
-(`ime_step.toml`), the framing revision (`ime_framing.toml`) and the speed
-grade (`ime_fast.toml`), and only
+(`ime_step.toml`) and the framing revision (`ime_framing.toml`), and only
 its SIGNOFF PASS counts as signed off. The own checks cover the targets that
 the command does not measure. `make gds` builds the base from the checkout,
-`make signoff` rebuilds and judges all four, and `make handoff` then writes
-their views. `make ci` (or
-`bash .ci/run`) runs the checks of every landing and prints `N passed, N
-failed`. In a clean clone of commit 4d9643d with an empty HOME it passed 12
-steps of 12 in 8.8 minutes on the AMD machine (the four new steps validate
-the four sign-off configurations).
+`make signoff` rebuilds and judges all three, and `make handoff` then writes
+their views. `make ci` (or `bash .ci/run`) runs the checks of every landing
+and prints `N passed, N failed`. In a clean clone of commit b805765 with an
+empty HOME it passed 11 steps of 11 in 11.5 minutes on the AMD machine,
+beside a repair round of a build.
 
 | Command | Result |
 |---|---|
@@ -185,12 +218,11 @@ the four sign-off configurations).
 | `make eco`, `make eco2`, `make eco3`, `make closed` | the repair rounds on the routed database, each on the extraction of the database before and each ending with its own result judged at SS, TT and FF in both modes: slew, hold and setup with the clock repair, the same with nets split by load cluster and the clock root on its row, hold on the input port paths at FF with a 10 ps margin, then closing rounds until no slack is negative (or the build stops and names the endpoints) |
 | `make final`, `make gds` | fill and netlist, GDS |
 | `make ci` | model and cases, sign-off `lock`, `design`, `bench`, `coverage` and `mutants` beside the flow through detailed placement, placed constraint, macro and supply checks beside an early sign-off run, floorplan and scan targets |
-| `make signoff` | base, stepping, framing revision and speed grade from the checkout to GDS one stage at a time, then `signoff run` of `signoff/ime.toml`, `ime_step.toml`, `ime_framing.toml` and `ime_fast.toml` with the own checks of each, three at a time (`make base_signoff`, `make step_signoff`, `make framing_signoff`, `make fast_signoff`) |
-| `make fast_measure`, `make fast_gds`, `make fast_checks` | the speed grade at 833.3 ps on the framing revision's final database (`eco/fast/`), in `build/ime/fast/`: failing endpoints by class and port-register skew of the start, the committed clock list applied, SLVT swaps, closing rounds, leakage recovery, fill and GDS; then its own checks (`make fast_leaves` writes the clock list again for review; the build does not run it) |
+| `make signoff` | base, stepping and framing revision from the checkout to GDS one stage at a time, then `signoff run` of `signoff/ime.toml`, `ime_step.toml` and `ime_framing.toml` with the own checks of each, side by side (`make base_signoff`, `make step_signoff`, `make framing_signoff`) |
 | `make framing_gds`, `make framing_checks` | the framing revision as an ECO on the stepping (`eco/framing/`), in `build/ime/framing/`, and its own checks |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing both runs' figures to `runs/signoff.csv` |
 | `make own_checks` | scan shift through every chain, four-state simulation, utilization over the L, SLVT share, clock skew and insertion delay, floorplan and scan targets on the final database, and each port's hold at FF on sign-off's extraction (after the sign-off run) |
-| `make handoff` | hand-off views of the base in `build/ime/handoff/`, of the stepping in `build/ime/step/handoff/`, of the framing revision in `build/ime/framing/handoff/` and of the speed grade in `build/ime/fast/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
+| `make handoff` | hand-off views of the base in `build/ime/handoff/`, of the stepping in `build/ime/step/handoff/`, and of the framing revision in `build/ime/framing/handoff/`: GDS, netlist, abstract LEF, SPEF, SDC of both modes, Liberty timing models at SS, TT and FF |
 | `make step_round1`, `make step_gds` | the stepping's ECO round on the base's final database, and its GDS, in `build/ime/step/` |
 | `make step_signoff` | `signoff run signoff/ime_step.toml` at 857.6 ps, then `make step_checks`: touched instances and SRAM places against the base, and the base's own checks at 857.6 ps |
 | `make report`, `make report_cts` | placed timing and utilization by region, timing after the tree |
