@@ -129,6 +129,20 @@ proc repair_hold_setup {hold_margin setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 
+# Find a report's instance by its database name
+# Reports print a register such as u_fill.win_row[3]_reg without the escapes
+# that the database keeps in its name (u_fill.win_row\[3\]_reg).
+proc report_inst {block name} {
+  foreach candidate [list $name [regsub -all {([][])} $name {\\\1}]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  puts "Error: no instance $name in the database"
+  exit 1
+}
+
 # Split each net over a slew target on the extraction
 # The driver gets a clone for each cluster of at most 32 loads. A clone
 # takes the driver's inputs and stands at its cluster's centre, so the depth
@@ -147,7 +161,7 @@ proc split_slow_nets {slew_target} {
       puts "Error: unread line of the slew report: $line"
       exit 1
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set net [[[report_inst $block $inst_name] findITerm $pin_name] getNet]
     dict incr slow_nets [$net getName]
   }
   set_max_transition 320 [current_design]

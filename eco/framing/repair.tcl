@@ -26,28 +26,6 @@
 
 source [file dirname [info script]]/../../flow/round.tcl
 
-# Find the slew report's instances by their database names too
-# The report prints a register such as u_fill.win_row[3]_reg without the
-# escapes that the database keeps in its name, and the shared procedure
-# looks the name up as printed. Its lookup is replaced here, which leaves
-# flow/round.tcl as the base's rounds read it.
-proc report_inst {block name} {
-  foreach candidate [list $name [regsub -all {([][])} $name {\\\1}]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  puts "Error: no instance $name in the database"
-  exit 1
-}
-proc split_slow_nets [info args split_slow_nets] [string map {{[$block findInst $inst_name]} {[report_inst $block $inst_name]}} \
-  [info body split_slow_nets]]
-if {[string first report_inst [info body split_slow_nets]] < 0} {
-  puts "Error: the slew split no longer looks instances up as this round expects"
-  exit 1
-}
-
 # Move the new loads of flop-driven nets over the slew target behind a buffer
 # The framing check's cone loads existing registers, such as the window row
 # counter, whose nets the slew split cannot clone. Each such flop keeps the
