@@ -386,7 +386,7 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - r024
    * - rebuild-5
      - be6a5e8
-     - the same with the outline fixed at RTL freeze and the stitch mend; stopped at landing before sign-off
+     - the same with the outline fixed at RTL freeze, the stitch mend and the slew split's lookup; stopped at landing before sign-off
      - 
      - 
      - 

@@ -108,7 +108,8 @@ time on a name or a net that the released netlist did not have:
 - The repair round's slew split looks each violating pin's instance up by
   the name that the slew report prints, which lacks the database's escapes
   (``u_fill.win_row[3]_reg`` against ``u_fill.win_row\[3\]_reg``). The round
-  now replaces that lookup in its copy of the procedure (commit 8022caa).
+  replaced that lookup in its copy of the procedure (commit 8022caa) for
+  rebuild-4; the shared procedure now tries both names (commit f7ea3f1).
 - The split then stopped on ``net _001612_ has no cell driver that can be
   cloned``: the framing check's cone loads ``u_fill.win_row\[5\]_reg``,
   which read 309.8 ps against the 300 ps target. The round now moves the
@@ -180,10 +181,11 @@ Causes and mends after rebuild-4
 Run rebuild-5
 -------------
 
-Run rebuild-5 is the same build of commit be6a5e8 in a fresh clone with an
-empty folder, started at 20:27 (the stitch stopped it once, then it went on
-from there at 20:44). It was stopped at landing; see the closing lines of
-this record for the stage it reached.
+Run rebuild-5 is the same build of commit 9a2b7df in a fresh clone with an
+empty folder, started at 20:27. The stitch stopped it once; with commit
+be6a5e8 pulled it went on from the stitch at 20:44, and commit f7ea3f1 was
+pulled before its repair rounds began. It was stopped at landing; the
+stage that it reached is given below.
 
 Not done
 --------

@@ -113,9 +113,10 @@ a row by legalization. Commit 9a2b7df draws the frozen outline (333.5 x
 208.4 um) for any netlist, at 50.18% utilization for this one, commit
 be6a5e8 lets the scan stitch move a synchronizer's second stage into its
 first stage's chain (met with that outline), and the except list names the
-mended netlist's removed cells. Run rebuild-5, the build of commit be6a5e8
-from an empty folder, was stopped at landing before its sign-off (record
-r024 gives the stage it reached). The speed grade at 1.200 GHz (run fast-1,
+mended netlist's removed cells. Run rebuild-5, a build of commit be6a5e8
+from an empty folder that took the slew split of commit f7ea3f1 before its
+repair rounds, was stopped at landing before its sign-off (record r024
+gives the stage it reached). The speed grade at 1.200 GHz (run fast-1,
 record r023) was built on the framing revision of commit 033d48b, whose
 RTL lacks the mends; its files (`eco/fast.mk`, `eco/fast/`,
 `signoff/ime_fast.toml`) stay in the tree and run at that commit, outside
@@ -131,13 +132,11 @@ Open:
   (`_062483_`) one row in rebuild-4, which its `frozen` placement item
   counts as a change. Not mended: the round should keep resized cells in
   place where they fit.
-- The framing revision's repair round replaces the instance lookup of the
-  shared slew split (`flow/round.tcl`) in its own copy of the procedure,
-  and moves the new loads of flop-driven slow nets behind a buffer, both
-  met first in rebuild-4 (record r024). The shared procedure still looks
-  up the report's names as printed, which misses bracketed register names
-  and would stop a base round that met one; it was left so that the base's
-  round inputs stay as built.
+- The slew split of `flow/round.tcl` finds a report's bracketed
+  register names, and the framing revision's repair round moves the new
+  loads of flop-driven slow nets behind a buffer (record r024). Both were
+  met first in rebuild-4, and neither has run in a build that reached
+  sign-off.
 - The fault 3 check hits the failing cycle by timing the last result beat
   against the `STATUS` handshake: on the released RTL about one aimed block
   end in six to eight landed in it, and run `drain_overlap` caught it at
