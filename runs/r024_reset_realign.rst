@@ -173,10 +173,14 @@ Causes and mends after rebuild-4
   generated names of the two cells that the edit removes. It now names
   ``_101011_`` and ``_101012_``, those of the mended RTL's netlist, which
   the frozen outline does not change (synthesis comes before it).
-- Frozen, moved cell: ``_062483_`` was resized by the revision's repair
-  round and moved one row by the legalization of the changed cells. Not
-  mended: the round should keep a resized cell in place where it fits, or
-  the except list must name it with a reason.
+- Frozen, moved cell: ``_062483_``, one of the stepping's SLVT swaps
+  (AO221x1_ASAP7_75t_SL at 210.060, 69.390 um, MX in the stepping and in
+  eco1), is AO221x2_ASAP7_75t_L at 210.060, 70.200 um, R0 from eco2 on (read
+  from each stage's database in a scratch session). The repair round's
+  resizer took it to a wider LVT cell, since the round bars SLVT, and the
+  legalization of the changed cells moved it one row. Not mended: the round
+  should leave the existing cells' sizes alone, or the except list must
+  name such a cell with a reason.
 
 Run rebuild-5
 -------------
