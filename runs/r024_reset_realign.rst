@@ -178,9 +178,12 @@ Causes and mends after rebuild-4
   eco1), is AO221x2_ASAP7_75t_L at 210.060, 70.200 um, R0 from eco2 on (read
   from each stage's database in a scratch session). The repair round's
   resizer took it to a wider LVT cell, since the round bars SLVT, and the
-  legalization of the changed cells moved it one row. Not mended: the round
-  should leave the existing cells' sizes alone, or the except list must
-  name such a cell with a reason.
+  legalization of the changed cells moved it one row. Not mended. A
+  scratch run of the round with every existing cell set dont_touch stopped
+  at once (``RSZ-3006 Failed to insert buffer before loads for net
+  _001612_``, since a dont_touch load pin takes no buffer), so the sizes
+  must be kept another way, or the except list must name such a cell with
+  a reason.
 
 Run rebuild-5
 -------------
