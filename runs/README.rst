@@ -542,6 +542,10 @@ dfc19a6    10.6 min    8 of 8       AMD machine, empty HOME, beside a detailed r
 5a3ad12    9.6 min     8 of 8       AMD machine, empty HOME, placement 496 s
 4d9643d    8.8 min     12 of 12     AMD machine, empty HOME, placement 461 s,
                                     beside ``make handoff_fast``
+b805765    11.5 min    11 of 11     AMD machine, empty HOME, placement 581 s,
+                                    beside a repair round
+37b59cf    10.7 min    11 of 11     AMD machine, empty HOME, placement 550 s,
+                                    the frozen outline, beside a clock tree stage
 =========  ==========  ===========  ================================================
 
 The runs at commits e65e4f1 and c9c4f98 had the same placement inputs. The
