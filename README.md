@@ -89,10 +89,10 @@ predictor port over a core reset, and `STATUS` shows a finished block as
 pending until it is counted (commit aecafb6, in `rtl/` and in the framing
 revision's RTL patch). The bench has a check for each of the three faults
 that fails on the released RTL and passes on the mended one (commit
-a118885, record r024). On the mended RTL the bench, coverage and mutant
-figures are those of the released RTL: every run passes, 2,387 and 2,372
-cycles, 100% of lines and 99.26% of branches, 28 of 30 and 18 of 20
-mutants (the four survivors of record r008).
+a118885, record r024). On the mended RTL every bench run passes (2,387 and
+2,372 cycles, as before), with 100% of lines and 99.26% of branches covered
+and 28 of 30 and 18 of 20 mutants caught (the four survivors of record
+r008), in rebuild-4's base sign-off.
 
 No layout of the mended RTL is signed off, so there is no release 1.4.
 Run rebuild-4 (record r024) built the base, the stepping and the framing
@@ -130,8 +130,9 @@ Open:
   released layouts (table above) carry the RTL before the mends.
 - The framing revision's repair round moved a resized cell
   (`_062483_`) one row in rebuild-4, which its `frozen` placement item
-  counts as a change. Not mended: the round should keep resized cells in
-  place where they fit.
+  counts as a change: a stepping SLVT swap that the round resized to a wider
+  LVT cell. Not mended; setting the existing cells dont_touch stops the
+  round, because their pins then take no buffer (record r024).
 - The slew split of `flow/round.tcl` finds a report's bracketed
   register names, and the framing revision's repair round moves the new
   loads of flop-driven slow nets behind a buffer (record r024). Both were
