@@ -546,6 +546,8 @@ b805765    11.5 min    11 of 11     AMD machine, empty HOME, placement 581 s,
                                     beside a repair round
 37b59cf    10.7 min    11 of 11     AMD machine, empty HOME, placement 550 s,
                                     the frozen outline, beside a clock tree stage
+aa5fe21    12.9 min    11 of 11     AMD machine, empty HOME, placement 667 s,
+                                    beside a detailed route and a sign-off run
 =========  ==========  ===========  ================================================
 
 The runs at commits e65e4f1 and c9c4f98 had the same placement inputs. The

@@ -207,11 +207,9 @@ its SIGNOFF PASS counts as signed off. The own checks cover the targets that
 the command does not measure. `make gds` builds the base from the checkout,
 `make signoff` rebuilds and judges all three, and `make handoff` then writes
 their views. `make ci` (or `bash .ci/run`) runs the checks of every landing
-and prints `N passed, N failed`. In a clean clone of commit 37b59cf with an
-empty HOME it passed 11 steps of 11 in 10.7 minutes on the AMD machine,
-beside a build's clock tree stage; the commits after it change documents,
-records, `flow/round.tcl` and `eco/framing/repair.tcl`, which CI does not
-run.
+and prints `N passed, N failed`. In a clean clone of commit aa5fe21 with an
+empty HOME it passed 11 steps of 11 in 12.9 minutes on the AMD machine,
+beside a build's detailed route and a sign-off run.
 
 | Command | Result |
 |---|---|
