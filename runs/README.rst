@@ -373,6 +373,17 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 11,058.6
      - 
      - r024
+   * - step-7
+     - 854cf77
+     - ECO round 1 on route-13 at 857.6 ps, 29 swaps, SIGNOFF FAIL (goals: die area)
+     - +5.0
+     - 0
+     - +4.7 (FF)
+     - 
+     - 0
+     - 11,058.6
+     - 
+     - r024
    * - framing-3
      - 854cf77
      - framing revision on the stepping of route-13, SIGNOFF FAIL (goals; frozen: removed cells named by the old netlist, one resized cell moved a row)

@@ -128,6 +128,8 @@ Sign-off of rebuild-4
 
   SIGNOFF FAIL ime (not signed off): 26 passed; failed: goals
           fail die_area_um2: 69876 (at most 69516)
+  SIGNOFF FAIL ime-step (not signed off): 27 passed; failed: goals
+          fail die_area_um2: 69876 (at most 69516)
   SIGNOFF FAIL ime-framing (not signed off): 26 passed; failed: frozen, goals
           fail placement: 3 changes: _062483_ (was 210.06 69.39 MX, is 210.06 70.2 R0),
             _101011_ (removed), _101012_ (removed)
@@ -136,8 +138,11 @@ Sign-off of rebuild-4
 
 Every other item passed, and so did every own check of the base and of the
 revision (touched 113 of 67,456 over the stepping and the change, 85 by the
-change alone). The stepping's sign-off was started after the base's and
-had not ended at landing.
+change alone). The stepping (run step-7) read setup +5.0 ps and hold +4.7
+ps at FF at 857.6 ps, 117.3 mW, and failed only the die area. Its own
+checks did not run: later flow commits had been pulled into the clone, so
+``make step_checks`` began to rebuild the base from the floorplan, and it
+was stopped at the clock tree.
 
 ==========================  ======================  ======================
 Figure                      route-13 (base)         framing-3 (revision)
@@ -205,4 +210,3 @@ Not done
   the failing cycle on the released RTL.
 - The case in which the core leaves reset at the fourth edge after
   ``rst_n`` rises is not simulated.
-- The stepping's sign-off of rebuild-4 had not ended at landing.

@@ -103,7 +103,8 @@ commit 854cf77 and read
             fail die_area_um2: 69876 (at most 69516)
 
 with every own check of the base passing (setup +4.1 ps, hold +17.8 / +9.5
-/ +4.7 ps at SS / TT / FF). The floorplan sized the outline from the
+/ +4.7 ps at SS / TT / FF). The stepping (run step-7) failed only the same
+goal. The floorplan sized the outline from the
 netlist at 50% utilization, so the mended RTL's slightly larger netlist
 drew a larger die than the one fixed at RTL freeze. The framing revision
 (run framing-3) read the same failure and two of its `frozen` items: the
