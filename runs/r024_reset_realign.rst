@@ -196,8 +196,12 @@ Run rebuild-5
 Run rebuild-5 is the same build of commit 9a2b7df in a fresh clone with an
 empty folder, started at 20:27. The stitch stopped it once; with commit
 be6a5e8 pulled it went on from the stitch at 20:44, and commit f7ea3f1 was
-pulled before its repair rounds began. It was stopped at landing; the
-stage that it reached is given below.
+pulled before its repair rounds began. Global route read +6.0 / +5.0 ps
+after repair, detailed routing ended at 21:45, and round 1 read -6.9 ps
+setup and -11.8 ps hold at FF on that route's extraction and +9.7 / +5.0 ps
+after its repair, before its reroute (``10_eco.log``). The run was stopped
+at landing during that reroute, so no round of it was judged and nothing
+of it was signed off.
 
 Not done
 --------
