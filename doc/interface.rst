@@ -486,7 +486,7 @@ the last edge of core reset, the edge at which the core leaves reset, and stays
 presented until its transfer, whatever its ``pix_tuser`` or bit 27, because it
 belongs to the aborted work. A source that still presents an item of the
 aborted work at that edge therefore need not withdraw it. A source that
-withdraws it must keep its valid low for at least one cycle before it
+withdraws it must keep its valid low for at least two cycles before it
 presents new work, because the block tells the items apart by valid alone.
 Other beats are
 dropped until the first beat with ``pix_tuser`` 1, and other predictors until

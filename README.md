@@ -182,11 +182,10 @@ Weaknesses found and not closed:
   settings file that adds the SLVT views.
 - The revision's repair round repeats six lines of the shared slew split's
   report reading (`eco/framing/repair.tcl`, a scan for repeated code).
-- A source that presents new work before the fourth `clk` edge after `rst_n`
-  rises loses its first beat or predictor with no sign at the ports, and
-  one that withdraws an item held over a core reset must leave its valid low
-  for a cycle before new work ("ime interface", section "Core reset
-  alone").
+- A source that presents new work too early after a core reset, or that
+  withdraws an item held over the reset without the low time that "ime
+  interface", section "Core reset alone", states, loses its first beat or
+  predictor with no sign at the ports.
 - The speed grade's scripts (commit 033d48b) repeat lines of others (a scan
   for repeated code): the
   framing edit's fill removal (`eco/fast/clock.tcl`), the reading of
