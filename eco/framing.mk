@@ -54,7 +54,7 @@ $(FRAMING)/1_synth.v: $(FRAMING)/1_synth.hash
 FRAMING_START ?= $(STEP)/round1
 FRAMING_REGISTERS = u_fill.beat_last_q_reg framing_reg u_regs.status_hold[18]_reg u_regs.status_q[18]_reg \
   ahb_hrdata[3]_reg
-FRAMING_SCRIPTS = $(SDC) flow/platform.tcl flow/round.tcl eco/common.tcl eco/changes.tcl eco/framing/reroute.tcl
+FRAMING_SCRIPTS = $(SDC) flow/platform.tcl flow/round.tcl eco/common.tcl eco/changes.tcl
 # The start cells written by the edit keep their places in every later round
 # (legalize in flow/round.tcl).
 FRAMING_ENV = IME_OUT=$(FRAMING) IME_CLK_PERIOD=$(FRAMING_PERIOD) IME_THREADS=$(ECO_THREADS) \

@@ -224,9 +224,66 @@ proc reroute {cells net_names result} {
   puts "[dict size $nets] nets rerouted"
   global_route -end_incremental
   set_thread_count [expr {[info exists ::env(IME_THREADS)] ? $::env(IME_THREADS) : 8}]
-  detailed_route -output_drc $reports/${result}_violations.rpt -droute_end_iter 64 -verbose 1
+  route_clearing $reports/${result}_violations.rpt
   check_antennas
   write_db $out/$result.odb
+}
+
+# Remove the wires of the signal nets of every cell within a margin of a cell
+proc clear_around {inst margin} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $margin}]
+  set y_min [expr {[$box yMin] - $margin}]
+  set x_max [expr {[$box xMax] + $margin}]
+  set y_max [expr {[$box yMax] + $margin}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= $x_max || [$other_box xMax] <= $x_min \
+      || [$other_box yMin] >= $y_max || [$other_box yMax] <= $y_min} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
+# Detailed route, clearing around a pin that it cannot reach
+# On a routed layout detailed route can stop with DRT-1231 at a pin whose
+# access the unchanged wires around it block. The wires of the signal nets
+# within 2 um of that cell are then removed and detailed route runs again on
+# the global route's guides, at most five times; any other stop ends the
+# script.
+proc route_clearing {violations} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 5} {
+      puts "Error: detailed route stopped after five retries: $message"
+      exit 1
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      puts "Error: detailed route stopped: $message"
+      exit 1
+    }
+    set count [clear_around [report_inst $block $inst_name] $margin]
+    puts "retry [expr {$attempt + 1}]: no access to $inst_name/$pin_name, wires of $count nets around it removed"
+  }
 }
 
 # Repair hold with the delay cells, then setup

@@ -19,7 +19,6 @@
 # scan chain of its clock; reroute the nets that changed.
 
 source [file dirname [info script]]/../../flow/round.tcl
-source [file dirname [info script]]/reroute.tcl
 set db [ord::get_db]
 set result $::env(IME_RESULT)
 
@@ -614,4 +613,4 @@ foreach inst $new_cells {
     [expr {[lindex [centre $inst] 0] / double($dbu)}] [expr {[lindex [centre $inst] 1] / double($dbu)}]]
 }
 close $log
-reroute_clearing $new_cells [dict keys $reroute_nets] $result
+reroute $new_cells [dict keys $reroute_nets] $result

@@ -25,7 +25,6 @@
 # cells are timed with their own views.
 
 source [file dirname [info script]]/../../flow/round.tcl
-source [file dirname [info script]]/reroute.tcl
 
 # Move the new loads of flop-driven nets over the slew target behind a buffer
 # The framing check's cone loads existing registers, such as the window row
@@ -133,4 +132,4 @@ if {![llength $changed]} {
   exit 0
 }
 legalize $changed
-reroute_clearing $changed {} $result
+reroute $changed {} $result

@@ -145,9 +145,6 @@ Open:
   fit in its place to its start master (`place7097` in rebuild-6), which
   undoes that part of the repair; only the round's judgement after it
   checks the cost.
-- The detailed route retry of `eco/framing/reroute.tcl` serves the edit and
-  the revision's repair round. The closing rounds that the revision runs
-  from the flow's scripts have none, and would stop on DRT-1231.
 - The framing repair round's buffering of new loads on flop-driven slow
   nets and the slew split's lookup of bracketed names had nothing to do in
   rebuild-6 (0 nets buffered, 0 clones). They met their cases only in
