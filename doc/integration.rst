@@ -6,20 +6,19 @@ The encoder chip carries four instances of ime. Each instance needs its own
 pixel DMA channel, predictor source and result sink, and the four share the
 core clock, the fabric clock and the AHB-Lite fabric. The ports and their
 rules are specified in "ime interface", and the sizes and throughput in "ime
-integer motion estimation engine". Release 1.2 (the base at 1.120 GHz and
-the stepping at 1.166 GHz) and release 1.3 (the framing revision of the
-stepping) are commit f1362e1 of the repository. Its ``make signoff``, run
-in a clean clone with an empty build folder (run rebuild-3), built the base
-(run route-12), the stepping (run step-6, one ECO round on route-12) and
-the framing revision (run framing-2, an ECO on step-6) from the checkout and
-signed off all three, and the figures below are those of their databases.
-Release 1.2 has the same RTL, floorplan, pins, SRAM places and clock plan as
-release 1.1 (commit 4288249, runs route-9 and step-3), whose base was signed
-off on a build with kept stages; its repair rounds now judge their own
-routed result and its closing round repairs until nothing fails, so its
-databases differ from release 1.1's in the repair cells and their wires.
-Each figure below names the run that measured it; the runs are listed in
-the repository's runs list.
+integer motion estimation engine". Release 1.4 (the base at 1.120 GHz, the
+stepping at 1.166 GHz and the framing revision of the stepping) is commit
+d5dee9f of the repository. A ``make signoff`` from an empty build folder
+that ended at that commit (run rebuild-7) built the base (run route-15), the
+stepping (run step-9, one ECO round on route-15) and the framing revision
+(run framing-5, an ECO on step-9) from the checkout and signed off all
+three, and the figures below are those of their databases. Release 1.4
+carries the RTL mends of commit aecafb6. A row start left at the pixel or
+predictor port over a core reset is dropped, and ``STATUS`` shows a
+finished block as pending until it is counted. The older releases stay
+buildable at commit f1362e1 (releases 1.2 and 1.3) and commit 4288249
+(release 1.1), without those mends. Each figure below names the run that
+measured it, and the runs are listed in the repository's runs list.
 
 
 Steppings
@@ -35,13 +34,13 @@ floorplan or its scan network.
 ==========================  ===============================  ===============================
 Core clock ``clk``          892.8 ps (1.120 GHz)             857.6 ps (1.166 GHz)
 Sells                       8K50                             8K60
-Database                    flow to GDS (run route-12)       ECO round 1 on the base (run
-                                                             step-6)
-Cells changed               none                             23 LVT cells swapped to their
+Database                    flow to GDS (run route-15)       ECO round 1 on the base (run
+                                                             step-9)
+Cells changed               none                             28 LVT cells swapped to their
                                                              SLVT twins, no cell moved and
-                                                             no net rerouted (0.03% of
-                                                             65,919 instances)
-Setup slack at SS           +12.9 ps                         +5.1 ps
+                                                             no net rerouted (0.04% of
+                                                             67,223 instances)
+Setup slack at SS           +11.4 ps                         +5.0 ps
 Setup uncertainty of clk    26.8 ps                          26.8 ps (the base's, 1.1 ps more
                                                              than 3% of 857.6 ps)
 Hand-off views              ``build/ime/handoff/``           ``build/ime/step/handoff/``
@@ -93,18 +92,18 @@ launch and capture on the same ``clk`` tree.
 Inside the block, ``clk`` enters a BUFx24 at the pin and reaches the
 registers through a trunk to four taps, and the SRAMs through their own
 branches about 100 ps ahead of the registers. The port budgets count from
-the mean clock arrival at the registers on port paths, which the top's
-tree must allow for (run route-12, sign-off's figures on its extraction):
+the mean clock arrival at the block's registers, which the top's tree must
+allow for (run route-15, sign-off's figures on its extraction):
 
 ========  ==================  ==================  ==================
 Clock     Mean arrival at SS  Mean arrival at TT  Mean arrival at FF
 ========  ==================  ==================  ==================
-``clk``   365.3 ps            280.8 ps            232.8 ps
-``hclk``  70.1 ps             51.4 ps             40.9 ps
+``clk``   359.9 ps            277.1 ps            229.7 ps
+``hclk``  70.1 ps             51.3 ps             40.9 ps
 ========  ==================  ==================  ==================
 
-The port registers of ``clk`` lie within 34.9 ps of that mean at SS (route-12)
-(5% of the period is allowed, 44.6 ps for the base and 42.9 ps for the
+The port registers of ``clk`` lie within 29.3 ps of that mean at SS (route-15,
+5% of the period is allowed, 44.6 ps for the base and 42.9 ps for the
 stepping). A top that balances its own launch and capture registers to the
 block's pin plus this mean meets the budgets below.
 
@@ -137,23 +136,20 @@ input earlier than the block's own clock edge:
 ==================  ==========================  ==========================
 Hold at FF          Base                        Stepping
 ==================  ==========================  ==========================
-Inputs              +8.0 ps (route-12)          +8.0 ps (step-6)
-Outputs             +26.0 ps (route-12)         +26.0 ps (step-6)
+Inputs              +11.4 ps (route-15)         +11.4 ps (step-9)
+Outputs             +33.1 ps (route-15)         +33.1 ps (step-9)
 ==================  ==========================  ==========================
 
-The worst input is ``pix_tdata[123]`` and the worst output ``res_data[37]``.
-The port hold round repairs the input paths to 10 ps at FF; its detailed
-route then moved some of them, and the closing round repairs hold to 5 ps
-at every corner. Sign-off reports only the worst hold path over all
-endpoints, a register path at +5.0 ps, so the figures per port are those of
-``scripts/port_hold.tcl``, which times sign-off's FF extraction of each
-database from each port alone and which ``make`` now runs with the own checks of
-every variant. The figures above were read by that script, run with the
-command of its make target, on the sign-off extractions of run rebuild-3 (the base's, the stepping's and
-the framing revision's), and equal those of the scratch session that gave
-them before. The framing revision reads +7.7 ps on ``pix_tdata[159]`` and
-+25.9 ps on ``res_data[37]`` the same way. The stepping's
-swaps are on none of these paths, and its hold margins read as the base's.
+The worst input is ``pix_tdata[214]`` and the worst output ``res_data[41]``.
+The port hold round repairs the input paths to 10 ps at FF. Sign-off
+reports only the worst hold path over all endpoints, which lies inside the
+block (+4.8 ps at FF on route-15), so the figures per port are read by the
+project's own port hold check. It times sign-off's FF extraction of each
+database from each port alone, reports the worst input hold and the worst
+output hold at FF, and runs with the own checks of every variant. The
+figures above are from that check in run rebuild-7. The framing revision
+reads +9.6 ps on ``pix_tdata[132]`` and +32.9 ps on ``res_data[41]`` the
+same way (framing-5). The stepping's port hold figures equal the base's.
 
 
 Resets
@@ -258,10 +254,10 @@ Sign-off computes the power of the sustained workload at TT from the gate
 netlist's activity:
 
 =========================  ==============  ================
-Power at TT (mW)           Base, route-12  Stepping, step-6
+Power at TT (mW)           Base, route-15  Stepping, step-9
 =========================  ==============  ================
-Total                      113.9           116.9
-SRAMs (estimate)           77.3            78.8
+Total                      114.4           117.4
+SRAMs (estimate)           77.3            78.9
 Clock network              8.7             9.0
 Leakage                    1.6             1.6
 =========================  ==============  ================
@@ -272,8 +268,8 @@ SRAM line and the totals are estimates. Leakage at SS is several times the
 TT figure.
 
 The block holds its static IR drop to 3% of the supply on each rail,
-measured from its M9 pins (run route-12: 1.77%, 12.4 mV, on the worst rail
-at the workload; step-6: 1.83%, 12.8 mV; estimates, since they rest on
+measured from its M9 pins (run route-15: 1.82%, 12.8 mV, on the worst rail
+at the workload; step-9: 1.89%, 13.2 mV; estimates, since they rest on
 the SRAM power). The chip's drop up to those pins adds to the
 block's, so the chip budget must share the 3% between the two levels, or
 give the block's pins a supply that is that much better.
@@ -302,19 +298,19 @@ in functional mode. Both steppings have the same chains.
 Framing revision
 ================
 
-The framing revision of the 1.166 GHz stepping (release 1.3, run
-framing-2 of record r022, built on run step-6; record r021 describes the
+The framing revision of the 1.166 GHz stepping (release 1.4, run
+framing-5 of record r027, built on run step-9; record r021 describes the
 ECO) adds a check of the pixel stream's framing and the
 sticky flag ``FRAMING`` in ``STATUS`` bit 3, as specified in "ime interface",
 section "Framing". It is an ECO on the stepping's final database
-(``eco/framing/``): four new flip-flops and 66 copied logic cells, 2 cells of
-the old read data cone removed, 5 repair cells, and the pins, outline,
-SRAM places, every start cell's place and the clock tree kept. It read
-SIGNOFF PASS for ``signoff/ime_framing.toml`` at 857.6 ps (setup +3.8 ps at
-SS, hold +18.8 / +9.6 / +5.0 ps at SS, TT and FF, 116.9 mW, IR drop 1.83%),
+(``eco/framing/``): four new flip-flops and 69 copied logic cells, 2 cells of
+the old read data cone removed, 13 repair cells added, 12 start cells
+resized or swapped in Vt in their places, and the pins, outline, SRAM
+places, every start cell's place and the clock tree kept. It read SIGNOFF
+PASS for ``signoff/ime_framing.toml`` at 857.6 ps (setup +4.7 ps at SS,
+hold +15.8 / +9.6 / +5.0 ps at SS, TT and FF, 117.4 mW, IR drop 1.89%),
 with every own check passing, in the ``make signoff`` from an empty build
-folder that built releases 1.2 and 1.3 (run rebuild-3); its figures equal
-those of the first build of the revision (run framing-1).
+folder that built release 1.4 (run rebuild-7).
 
 What the chip must do differently:
 
@@ -322,7 +318,7 @@ What the chip must do differently:
   row 31 of every current block, and on no other beat, and ``pix_tuser``
   only on row 0 of a window column. A DMA that packetizes otherwise (one
   packet per block and destination raises ``pix_tlast`` on window row 63)
-  sets ``FRAMING`` on a clean stream. The released steppings ignore
+  sets ``FRAMING`` on a clean stream. The base and the stepping ignore
   ``pix_tlast``.
 - The check sees a beat lost, repeated or added inside a column or block and
   a misplaced flag. It does not see a whole lost column or block.
@@ -332,10 +328,9 @@ What the chip must do differently:
 
 ``pix_tlast`` keeps its pin on the west edge and the 45% input budget of the
 pixel ports (385.9 ps). Its register (``u_fill.beat_last_q_reg``) sits on a
-leaf of the input clock gate; hold on its path reads +87.1 ps at FF from a
-minimum input delay of 0, and the port registers stay within 34.8 ps of the
-mean clock arrival at SS (42.9 ps allowed). Scan chains 2, 7, 10 and 15 are
-one flop longer (894, 893, 893 and 113 flops). The revision's database is
+leaf of the input clock gate, and the port registers stay within 29.5 ps
+of the mean clock arrival at SS (42.9 ps allowed). Scan chains 2, 7, 10 and
+15 are one flop longer (894, 894, 894 and 113 flops). The revision's database is
 ``build/ime/framing/final.odb``, and its hand-off views
 (``make handoff_framing``) are written to ``build/ime/framing/handoff/``.
 
@@ -347,11 +342,12 @@ The speed grade is the framing revision timed with ``clk`` at 833.3 ps
 (1.200 GHz), for the chip's faster part. It is not released, and its
 figures below are from a working build. It is a timing revision of the
 framing revision's final database of commit 033d48b (``eco/fast/``, run
-fast-1, record r023), and it runs with the files of that commit. Its clock
+fast-1, record r023), whose RTL lacks the mends of release 1.4, and it runs
+with the files of that commit. Its clock
 list names clock leaves of that layout, so ``make signoff``, ``make handoff``
 and CI leave it out. It has the same function, netlist logic, pins, outline,
 SRAM places and clock tree buffers as that framing revision, so the
-revision's abstract, pin map and scan chains serve it unchanged. What
+abstract, pin map and scan chains of that revision serve it unchanged. What
 differs:
 
 - 22 BUFx2 delay cells (``fastclk_1`` to ``fastclk_22``), each ahead of the
@@ -425,4 +421,4 @@ The ECO script of the stepping (``eco/round1.tcl``) and its record are part
 of the hand-off. The stepping has one round; its list of swapped cells is
 written beside the round's database (``build/ime/step/round1_swaps.txt``),
 and its figures (instances touched, setup WNS and TNS at SS, hold at each
-corner, SLVT share) are in the runs list of the repository (run step-6).
+corner, SLVT share) are in the runs list of the repository (run step-9).

@@ -450,6 +450,51 @@ the L-shaped core, with the 18,673 um2 of SRAM counted in the utilization.
      - 11,151.9
      - 53.7%
      - r026
+   * - rebuild-7
+     - d5dee9f
+     - base, stepping and revision of the mended RTL from an empty build (release 1.4); all three SIGNOFF PASS, every own check passed
+     - +11.4
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 11,044.5
+     - 53.5%
+     - r027
+   * - route-15
+     - d5dee9f
+     - base of rebuild-7, SIGNOFF PASS ime 27 passed
+     - +11.4
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 11,044.5
+     - 53.5%
+     - r027
+   * - step-9
+     - d5dee9f
+     - ECO round 1 on route-15 at 857.6 ps, 28 swaps, SIGNOFF PASS ime-step 28 passed
+     - +5.0
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 11,044.5
+     - 53.5%
+     - r027
+   * - framing-5
+     - d5dee9f
+     - framing revision on step-9, SIGNOFF PASS ime-framing 28 passed (frozen 7 of 7, 86 added, 2 removed, 12 resized, none moved)
+     - +4.7
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 11,053.2
+     - 53.6%
+     - r027
+
 Overflow is from the global-route estimate of ``make congestion``.
 
 Run place-3 is ``make place`` and ``make report`` in a clean clone, as CI
@@ -577,6 +622,15 @@ route-14, step-8 and framing-4 give those sign-off runs' figures and the
 utilization of the own check; ``runs/signoff.csv`` keeps release 1.3's
 figures (record r026).
 
+Run rebuild-7 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 8871bfb with ``build/`` linked to an empty folder, on the AMD EPYC
+machine with 15 cores, from 04:28 on 2026-12-24. It took commit e810cc5
+from global placement on and commit d5dee9f from the framing revision's
+closing round on, and the stepping's sign-off was run again alone by
+``make step_signoff SIGNOFF_ARGS=--record``. The rows of route-15, step-9
+and framing-5 give those sign-off runs' figures and the utilization of the
+own check, and ``runs/signoff.csv`` holds their figures (record r027).
+
 Run fast-1 is the speed grade at 833.3 ps, built by ``make fast_gds`` with
 ``FAST_START`` naming a copy of framing-2's final database, in the working
 build folder of run rebuild-3 (commits 13a50fd and d7a2ebf), on the same AMD
@@ -616,6 +670,8 @@ aa5fe21    12.9 min    11 of 11     AMD machine, empty HOME, placement 667 s,
                                     beside a detailed route
 eb3e152    9.8 min     11 of 11     AMD machine, empty HOME, placement 507 s,
                                     beside a sign-off run
+e810cc5    11.6 min    11 of 11     AMD machine, empty HOME, placement 598 s,
+                                    beside a clock tree stage
 =========  ==========  ===========  ================================================
 
 The runs at commits e65e4f1 and c9c4f98 had the same placement inputs. The

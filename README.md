@@ -14,8 +14,8 @@ revision of the stepping adds a check of the pixel stream's framing.
 
 ![Final database of ime by unit: SRAM columns WA, WB and C in the west arm with strips S1 and S2 between them, the south arm below the notch](doc/images/ime_final_units.png)
 
-The picture is the final database of run route-12 (`build/ime/11_final.odb`,
-commit f1362e1, release 1.2), drawn by `make picture_units` with each cell in the
+The picture is the final database of run route-15 (`build/ime/11_final.odb`,
+commit d5dee9f, release 1.4), drawn by `make picture_units` with each cell in the
 colour of its unit and each logic cell in that of the register it feeds.
 SRAM column WA holds window banks 0 to 3, WB banks 4 to 7 and C the current
 banks. Strip S1 holds the stream intake, the rotator and most of the PE
@@ -28,103 +28,69 @@ M6 and M7 cross the SRAM columns, are drawn in the
 
 ## Targets and measured results
 
-The columns are runs route-12 (base), step-6 (stepping) and framing-2
-(framing revision) of run rebuild-3 (record r022): `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit f1362e1 with an empty
-build folder, which built all three from the checkout and signed them off
-with their own checks. These are the released layouts (releases 1.2 and
-1.3). They carry the RTL from before the reset and `STATUS` mends of commit
-aecafb6, and no layout of the mended RTL meets every target yet (see
-Status). Each figure is from those sign-off runs and own checks unless a
-cell names another run. Runs and commits are listed in the
-[runs list](runs/README.rst).
+The columns are runs route-15 (base), step-9 (stepping) and framing-5
+(framing revision) of run rebuild-7 (record r027): `make signoff
+SIGNOFF_ARGS=--record` in a clean clone with an empty build folder, which
+built all three from the checkout at commit d5dee9f and signed them off with
+their own checks. These are the layouts of release 1.4, which carry the
+reset and `STATUS` mends of commit aecafb6. Each figure is from those
+sign-off runs and own checks unless a cell names another run. Runs and
+commits are listed in the [runs list](runs/README.rst).
 
 The SRAM has a timing view at the typical corner only, which sign-off takes
 at SS and FF with a 10% derate, so slack on paths into and out of the SRAMs
 and their clock pins' latency are estimates. The SRAM power is the
 specification's 3 mW each, so power and IR drop are estimates too.
 
-| Target (specification) | Base, 1.120 GHz (route-12) | Stepping, 1.166 GHz (step-6) | Framing revision, 1.166 GHz (framing-2) | State |
+| Target (specification) | Base, 1.120 GHz (route-15) | Stepping, 1.166 GHz (step-9) | Framing revision, 1.166 GHz (framing-5) | State |
 |---|---|---|---|---|
-| Core clock setup at SS, `func` | +12.9 ps, no failing endpoint | +5.1 ps, no failing endpoint | +3.8 ps, no failing endpoint | met |
+| Core clock setup at SS, `func` | +11.4 ps, no failing endpoint | +5.0 ps, no failing endpoint | +4.7 ps, no failing endpoint | met |
 | Fabric clock 400 MHz, scan shift 10 ns, setup | met (`hclk` and `shift` items of sign-off) | met | met | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | +18.5 / +9.6 / +5.0 ps | +18.5 / +9.6 / +5.0 ps | +18.8 / +9.6 / +5.0 ps | met, with the 5 ps repair margin at every corner |
-| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 23 of 65,919 (0.03%), all LVT-to-SLVT swaps; SLVT 0.03% | 100 of 65,919 (0.15%): the stepping's 23 swaps, 75 cells added and 2 removed; SLVT 0.03% | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | +15.8 / +9.6 / +4.8 ps | +15.8 / +9.6 / +4.8 ps | +15.8 / +9.6 / +5.0 ps | met; FF is 0.2 ps under the 5 ps repair margin in the base and the stepping |
+| Touched instances at most 4%, SLVT at most 25% (stepping) | none touched; SLVT 0% (`make slvt`) | 28 of 67,223 (0.04%), all LVT-to-SLVT swaps; SLVT 0.04% | 127 of 67,223 (0.19%): 36 swaps, 86 cells added, 2 removed, 3 resized; 100 (0.15%) against the stepping; SLVT 0.05% | met |
 | Port budgets 45%, 40% and 50% from the mean clock arrival | every port constrained and met | met | met, `pix_tlast` now read | met |
-| Port-register skew, 5% of the period or 30 ps | 34.9 ps at SS (limit 44.6) | 34.9 ps (limit 42.9) | 34.8 ps (limit 42.9) | met |
-| Clock-pin slew at TT, at most 60 ps | 34.0 ps | 34.0 ps | 34.0 ps | met |
-| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 314.1 to 400.2 ps (S1 360.0 to 400.2, S2 363.5 to 397.6, south arm 314.1 to 370.6), SRAM clock pins 258.4 to 289.2 ps, `hclk` 68.2 to 72.5 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 312.1 to 400.2 ps (own check) | met |
+| Port-register skew, 5% of the period or 30 ps | 29.3 ps at SS (limit 44.6) | 29.3 ps (limit 42.9) | 29.5 ps (limit 42.9) | met |
+| Clock-pin slew at TT, at most 60 ps | 34.1 ps | 34.1 ps | 44.8 ps | met |
+| Clock insertion delay at SS, at most 450 ps, registers and SRAM clock pins (own check) | `clk` 324.3 to 396.8 ps (S1 344.9 to 377.8, S2 358.1 to 396.8, south arm 324.3 to 359.6), SRAM clock pins 235.7 to 296.3 ps, `hclk` 66.9 to 76.9 ps | the base's tree, frozen: the same figures | the stepping's tree, frozen; `clk` 313.2 to 397.0 ps | met |
 | Slew, capacitance and fanout of Liberty and the SDC | met at every corner (13 of 13 items) | met | met | met |
-| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.77% (12.4 mV) at 113.9 mW | 1.83% (12.8 mV) at 116.9 mW | 1.83% (12.8 mV) at 116.9 mW | met |
+| Static IR drop at most 3% per rail (estimate: SRAMs at 3 mW) | 1.82% (12.8 mV) at 114.4 mW | 1.89% (13.2 mV) at 117.4 mW | 1.89% (13.2 mV) at 117.4 mW | met |
 | Block time and interval at most 2,390 cycles | 2,387 and 2,372 cycles (sign-off bench) | the same cycles at the shorter period | 2,387 and 2,372 cycles | met |
 | Row-change stall (reported) | 312 cycles (workload), 324 (row_change) | the same | the same | reported |
-| Starting utilization 50% over the L | 49.96% (52.54% after placement, 53.34% in the final database, `make utilization`) | as the base | 53.36% in the final database | met |
-| Cells at most 100,000 (about 50,000 planned) | 62,173 after synthesis | as the base | 63,434 after synthesis of the patched RTL | met; 24% over the plan's estimate, record r001 |
+| Starting utilization 50% over the L | 50.18% (52.79% after placement, 53.53% in the final database, `make utilization`) | as the base | 53.55% in the final database | met |
+| Cells at most 100,000 (about 50,000 planned) | 63,720 after synthesis | as the base | 63,562 after synthesis of the patched RTL | met; 27% over the plan's estimate, record r001 |
 | Outline: 1.6:1 L, notch 40% x 45%, die area at most 69,516 um2 | 333.5 x 208.4 um (69,515.6 um2), notch 133.1 x 93.7 um | frozen (`frozen` check) | frozen (`frozen` check) | met |
 | Pins, macro orientation, strips, chains, layers M1 to M7 | as planned (`make check_floorplan_final`, sign-off `macros` and `routing`) | frozen, SRAM places equal the base's | frozen, SRAM places equal the base's | met |
 | Routing, DRC and LVS | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | no router marker, DRC 0, LVS 7 of 7 | met |
 | Equivalence, crossings, structure, gate simulation | pass | pass | pass against the patched netlist and RTL | met |
-| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.2% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.3%; 28 of 30 and 18 of 20 mutants | met |
+| Bench, coverage, mutants | every bench run passes; 100% of lines, 99.26% of branches; 28 of 30 and 18 of 20 mutants | the same RTL and figures | every bench run passes on the patched RTL; 100% / 99.27%; 28 of 30 and 18 of 20 mutants | met |
 | Scan chains, four-state outputs after reset (own checks) | 16 chains shift through the final netlist; no control output unknown in 2,000 cycles | the same, on the round's netlist | chains 2, 7, 10, 15 one flop longer, as the ECO states; bit 3 known after reset | met |
-| Power at the workload, TT (reported) | 113.9 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 116.9 mW (SRAMs 78.8 as estimated, clock 9.0, leakage 1.6) | 116.9 mW (the same split) | reported |
+| Power at the workload, TT (reported) | 114.4 mW (SRAMs 77.3 as estimated, clock 8.7, leakage 1.6) | 117.4 mW (SRAMs 78.9 as estimated, clock 9.0, leakage 1.6) | 117.4 mW (the same split) | reported |
 
 ## Status
 
-Release 1.2 (the base and the stepping) and release 1.3 (the framing
-revision) are commit f1362e1. Its `make signoff SIGNOFF_ARGS=--record`, run
-in a clean clone with an empty build folder on an AMD EPYC machine with 15
-cores (run rebuild-3, record r022, 3 h 38 min), built all three from the
-checkout and read
+Release 1.4 (the base, the stepping and the framing revision) is commit
+d5dee9f. Its `make signoff SIGNOFF_ARGS=--record`, run in a clean clone
+with an empty build folder on an AMD EPYC machine with 15 cores (run
+rebuild-7, record r027), built all three from the checkout and read
 
     SIGNOFF PASS ime: 27 passed
     SIGNOFF PASS ime-step: 28 passed
     SIGNOFF PASS ime-framing: 28 passed
 
 with every own check passing on all three, and `make handoff` then built
-the hand-off views of all three in the same folder. Release 1.1 is commit
-4288249 and release 1.0 is commit 2738a1c.
+the hand-off views of all three in the same folder. The build took commits
+e810cc5 and d5dee9f on its way (the record gives the stage that each one
+restarted), and the stepping's sign-off was run again alone after the
+out-of-memory killer stopped it beside the other two.
 
-Since those releases, the RTL drops a row start left at the pixel or
-predictor port over a core reset, and `STATUS` shows a finished block as
-pending until it is counted (commit aecafb6, in `rtl/` and in the framing
-revision's RTL patch). The bench has a check for each of the three faults
-that fails on the released RTL and passes on the mended one (commit
-a118885, record r024). Run `reset_realign` also withdraws the row starts
-for one cycle after a core reset and presents new work at the earliest edge
-of an exit at the fourth edge, and run `lambda_update` transfers each
-block's last result beat in the cycle before a `STATUS` snapshot, so each
-mend is checked in the cycle that decides it (commit 5499a89, record r025).
-On the mended RTL every bench run passes (2,387 and
-2,372 cycles, as before), with 100% of lines and 99.26% of branches covered
-and 28 of 30 and 18 of 20 mutants caught (the four survivors of record
-r008), in rebuild-6's base sign-off.
-
-No layout of the mended RTL meets every target, so there is no release
-1.4. Run rebuild-6 (record r026) was `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder in a clean clone, which ended at commit 3a431c5
-for the base and the stepping (the record gives the commit that each stage
-took) and at commit 78881ec for the framing revision. It read
-
-    SIGNOFF PASS ime: 27 passed
-    SIGNOFF PASS ime-step: 28 passed
-    SIGNOFF PASS ime-framing: 28 passed
-
-The base (run route-14) reads setup +12.8 ps and hold +15.5 / +9.7 / +5.0
-ps at SS / TT / FF at 114.5 mW, and the stepping (run step-8) setup +5.5 ps
-at 857.6 ps with 30 swaps. Every own check of both passes but the clock check:
-the registers of `u_fill.g_entry[0]` read 466.8 ps of insertion delay at
-SS, over the 450 ps limit, behind one overloaded first-level branch of the
-west tap's tree. Commit eb3e152 splits such branch nets in the clock tree
-stage. Tried on the run's stitched database, it brought the estimate from
-473.8 to 391.4 ps at most, and global route stayed free of overflow at
-+5.2 / +5.0 ps after repair, but it has not been routed in detail or
-signed off. The framing revision (run framing-4) reads setup +1.3 ps at
-857.6 ps and hold +15.5 / +9.7 / +5.0 ps, with 77 cells added, 2 removed,
-1 resized and none moved. Its rounds keep every start cell in its place
-(commit c2b485c), and its edit and repair round run detailed route again
-after clearing the wires around a pin that it cannot reach (commit
-78881ec), which its edit needed once. Its own checks pass but the same
-clock check, on the stepping's frozen tree.
+Release 1.4 carries the RTL mends of commit aecafb6: the RTL drops a row
+start left at the pixel or predictor port over a core reset, and `STATUS`
+shows a finished block as pending until it is counted, in `rtl/` and in the
+framing revision's RTL patch. The bench has a check for each of the three
+faults that fails on the earlier RTL and passes on the mended one (records
+r024 and r025). Release 1.3 (the framing revision) and release 1.2 (the
+base and the stepping) are commit f1362e1, release 1.1 is commit 4288249
+and release 1.0 is commit 2738a1c.
 
 The speed grade at 1.200 GHz (run fast-1,
 record r023) was built on the framing revision of commit 033d48b, whose
@@ -134,21 +100,15 @@ RTL lacks the mends; its files (`eco/fast.mk`, `eco/fast/`,
 
 Open:
 
-- Release 1.4: `make signoff SIGNOFF_ARGS=--record` and `make handoff` of
-  commit eb3e152 or later from an empty build folder, for the base, the
-  stepping and the framing revision. Until then the released layouts (table
-  above) carry the RTL before the mends.
-- The clock insertion delay of rebuild-6's base, stepping and framing
-  revision, 466.8 ps at SS against 450 ps (own check). The branch split of commit eb3e152 was
-  judged at the clock tree and global route only.
-- The framing revision's rounds revert a resized start cell that does not
-  fit in its place to its start master (`place7097` in rebuild-6), which
-  undoes that part of the repair; only the round's judgement after it
-  checks the cost.
+- The framing revision's repair round lets the resizer grow start cells
+  that do not fit in their places, and legalization puts them back (run
+  framing-5: two cells, -39.3 ps read after the edit, +3.5 ps after repair,
+  -28.77 ps after legalizing). Its closing round won the loss back with
+  SLVT cells of the same footprint (commit d5dee9f), but the repair round
+  itself does not hold such cells.
 - The framing repair round's buffering of new loads on flop-driven slow
-  nets and the slew split's lookup of bracketed names had nothing to do in
-  rebuild-6 (0 nets buffered, 0 clones). They met their cases only in
-  rebuild-4, which did not reach a passing sign-off.
+  nets and the slew split's lookup of bracketed names have met their cases
+  only in rebuild-4, which did not reach a passing sign-off.
 - Builds on two machines part after the clock tree (record r020): global
   route read -64.8 ps on the Intel machine of route-7 and -73.2 ps on the
   AMD machine. The releases were built on the AMD machine only; the step of
@@ -159,8 +119,10 @@ Open:
   closing round did in run rebuild-2; its cause in the resizer was not found
   (record r020). The closing round mends setup by upsizing instead.
 - The closing rounds stop at no negative slack and do not hold the repair
-  margins (5 ps hold, 3 ps setup): rebuild-4's base read +4.7 ps hold at
-  FF, and rebuild-6's framing revision +1.3 ps setup.
+  margins (5 ps hold, 3 ps setup): release 1.4's base and stepping read
+  +4.8 ps hold at FF.
+- The SLVT cells that the framing revision's closing round chose were not
+  given back where slack allows (SLVT share 0.05%).
 - CI took 8.8 to 12.9 minutes on the AMD machine and 16.5 to 22.3 on the Intel one.
 
 Weaknesses found and not closed:
