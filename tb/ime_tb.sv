@@ -23,6 +23,9 @@ module ime_tb;
   localparam int LAST_UPDATE_EDGES = 2335;
   localparam int PLAIN_LOAD_EDGES = 2326;
 
+  // Fill slots that a search may grant, each a cycle later to the results
+  localparam int MAX_FILL_SLOTS = 10;
+
   // Register offsets and reset values
   localparam logic [11:0] LAMBDA = 12'h000;
   localparam logic [11:0] WINDOW_BASE = 12'h004;
@@ -287,6 +290,8 @@ module ime_tb;
   bit register_hold = 1'b0;
   longint gap_low_edge = -1;
   longint gap_next_edge = -1;
+  longint last_beat_edge = -1;
+  bit res_valid_before = 1'b0;
   longint first_result_edge [MAX_PREDS];
   logic [31:0] rng = 32'h1234_5678;
 
@@ -1033,6 +1038,23 @@ module ime_tb;
       end
     end
 
+    // Check the edge at which a block's results appear
+    // res_valid rises after the buffer load, which follows the transfer by
+    // 2,326 edges plus the fill slots of the search, at most ten. A block that
+    // finds the buffer full is loaded after the last beat of the block before.
+    if (!rst_n) begin
+      last_beat_edge = -1;
+    end else if (edge_monitor && res_valid && !res_valid_before && blocks_done < pred_index) begin
+      cycles = int'(edge_count - pred_edge[blocks_done]) - PLAIN_LOAD_EDGES - 1;
+      if (cycles < 0)
+        error($sformatf("res_valid rose %0d cycles after the predictor of block %0d, before the buffer load of a search without fill slots",
+                        edge_count - pred_edge[blocks_done], blocks_done));
+      else if (cycles > MAX_FILL_SLOTS && edge_count != last_beat_edge + 2)
+        error($sformatf("res_valid rose %0d cycles after the predictor of block %0d, %0d fill slots, over %0d, and not one idle cycle after the block before",
+                        edge_count - pred_edge[blocks_done], blocks_done, cycles, MAX_FILL_SLOTS));
+    end
+    res_valid_before = rst_n && res_valid;
+
     // Pixel transfer
     // A transfer counts by the port signals alone, also in the edges before the
     // synchronized reset reaches the core.
@@ -1141,6 +1163,7 @@ module ime_tb;
 
         // Expect the gap after a last beat, one cycle if the next block has had its last tracker update
         if (res_data[6]) begin
+          last_beat_edge = edge_count;
           gap_low_edge = edge_count + 1;
           if (blocks_done + 1 < pred_index && edge_count > pred_edge[blocks_done + 1] + LAST_UPDATE_EDGES)
             gap_next_edge = edge_count + 2;
