@@ -26,6 +26,10 @@ module ime_tb;
   // Fill slots that a search may grant, each a cycle later to the results
   localparam int MAX_FILL_SLOTS = 10;
 
+  // Block time and interval that the schedule gives the workload's row
+  localparam int WORKLOAD_BLOCK_CYCLES = 2387;
+  localparam int WORKLOAD_INTERVAL_CYCLES = 2372;
+
   // Register offsets and reset values
   localparam logic [11:0] LAMBDA = 12'h000;
   localparam logic [11:0] WINDOW_BASE = 12'h004;
@@ -2018,6 +2022,14 @@ module ime_tb;
       else if (interval > ROW_INTERVAL_CYCLES)
         error($sformatf("blocks within a row are %0d cycles apart, over the %0d that ten slots a block give",
                         interval, ROW_INTERVAL_CYCLES));
+
+      // Compare with the schedule, in which the fill takes all ten slots of a search
+      if (worst_block_cycles != WORKLOAD_BLOCK_CYCLES)
+        error($sformatf("the slowest block took %0d cycles, but the schedule gives %0d", worst_block_cycles,
+                        WORKLOAD_BLOCK_CYCLES));
+      if (interval != WORKLOAD_INTERVAL_CYCLES)
+        error($sformatf("blocks within the row are %0d cycles apart, but the schedule gives %0d", interval,
+                        WORKLOAD_INTERVAL_CYCLES));
     end
   endtask
 
