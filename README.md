@@ -92,6 +92,16 @@ r024 and r025). Release 1.3 (the framing revision) and release 1.2 (the
 base and the stepping) are commit f1362e1, release 1.1 is commit 4288249
 and release 1.0 is commit 2738a1c.
 
+After release 1.4 the bench gained two checks of the fill slots that a
+search grants, and neither the RTL nor the layouts changed (record r028).
+Every run checks the edge at which each block's results appear, which
+catches an eleventh slot, and the run `workload` compares its block time
+and interval with the schedule, which catches fewer than ten. At commit
+b38a6fa the sign-off groups `lock`, `design`, `bench`, `coverage` and
+`mutants` pass for the base and the framing revision with the figures of
+the table. Gate simulation has not run the new checks, because the
+netlists were not rebuilt.
+
 The speed grade at 1.200 GHz (run fast-1,
 record r023) was built on the framing revision of commit 033d48b, whose
 RTL lacks the mends; its files (`eco/fast.mk`, `eco/fast/`,
